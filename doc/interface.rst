@@ -1,0 +1,426 @@
+Interface
+=========
+
+This note gives what can be seen at the ports and in the registers of
+``pr_engine`` and of its partition ``pr_bank``. The bench checks against it.
+Times are in cycles of ``clk`` (888.888 ps) unless another clock is named.
+An edge is a rising edge of ``clk``. A signal "sampled at edge n" is the
+value the design sees at that edge.
+
+Clocks and resets
+-----------------
+
+``axi_aclk`` is ``clk`` divided by two from the same source, with its rising
+edges on every other rising edge of ``clk``. Both resets are active low and
+synchronous to their own clock.
+
+* ``rst_n`` is registered twice by ``clk``. If ``rst_n`` is first sampled low
+  at edge n, the core logic is in reset at edges n+2 onwards. If it is first
+  sampled high again at edge m, the core logic works normally from edge m+2:
+  a hit sampled at edge m+2 is the first one accepted. A low pulse of a single
+  cycle still holds the core in reset for two cycles, so the ``axi_aclk``
+  side sees it.
+* ``axi_aresetn`` is registered twice by ``axi_aclk``. The AXI slave is in
+  reset from the second ``axi_aclk`` edge that samples it low, and accepts a
+  transfer from the second ``axi_aclk`` edge that samples it high.
+
+Reset of one domain alone:
+
+* Core reset (``rst_n`` low, ``axi_aresetn`` high). Hits are ignored, no
+  road word is sent, every register of the core returns to its reset value
+  and every event, pipeline, queue and buffer is emptied. The index SRAMs keep
+  their contents. The AXI slave keeps ``awready``, ``wready`` and ``arready``
+  low. A transfer already forwarded to the core when its reset starts
+  completes with SLVERR and read data 0. A write in flight at that moment may
+  or may not have taken effect.
+* AXI reset (``axi_aresetn`` low, ``rst_n`` high). The AXI port accepts
+  nothing and drives ``bvalid`` and ``rvalid`` low. The engine keeps running
+  with its programmed registers. A transfer forwarded to the core before the
+  AXI reset completes in the core (a write takes effect) and its response is
+  discarded.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, synchronous to ``clk``
+   * - ``axi_aclk``
+     - in
+     - 1
+     - AXI4-Lite clock, ``clk`` / 2
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - AXI reset, active low, synchronous to ``axi_aclk``
+   * - ``hit_valid``
+     - in
+     - 1
+     - a hit is present this cycle (no ready; one hit per cycle at most)
+   * - ``hit_superstrip``
+     - in
+     - 16
+     - superstrip of the hit
+   * - ``hit_layer``
+     - in
+     - 3
+     - layer of the hit, 0 to 7
+   * - ``hit_eoe``
+     - in
+     - 1
+     - this hit is the last of its event (read only with ``hit_valid``)
+   * - ``road_valid``
+     - out
+     - 1
+     - ``road_data`` holds a word this cycle (no ready)
+   * - ``road_data``
+     - out
+     - 32
+     - road word or end-of-event word
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``
+     - in, out, in
+     - 1, 1, 19
+     - AXI4-Lite write address (byte address)
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - AXI4-Lite write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - AXI4-Lite write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``
+     - in, out, in
+     - 1, 1, 19
+     - AXI4-Lite read address (byte address)
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - AXI4-Lite read data
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17, 17
+     - scan chains; chains 0 to 15 are ``clk`` chains, chain 16 is the
+       ``axi_aclk`` chain
+
+The AXI signals are sampled and driven on ``axi_aclk``. Every other port
+except ``scan_*`` is sampled or driven on ``clk``. AXI4-Lite has no
+``awprot`` or ``arprot`` here.
+
+Hits
+----
+
+A hit is sampled at the west pins when ``hit_valid`` is 1 and the engine runs
+(``CTRL.run`` = 1 and the core is out of reset). Hits sampled otherwise are
+ignored, their ``hit_eoe`` too.
+
+The window filter keeps a hit when ``0 <= hit_superstrip - WINDOW_BASE[layer]
+< 256``, computed modulo 2^16, and uses the difference as the 8-bit offset.
+A dropped hit looks up nothing. If it carries ``hit_eoe`` it still ends its
+event.
+
+Events are numbered from 0 after a core reset, modulo 256. Every accepted hit
+belongs to the current event, and a hit with ``hit_eoe`` = 1 ends it. The next
+accepted hit belongs to the next event. An event with no hits can not exist.
+
+Pattern matching
+----------------
+
+Each bank holds 8,192 patterns, numbered ``{slot[2:0], word[6:0],
+pattern[2:0]}``. A pattern has one bit per layer. A kept hit on layer L at
+offset o reads word o of the bank's index for layer L. Its eight 16-bit fields
+are ``{parity, mask[7:0], word[6:0]}``, field k in bits ``16k+15:16k``. For
+field k the hit sets bit L of pattern ``{k, word, p}`` for every p with
+``mask[p]`` = 1. A field whose 16 bits have odd parity is skipped and counted
+in ``PARITY_ERRORS``. A field with mask 0 and even parity does nothing.
+
+A pattern's count is the number of its bits set in the current event. All
+bits are clear at the start of each event. A pattern fires a road in the
+update in which its count goes from below ``QUORUM`` to at least ``QUORUM``.
+A pattern fires at most once per event. ``QUORUM`` 0 and 9 to 15 never fire.
+Hits that set only bits that are already set change nothing.
+
+Road lane
+---------
+
+Each word is valid for one cycle. Bits 29:24 are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - 31:30
+     - 23:16
+     - 15:0
+   * - road
+     - ``01``
+     - event number
+     - pattern ID ``{bank[2:0], slot[2:0], word[6:0], pattern[2:0]}``
+   * - end of event
+     - ``10``
+     - event number
+     - dropped roads of the event, saturating at 65535
+
+Rules for the lane:
+
+* Roads of every event are sent as they are granted, interleaved between
+  events. A road of event e never follows e's end-of-event word.
+* Every event gets exactly one end-of-event word, in event order. For each
+  event, the roads sent plus the dropped count equal the roads fired.
+* A road is dropped when its slot queue is full at fire time, or when it has
+  not reached the lane when its event is closed.
+* Without contention, a road leaves 13 cycles after its hit: a hit sampled at
+  edge n gives ``road_valid`` = 1 sampled at edge n+13.
+* A burst in one bank leaves at one road per cycle once it has started.
+
+Closing events
+--------------
+
+An event is open from the edge that samples its end-of-event hit until it is
+closed. The close of event e is issued ``CLOSE_DELAY`` cycles after the edge
+that sampled e's end-of-event hit. It travels behind every hit of e through
+the bank pipelines, so ``CLOSE_DELAY`` below the pipeline depth discards
+roads, which are counted. With ``CLOSE_DELAY`` = 0 even the roads of e's last
+hit are discarded.
+
+At most four events are open. An end-of-event hit that would make a fifth open
+event closes the oldest at once, and ``FORCED_CLOSES`` counts it. The close
+delay in effect is therefore the smaller of ``CLOSE_DELAY`` and the time until
+four more events have ended. Closes are issued in event order, at most one per
+cycle. An event whose delay has run out waits until every older event has
+been closed, which can only happen after ``CLOSE_DELAY`` was lowered.
+
+The end-of-event word of e follows its close after the bank pipeline and
+merge, about 12 cycles when the lane is free. End-of-event words take the
+lane ahead of roads.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Only full-word writes
+(``s_axi_wstrb`` = 1111) are accepted. Bits not listed read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 12 46
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``run``: hits are accepted
+   * - 0x00004
+     - ``STATUS``
+     - RO
+     - 1
+     - [0] ``idle``: see below
+   * - 0x00008
+     - ``CLOSE_DELAY``
+     - RW
+     - 64
+     - [15:0] cycles from an end-of-event hit to its close
+   * - 0x0000C
+     - ``EVENT``
+     - RO
+     - 0
+     - [7:0] number of the event now taking hits
+   * - 0x00010
+     - ``FORCED_CLOSES``
+     - RO
+     - 0
+     - [15:0] forced closes, saturating
+   * - 0x00040 + 4L
+     - ``WINDOW_BASE[L]``
+     - RW
+     - 0
+     - [15:0] first superstrip of layer L's window, L = 0 to 7
+   * - 0x01000 + 0x100b
+     - ``QUORUM[b]``
+     - RW
+     - 7
+     - [3:0] quorum of bank b; [7:4] spare, read 0
+   * - 0x01004 + 0x100b
+     - ``PARITY_ERRORS[b]``
+     - RO
+     - 0
+     - [15:0] index fields of bank b skipped for bad parity, saturating
+   * - 0x40000 + 0x8000b + 0x1000L + 0x10w + 4j
+     - ``INDEX[b][L][w]`` lane j
+     - RW, idle only
+     - none
+     - bits ``32j+31:32j`` of index word w (0 to 255) of layer L in bank b
+
+``idle`` is 1 when ``CTRL.run`` is 0, every ended event has sent its
+end-of-event word, and every pipeline, queue and buffer is empty. A current
+event that has taken hits but has not ended does not prevent idle.
+
+Index words are loaded as four lanes through a staging register in each bank.
+A write to lane 0, 1 or 2 fills that lane and marks it written. A write to lane
+3 writes the whole word ``{lane 3, lane 2, lane 1, lane 0}`` at the layer and
+word that the lane-3 address gives, and clears the written marks. Reading a
+lane reads the index SRAM, never the staging register.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - response
+     - effect
+   * - any address outside the map
+     - DECERR (11)
+     - nothing written, read data 0
+   * - write with ``s_axi_wstrb`` other than 1111
+     - SLVERR (10)
+     - nothing written
+   * - write to a read-only register
+     - OKAY
+     - ignored
+   * - index read or write while not idle
+     - SLVERR
+     - nothing written, read data 0
+   * - index write to lane 3 when lanes 0 to 2 of that bank have not all been
+       written since its last commit or core reset
+     - SLVERR
+     - nothing written; the marks are kept
+   * - transfer forwarded to the core when core reset starts
+     - SLVERR
+     - read data 0; a write may or may not have taken effect
+
+Requests that meet:
+
+* A write address and its data are accepted together, in the ``axi_aclk``
+  cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1. One write
+  and one read can be outstanding.
+* When a write and a read are both waiting for the core in the same cycle, the
+  write goes first, so a read of the same address returns the new value.
+* A write to ``CTRL`` that sets ``run`` ends idle. An index access after it
+  gets SLVERR. An index access before it is completed first.
+* Hits and register writes reach the core in the order the core sees them. A
+  ``WINDOW_BASE`` or ``QUORUM`` write takes effect for hits that reach the
+  filter or the update stage after it. Changing them mid-event is legal; the
+  bench does not rely on the exact cycle.
+* ``CLOSE_DELAY`` applies to end-of-event hits sampled after the write. An
+  event already open keeps the delay it started with.
+
+Partition ports
+---------------
+
+``pr_bank`` is hardened once and placed eight times. All its signal ports are
+registered inside the partition next to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock and the core reset as already registered by the top
+   * - ``hit_valid``
+     - in
+     - 1
+     - a kept hit to look up
+   * - ``hit_layer``, ``hit_offset``
+     - in
+     - 3, 8
+     - layer and window offset of the hit
+   * - ``hit_eoe``
+     - in
+     - 1
+     - end of event; may come with ``hit_valid`` = 0 (dropped last hit)
+   * - ``hit_tag``
+     - in
+     - 3
+     - event tag (event number modulo 8) of the hit or marker
+   * - ``hit_close``, ``hit_close_tag``
+     - in
+     - 1, 3
+     - close of the event with this tag, processed after the hit of the same
+       word
+   * - ``road_valid``, ``road_tag``, ``road_pattern``
+     - out
+     - 1, 3, 13
+     - one road, sent only with a credit
+   * - ``road_credit``
+     - in
+     - 1
+     - one credit returned by the top; the bank holds four after reset
+   * - ``drop_valid``, ``drop_tag``, ``drop_count``
+     - out
+     - 1, 3, 14
+     - the bank's dropped roads of one closed event
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 14, 32
+     - one configuration request (a one-cycle strobe)
+   * - ``cfg_ack``, ``cfg_error``, ``cfg_rdata``
+     - out
+     - 1, 1, 32
+     - its completion (a one-cycle strobe)
+   * - ``cfg_idle``
+     - out
+     - 1
+     - no hit, road or close is inside the bank
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan shift enable and four chains
+
+Configuration addresses inside a bank (``cfg_addr``, word addresses):
+``cfg_addr[13]`` = 1 selects the index, with layer ``[12:10]``, word
+``[9:2]`` and lane ``[1:0]``. With ``cfg_addr[13]`` = 0, address 0 is
+``QUORUM`` and 1 is ``PARITY_ERRORS``. Other addresses complete with
+``cfg_error``. The bank accepts one request at a time and acknowledges it in
+at most eight cycles.
+
+Rules between the top and a bank:
+
+* The bank sends a road only while it holds a credit, and the top returns one
+  credit each time a road of that bank leaves the top's buffer or passes it.
+* The bank reports each closed event once, in close order, after the close has
+  passed every slot queue and no road of that event is left in the bank. The
+  report comes at least one cycle after the bank's last road of that event.
+* The top restores a road's 8-bit event number from its tag, as the first event
+  with that tag at or after the oldest event that not all banks have reported.
+* When all eight banks have reported event e, any road of e still in the
+  top's buffers is discarded and counted, and e's end-of-event word is queued.
+
+Scan
+----
+
+Every flop is a scan flop. Chain 16 holds the ``axi_aclk`` flops of the top.
+Chains 0 to 15 hold the ``clk`` flops: chain j passes through partition chains
+2(j mod 2) and 2(j mod 2) + 1 of bank j / 2, then through the top's own
+flops near that bank. In the RTL every ``scan_out`` is tied to 0 and the top
+wires the partition chains in that order. In shift mode the SRAM wrappers
+hold every chip enable and write enable low, so the index survives a shift.
