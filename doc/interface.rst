@@ -16,8 +16,11 @@ synchronous to their own clock.
 
 * ``rst_n`` is registered twice by ``clk``. If ``rst_n`` is first sampled low
   at edge n, the core logic is in reset at edges n+2 onwards. If it is first
-  sampled high again at edge m, the core logic works normally from edge m+2:
-  a hit sampled at edge m+2 is the first one accepted. A low pulse of a single
+  sampled high again at edge m, the core logic works normally from edge m+2.
+  ``CTRL.run`` is 0 after a reset, so hits are ignored until it is set again.
+  An AXI transfer presented in the first ``axi_aclk`` cycle after the core
+  leaves reset is accepted, possibly after ready has stayed low for one
+  ``axi_aclk`` cycle, and completes normally. A low pulse of a single
   cycle still holds the core in reset for two cycles, so the ``axi_aclk``
   side sees it.
 * ``axi_aresetn`` is registered twice by ``axi_aclk``. The AXI slave is in
@@ -207,9 +210,10 @@ four more events have ended. Closes are issued in event order, at most one per
 cycle. An event whose delay has run out waits until every older event has
 been closed, which can only happen after ``CLOSE_DELAY`` was lowered.
 
-The end-of-event word of e follows its close after the bank pipeline and
-merge, about 12 cycles when the lane is free. End-of-event words take the
-lane ahead of roads.
+The end-of-event word of e reaches the east pins 20 cycles after the close is
+issued when the lane is free, that is at edge n + ``CLOSE_DELAY`` + 20 for an
+end-of-event hit sampled at edge n. End-of-event words take the lane ahead of
+roads.
 
 Registers
 ---------

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed once before design work, from the requirements and the
+plan alone. The review worked concrete cases through it in normal operation,
+at its limits, in error and reset cases, and against its budgets, and it
+reports only faults shown by a failing case. The plan was then fixed, and the
+fixes are now part of Specification.
+
+Bench runs are named by the plusarg of the top testbench ``pr_engine_tb``
+(for example ``test=latency``). Flow results are recorded in runs/, and a run
+record that does not exist yet is marked "to be recorded".
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At ``CLOSE_DELAY`` = 64 a one-hit event that follows another waits for
+       the close of the earlier event, and its road leaves about 66 cycles
+       after its hit. A bank holding such a road also blocks roads of the
+       earlier event until they are discarded, with the lane idle.
+     - serious
+     - Roads of all events go out as granted, each with its event number. The
+       only rule is that no road of e follows the end-of-event word of e.
+     - ``test=latency`` (back-to-back one-hit events at ``CLOSE_DELAY`` = 64)
+       and the ordering assertion in all runs
+   * - R2
+     - A bit-mask write into a word that is not valid for the current event
+       keeps bits of an earlier event or of power-up. At quorum 6 a pattern
+       with a true count of 2 then fires.
+     - serious
+     - The first write of a word in an event writes all 64 bits, with the new
+       bits as data and zeros elsewhere. Later writes use the bit mask.
+     - ``test=boundary`` (a pattern filled in one event and partly hit in the
+       next), and the bench on the netlists from random initial states
+   * - R3
+     - With a 2-bit tag, back-to-back short events at ``CLOSE_DELAY`` = 64 give
+       event 4 the tag of event 0 while event 0 is still open. Its roads are
+       discarded and counted with event 0.
+     - serious
+     - A 3-bit tag, for four open events plus the current one.
+     - ``test=short_events`` (five or more short events back to back with
+       forced closes, checking event numbers and dropped counts)
+   * - R4
+     - At ``CLOSE_DELAY`` = 0 the close of a one-hit event overtakes its hit.
+       The end-of-event word leaves with no drops, and the road either follows
+       it or is lost without being counted. A forced close of a one-hit event
+       does the same at the default delay.
+     - serious
+     - The close is a field of the broadcast word and follows all hits of its
+       event through the banks. Banks report after it passes their slot
+       queues, and the top waits for eight reports and for no road of the
+       event in its buffers.
+     - ``test=close`` (``CLOSE_DELAY`` of 0, 1, 8 and 12, and forced closes of
+       one-hit events)
+   * - R5
+     - Through registered partition ports a grant takes three edges to bring
+       the next road, so a burst in one bank drains at one road every three
+       cycles. An unregistered grant would need about 920 um of wire in
+       111 ps.
+     - serious
+     - A four-entry road buffer per bank at the arbiter in the spine centre,
+       filled under credits. The buffers are the requesters, and an empty
+       buffer passes its road straight through.
+     - ``test=burst`` (one road per cycle from one bank), and the arbiter
+       paths in runs/top_place.rst (to be recorded)
+   * - R6
+     - A read of a ``u_bank7`` register is forwarded to the core and ``rst_n``
+       falls before the data returns. ``rvalid`` then stays low and no later
+       read is accepted. A one-cycle ``rst_n`` pulse can also fall between two
+       ``axi_aclk`` edges and go unseen.
+     - serious
+     - On core reset the AXI slave completes a forwarded transfer with SLVERR
+       and read data 0. The core stretches its reset to at least two ``clk``
+       cycles.
+     - ``test=reset_core`` (reset during a bank read, access in the first
+       cycle after it) and ``test=reset_axi``
+   * - R7
+     - Each reset is registered twice, so the logic enters and leaves reset
+       two cycles after the pin. A bench that assumes no offset gets both
+       edges wrong.
+     - minor
+     - Interface states both offsets.
+     - ``test=reset_core`` and ``test=reset_axi``
+   * - R8
+     - A scan shift toggles the staging and commit flops and writes random
+       words into the index SRAMs.
+     - minor
+     - The SRAM wrappers hold chip enable and write enable low while
+       ``scan_en`` is high.
+     - the scan shift simulation, followed by an index read-back
+   * - R9
+     - Lanes 0 and 1 of word B are written, lane 2 gets SLVERR because the
+       engine turned busy, and lane 3 then commits lane 2 of word A. Each
+       field keeps its own parity, and the mix goes undetected.
+     - minor
+     - A written flag per lane. Lane 3 returns SLVERR unless lanes 0 to 2
+       were written since the last commit.
+     - ``test=axi`` (a load interrupted by a busy period in mid-word)
+   * - R10
+     - With four events open, a short event is closed after four more events
+       end, not after ``CLOSE_DELAY``.
+     - minor
+     - Specification states the close delay in effect.
+     - ``test=short_events``, which checks the end-of-event timing
+   * - R11
+     - Read literally, the ECO needs about three gates per pattern, 192 per
+       bank, against a limit of 150 added cells.
+     - minor
+     - The ECO rule is fixed in Specification. Each slot keeps at least 24
+       spare gates and a local density under 65%, and the patched RTL is
+       synthesized early to count its cells.
+     - the cell count in runs/eco_trial_synth.rst (to be recorded)
+   * - R12
+     - The centre channel carries no logic, so the AXI, scan and reset ports
+       cannot be registered at their pins on the north edge. Their registers
+       sit at the spine, about 173 um away.
+     - minor
+     - Stated in Specification. The AXI budget leaves 953 ps for that wire.
+     - timing and slew of those nets in runs/top_place.rst (to be recorded)
+
+Checked and found to hold
+-------------------------
+
+* partition area and utilization (52.9%), with the macro columns in
+  190 x 168 um
+* the top outline of 830 x 396 um (2.1 to 1) with 10 um channels
+* the track demand of the index gather and of the spine
+* the bitmap loop budget, 665 of 889 ps
+* the 13-edge latency table
+* the split of the IR drop into 1% for the partition and 2% for the top
+* a window base near 65535, where the filter wraps modulo 2^16
+  (``test=window``)
+* quorum values 0 and 9 to 15, which never fire
+
+Later changes
+-------------
+
+A later change to the architecture is reviewed in the same way before work on
+it starts. Reviewers who had no part in the change get the requirements and
+the specification with the change, work failing cases through it and
+recompute the budgets it touches. Their findings are added to the table above
+as new rows, with the fix or the reason for none and the test or run that
+covers them.
