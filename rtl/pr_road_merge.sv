@@ -1,0 +1,408 @@
+// Bank road buffers, lane merge and end-of-event words.
+module pr_road_merge (
+    input  logic         clk,
+    input  logic         reset_n,
+    input  logic         scan_en,
+
+    input  logic [7:0]   bank_road_valid,
+    input  logic [23:0]  bank_road_tag,       // bank b in bits 3b+2:3b
+    input  logic [103:0] bank_road_pattern,   // bank b in bits 13b+12:13b
+    output logic [7:0]   bank_road_credit,
+
+    input  logic [7:0]   bank_drop_valid,
+    input  logic [23:0]  bank_drop_tag,
+    input  logic [111:0] bank_drop_count,     // bank b in bits 14b+13:14b
+
+    output logic         road_valid,
+    output logic [31:0]  road_data,
+
+    output logic [7:0]   oldest_unreported,
+    output logic         merge_empty
+);
+
+    localparam int BANKS = 8;
+    localparam int DEPTH = 4;
+    localparam int TAGS = 8;
+
+    // ROAD BUFFERS
+
+    // One-hot positions keep the grant-to-request loop short.
+    logic [15:0]      entry [BANKS][DEPTH];      // {tag, pattern}
+    logic [DEPTH-1:0] live [BANKS];
+    logic [DEPTH-1:0] write_position [BANKS];
+    logic [DEPTH-1:0] head_position [BANKS];
+    logic [DEPTH-1:0] occupied [BANKS];         // thermometer of the entry count
+    logic [BANKS-1:0] empty;
+
+    for (genvar b = 0; b < BANKS; b++) begin : gen_buffer
+        for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+            logic entry_write;
+            logic entry_clock;
+
+            assign entry_write = bank_road_valid[b] & write_position[b][i];
+
+            pr_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (entry_write),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clock)
+            );
+
+            logic [15:0] stored;
+
+            always_ff @(posedge entry_clock) begin
+                stored <= {bank_road_tag[3 * b +: 3], bank_road_pattern[13 * b +: 13]};
+            end
+
+            assign entry[b][i] = stored;
+        end
+    end
+
+    // BUFFER HEADS
+
+    logic             purge_active;
+    logic [DEPTH-1:0] purge_match [BANKS];     // entry holds a road of the event being purged
+
+    logic [BANKS-1:0] request;
+    logic [BANKS-1:0] hole;
+    logic [15:0]      selected [BANKS];
+
+    // A head of the event being purged is held back, so it is either sent
+    // before the purge cycle or counted as dropped, never both.
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            logic [15:0] head;
+            logic        head_live;
+            head = 16'd0;
+            for (int i = 0; i < DEPTH; i++) begin
+                head = head | (entry[b][i] & {16{head_position[b][i]}});
+            end
+            head_live = (live[b] & head_position[b]) != '0;
+            empty[b] = !occupied[b][0];
+            hole[b] = !empty[b] && !head_live;
+            if (empty[b]) begin
+                selected[b] = {bank_road_tag[3 * b +: 3], bank_road_pattern[13 * b +: 13]};
+                request[b] = bank_road_valid[b];
+            end else begin
+                selected[b] = head;
+                request[b] = head_live && !(purge_active && (purge_match[b] & head_position[b]) != '0);
+            end
+        end
+    end
+
+    // ROUND ROBIN
+
+    logic             eoe_valid;
+    logic [BANKS-1:0] above_last;               // banks after the last grant
+    logic [BANKS-1:0] masked;
+    logic [BANKS-1:0] candidate;
+    logic [BANKS-1:0] grant;
+    logic [BANKS-1:0] advance;
+
+    // Bit i is set when any bit below i is set.
+    function automatic logic [BANKS-1:0] any_below(input logic [BANKS-1:0] bits);
+        logic [BANKS-1:0] result;
+        result[0] = 1'b0;
+        for (int i = 1; i < BANKS; i++) begin
+            result[i] = result[i - 1] | bits[i - 1];
+        end
+        return result;
+    endfunction
+
+    assign masked = request & above_last;
+    assign candidate = masked != '0 ? masked & ~any_below(masked) : request & ~any_below(request);
+    assign grant = eoe_valid ? '0 : candidate;
+    assign advance = grant | hole;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            above_last <= '0;
+        end else if (grant != '0) begin
+            above_last <= ~any_below(grant) & ~grant;
+        end
+    end
+
+    // POSITIONS AND CREDITS
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            for (int b = 0; b < BANKS; b++) begin
+                write_position[b] <= 4'b0001;
+                head_position[b] <= 4'b0001;
+                occupied[b] <= '0;
+                live[b] <= '0;
+            end
+            bank_road_credit <= '0;
+        end else begin
+            for (int b = 0; b < BANKS; b++) begin
+                if (bank_road_valid[b]) begin
+                    write_position[b] <= {write_position[b][DEPTH-2:0], write_position[b][DEPTH-1]};
+                end
+                if (advance[b]) begin
+                    head_position[b] <= {head_position[b][DEPTH-2:0], head_position[b][DEPTH-1]};
+                end
+                if (bank_road_valid[b] && !advance[b]) begin
+                    occupied[b] <= {occupied[b][DEPTH-2:0], 1'b1};
+                end else if (!bank_road_valid[b] && advance[b]) begin
+                    occupied[b] <= {1'b0, occupied[b][DEPTH-1:1]};
+                end
+                for (int i = 0; i < DEPTH; i++) begin
+                    if (advance[b] && head_position[b][i]) begin
+                        live[b][i] <= 1'b0;
+                    end else if (bank_road_valid[b] && write_position[b][i]) begin
+                        live[b][i] <= 1'b1;
+                    end else if (purge_active && purge_match[b][i]) begin
+                        live[b][i] <= 1'b0;
+                    end
+                end
+            end
+            bank_road_credit <= advance;
+        end
+    end
+
+    // EVENT NUMBER RESTORE
+
+    logic [31:0] road_word;
+
+    always_comb begin
+        road_word = 32'd0;
+        for (int b = 0; b < BANKS; b++) begin
+            logic [2:0] tag;
+            logic [4:0] upper;
+            tag = selected[b][15:13];
+            if (tag < oldest_unreported[2:0]) begin
+                upper = oldest_unreported[7:3] + 5'd1;
+            end else begin
+                upper = oldest_unreported[7:3];
+            end
+            if (grant[b]) begin
+                road_word = road_word | {2'b01, 6'd0, upper, tag, 3'(b), selected[b][12:0]};
+            end
+        end
+    end
+
+    // DROP REPORTS
+
+    logic [BANKS-1:0] reported [TAGS];
+    logic [13:0]      dropped [TAGS][BANKS];
+
+    for (genvar t = 0; t < TAGS; t++) begin : gen_report_tag
+        for (genvar b = 0; b < BANKS; b++) begin : gen_report_bank
+            logic report_write;
+            logic report_clock;
+
+            assign report_write = bank_drop_valid[b] && bank_drop_tag[3 * b +: 3] == t;
+
+            pr_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (report_write),
+                .scan_en   (scan_en),
+                .gated_clk (report_clock)
+            );
+
+            logic [13:0] stored;
+
+            always_ff @(posedge report_clock) begin
+                stored <= bank_drop_count[14 * b +: 14];
+            end
+
+            assign dropped[t][b] = stored;
+        end
+    end
+
+    logic        report_ready;
+    logic [14:0] pair_sum [BANKS / 2];
+
+    assign report_ready = reported[oldest_unreported[2:0]] == 8'hFF;
+
+    always_comb begin
+        for (int k = 0; k < BANKS / 2; k++) begin
+            pair_sum[k] = {1'b0, dropped[oldest_unreported[2:0]][2 * k]}
+                        + {1'b0, dropped[oldest_unreported[2:0]][2 * k + 1]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            for (int t = 0; t < TAGS; t++) begin
+                reported[t] <= 8'd0;
+            end
+        end else begin
+            for (int t = 0; t < TAGS; t++) begin
+                for (int b = 0; b < BANKS; b++) begin
+                    if (bank_drop_valid[b] && bank_drop_tag[3 * b +: 3] == 3'(t)) begin
+                        reported[t][b] <= 1'b1;
+                    end else if (report_ready && oldest_unreported[2:0] == 3'(t)) begin
+                        reported[t][b] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // PURGE
+
+    logic [7:0]  purge_event;
+    logic [14:0] purge_pair_sum [BANKS / 2];
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            purge_active <= 1'b0;
+            oldest_unreported <= 8'd0;
+        end else begin
+            purge_active <= report_ready;
+            oldest_unreported <= oldest_unreported + {7'd0, report_ready};
+        end
+    end
+
+    // The tag compare is made a cycle early against the event about to be
+    // purged, for stored entries and for the road being written.
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < BANKS; b++) begin
+            for (int i = 0; i < DEPTH; i++) begin
+                if (bank_road_valid[b] && write_position[b][i]) begin
+                    purge_match[b][i] <= bank_road_tag[3 * b +: 3] == oldest_unreported[2:0];
+                end else begin
+                    purge_match[b][i] <= entry[b][i][15:13] == oldest_unreported[2:0];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        purge_event <= oldest_unreported;
+        purge_pair_sum <= pair_sum;
+    end
+
+    // PURGED ROAD COUNT
+
+    // Counting, adding up and adding to the drop counts take a cycle each.
+    logic [2:0] bank_purged [BANKS];
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            bank_purged[b] = 3'd0;
+            for (int i = 0; i < DEPTH; i++) begin
+                bank_purged[b] = bank_purged[b] + {2'b00, live[b][i] && purge_match[b][i]};
+            end
+        end
+    end
+
+    logic        count_valid;
+    logic [7:0]  count_event;
+    logic [16:0] count_bank_sum;
+    logic [2:0]  count_purged [BANKS];
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            count_valid <= 1'b0;
+        end else begin
+            count_valid <= purge_active;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        count_event <= purge_event;
+        count_bank_sum <= {2'b00, purge_pair_sum[0]}
+                        + {2'b00, purge_pair_sum[1]}
+                        + {2'b00, purge_pair_sum[2]}
+                        + {2'b00, purge_pair_sum[3]};
+        count_purged <= bank_purged;
+    end
+
+    // END OF EVENT
+
+    logic [3:0] purged_pair [BANKS / 2];
+    logic [5:0] purged_total;
+
+    always_comb begin
+        for (int k = 0; k < BANKS / 2; k++) begin
+            purged_pair[k] = {1'b0, count_purged[2 * k]} + {1'b0, count_purged[2 * k + 1]};
+        end
+        purged_total = {2'b00, purged_pair[0]}
+                     + {2'b00, purged_pair[1]}
+                     + {2'b00, purged_pair[2]}
+                     + {2'b00, purged_pair[3]};
+    end
+
+    logic        sum_valid;
+    logic [7:0]  sum_event;
+    logic [16:0] sum_bank;
+    logic [5:0]  sum_purged;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= count_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sum_event <= count_event;
+        sum_bank <= count_bank_sum;
+        sum_purged <= purged_total;
+    end
+
+    logic [17:0] total;
+    logic [7:0]  eoe_event;
+    logic [15:0] eoe_dropped;
+
+    assign total = {1'b0, sum_bank} + {12'd0, sum_purged};
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            eoe_valid <= 1'b0;
+        end else begin
+            eoe_valid <= sum_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        eoe_event <= sum_event;
+        eoe_dropped <= total[17:16] != 2'd0 ? 16'hFFFF : total[15:0];
+    end
+
+    // LANE
+
+    logic        arbiter_valid;
+    logic [31:0] arbiter_data;
+    logic        transport_valid;
+    logic [31:0] transport_data;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            arbiter_valid <= 1'b0;
+            transport_valid <= 1'b0;
+            road_valid <= 1'b0;
+        end else begin
+            arbiter_valid <= eoe_valid | (grant != 8'd0);
+            transport_valid <= arbiter_valid;
+            road_valid <= transport_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (eoe_valid) begin
+            arbiter_data <= {2'b10, 6'd0, eoe_event, eoe_dropped};
+        end else begin
+            arbiter_data <= road_word;
+        end
+        transport_data <= arbiter_data;
+        road_data <= transport_data;
+    end
+
+    // EMPTY STATUS
+
+    assign merge_empty = empty == 8'hFF
+                      && bank_road_valid == 8'd0
+                      && bank_drop_valid == 8'd0
+                      && !purge_active
+                      && !count_valid
+                      && !sum_valid
+                      && !eoe_valid
+                      && !arbiter_valid
+                      && !transport_valid
+                      && !road_valid;
+
+endmodule
