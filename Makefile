@@ -1,0 +1,128 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+export THREADS
+BANK_DIR ?= build/pr_bank
+export BANK_DIR
+
+# The platform sets its own list after the design's, so the flow's list goes on make's command
+# line. DFFHQx4 has no scan twin. Synthesis maps no SLVT cell at all, and timing repair swaps
+# to SLVT only where a path needs it, which keeps SLVT below a quarter of the cells.
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE = $(BANK_DONT_USE) *_ASAP7_75t_SL
+export BANK_DONT_USE
+
+ORFS_BANK = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/pr_bank/config.mk \
+	WORK_HOME=$(abspath $(BANK_DIR))/synth NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(ORFS_ARGS)
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+
+BANK_RTL ?= $(wildcard rtl/pr_bank*.sv) rtl/pr_sram_index.sv rtl/pr_sram_bitmap.sv rtl/pr_clock_gate.sv
+BANK_SETTINGS = flow/pr_bank/settings.tcl flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/scripts/supply_check.tcl
+BANK_SDC = constraints/pr_bank_func.sdc constraints/pr_bank_shift.sdc
+
+.PHONY: all
+all: place-pr_bank
+
+# CONTENT STAMPS
+
+# A stage runs again only when the hash of its inputs changes. The inputs are its scripts,
+# the settings, the constraints and the stamp of the stage before it. File dates play no part.
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+define stage
+	@mkdir -p $(BANK_DIR)/logs
+	@cat $(2) | sha256sum | cut -d' ' -f1 > $(BANK_DIR)/$(1).inputs
+	@if cmp -s $(BANK_DIR)/$(1).inputs $(BANK_DIR)/$(1).stamp && [ -e $(3) ]; then \
+	    echo "$(1): inputs unchanged"; \
+	    rm $(BANK_DIR)/$(1).inputs; \
+	else \
+	    echo "$(1): running"; \
+	    rm -f $(BANK_DIR)/$(1).stamp; \
+	    start=$$SECONDS; \
+	    ( $(4) ) > $(BANK_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(BANK_DIR)/logs/$(1).log; exit 1; }; \
+	    echo "$(1): done in $$((SECONDS - start)) s"; \
+	    mv $(BANK_DIR)/$(1).inputs $(BANK_DIR)/$(1).stamp; \
+	fi
+endef
+
+# PARTITION PR_BANK
+
+.PHONY: synth-pr_bank
+synth-pr_bank:
+	$(call stage,1_synth,$(BANK_RTL) flow/pr_bank/config.mk constraints/pr_bank_func.sdc <(echo "$(SYNTH_DONT_USE)"),$(BANK_DIR)/1_synth.v,\
+	    $(ORFS_BANK) clean_synth && $(ORFS_BANK) synth && \
+	    cp $$($(ORFS_BANK) -s print-RESULTS_DIR | cut -d' ' -f2)/1_2_yosys.v $(BANK_DIR)/1_synth.v && \
+	    $(ORFS_BANK) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS \
+	        print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-TAP_CELL_NAME print-TIELO_CELL_AND_PORT print-TIEHI_CELL_AND_PORT print-PLATFORM_DIR \
+	        | sed -E 's/^([A-Z_]+): *(.*)$$/set \1 {\2}/' > $(BANK_DIR)/platform.tcl)
+
+.PHONY: floorplan-pr_bank
+floorplan-pr_bank: synth-pr_bank
+	$(call stage,2_1_floorplan,$(BANK_DIR)/1_synth.stamp flow/scripts/floorplan.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/2_1_floorplan.odb,$(OPENROAD) flow/scripts/floorplan.tcl)
+
+.PHONY: tapcell-pr_bank
+tapcell-pr_bank: floorplan-pr_bank
+	$(call stage,2_2_tapcell,$(BANK_DIR)/2_1_floorplan.stamp flow/scripts/tapcell.tcl $(BANK_SETTINGS),\
+	    $(BANK_DIR)/2_2_tapcell.odb,$(OPENROAD) flow/scripts/tapcell.tcl)
+
+.PHONY: pdn-pr_bank
+pdn-pr_bank: tapcell-pr_bank
+	$(call stage,2_3_pdn,$(BANK_DIR)/2_2_tapcell.stamp flow/scripts/pdn.tcl $(BANK_SETTINGS),\
+	    $(BANK_DIR)/2_3_pdn.odb,$(OPENROAD) flow/scripts/pdn.tcl)
+
+.PHONY: scan-pr_bank
+scan-pr_bank: pdn-pr_bank
+	$(call stage,2_4_scan,$(BANK_DIR)/2_3_pdn.stamp flow/scripts/scan_replace.tcl $(BANK_SETTINGS),\
+	    $(BANK_DIR)/2_4_scan.odb,$(OPENROAD) flow/scripts/scan_replace.tcl)
+
+.PHONY: global-place-pr_bank
+global-place-pr_bank: scan-pr_bank
+	$(call stage,3_global_place,$(BANK_DIR)/2_4_scan.stamp flow/scripts/global_place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/3_global_place.odb,$(OPENROAD) flow/scripts/global_place.tcl)
+
+.PHONY: place-pr_bank
+place-pr_bank: global-place-pr_bank
+	$(call stage,3_place,$(BANK_DIR)/3_global_place.stamp flow/scripts/place.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/3_place.odb,$(OPENROAD) flow/scripts/place.tcl)
+
+.PHONY: report-pr_bank
+report-pr_bank: place-pr_bank
+	$(call stage,3_report_func,$(BANK_DIR)/3_place.stamp flow/scripts/report.tcl $(BANK_SETTINGS) $(BANK_SDC),\
+	    $(BANK_DIR)/reports/func.txt,MODE=func $(OPENROAD) flow/scripts/report.tcl)
+	$(call stage,3_report_shift,$(BANK_DIR)/3_place.stamp flow/scripts/report.tcl $(BANK_SETTINGS) $(BANK_SDC),\
+	    $(BANK_DIR)/reports/shift.txt,MODE=shift $(OPENROAD) flow/scripts/report.tcl)
+	$(call stage,3_image,$(BANK_DIR)/3_place.stamp flow/scripts/image.py,\
+	    $(BANK_DIR)/pr_bank_place.png,klayout -zz -r flow/scripts/image.py)
+
+.PHONY: abstract-pr_bank
+abstract-pr_bank: place-pr_bank
+	$(call stage,abstract_slow,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/pr_bank_slow.lib,CORNERS=slow $(OPENROAD) flow/scripts/abstract.tcl)
+	$(call stage,abstract_typical,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/pr_bank_typical.lib,CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl)
+	$(call stage,abstract_fast,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/pr_bank_fast.lib,CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl)
+
+# FLOORPLAN CHECK
+
+# The check must pass on the database that CI places, and must fail on a copy of it with one
+# macro rotated.
+CHECK_DB ?= $(BANK_DIR)/3_global_place.odb
+
+.PHONY: check-floorplan
+check-floorplan: global-place-pr_bank
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) ROTATED_DB=$(BANK_DIR)/rotated_macro.odb $(OPENROAD) tests/cases/rotated_macro.tcl
+	! CHECK_DB=$(BANK_DIR)/rotated_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BANK_DIR)/logs/check_rotated.log 2>&1
+	grep "FAIL macro .* has orientation R180" $(BANK_DIR)/logs/check_rotated.log
+
+# TOP LEVEL
+
+-include flow/pr_engine/stages.mk
+
+.PHONY: clean-pr_bank
+clean-pr_bank:
+	rm -rf $(BANK_DIR)

@@ -1,0 +1,72 @@
+# CLOCKS
+
+# Both clock ports run the shift clock, and every crossing between them is timed as an
+# ordinary synchronous path.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axi_aclk -period 10000 [get_ports axi_aclk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+
+# Shift mode: every scan flop takes SI, and the SRAM wrappers hold every enable low.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+
+# The chip drives every input from a register or repeater next to the pin, and every output
+# feeds one register or repeater within about 15 um.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+
+# Budgets count from the mean clock arrival at the registers of each clock. The functional
+# budgets are kept outside the scan ports, which leaves wide setup margin at the shift clock.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_aclk]
+
+# Hits, from the deserializers next to the west edge
+set_input_delay {*}$core_outside -max 400 [get_ports hit_*]
+set_input_delay {*}$core_outside -min 0 [get_ports hit_*]
+
+# Roads, to the serializers at the far east edge of the chip
+set_output_delay {*}$core_outside -max 440 [get_ports road_*]
+set_output_delay {*}$core_outside -min 0 [get_ports road_*]
+
+# AXI4-Lite
+set_input_delay {*}$axi_outside -max 800 [get_ports s_axi_* -filter "direction == input"]
+set_input_delay {*}$axi_outside -min 0 [get_ports s_axi_* -filter "direction == input"]
+set_output_delay {*}$axi_outside -max 800 [get_ports s_axi_* -filter "direction == output"]
+set_output_delay {*}$axi_outside -min 0 [get_ports s_axi_* -filter "direction == output"]
+
+# Resets. rst_n comes from the chip's reset logic in clk and takes the hit budget, which leaves
+# about 460 ps for the 173 um from the north pins to its first register at the spine.
+# axi_aresetn arrives with the AXI signals and takes their budget.
+set_input_delay {*}$core_outside -max 400 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$axi_outside -max 800 [get_ports axi_aresetn]
+set_input_delay {*}$axi_outside -min 0 [get_ports axi_aresetn]
+
+# Scan chains. The tester's own timing takes 4 ns of the 10 ns shift period each way.
+set core_scan_in [get_ports -regexp {scan_in\[([0-9]|1[0-5])\]}]
+set core_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-5])\]}]
+set_input_delay {*}$core_outside -max 4000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 4000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+# Chain 16 holds the axi_aclk flops.
+set_input_delay {*}$axi_outside -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$axi_outside -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[16]}]

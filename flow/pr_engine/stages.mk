@@ -1,0 +1,108 @@
+SHELL = /bin/bash
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+ENGINE_CPUS ?= 0-$(shell expr $(THREADS) - 1)
+ENGINE_DIR ?= build/pr_engine
+BANK_VIEWS ?= $(abspath $(or $(BANK_DIR),build/pr_bank))
+
+export FLOW_HOME
+export ENGINE_DIR
+export ENGINE_BUILD = $(abspath $(ENGINE_DIR))
+export ENGINE_VARS = $(ENGINE_BUILD)/synth/objects/asap7/pr_engine/base/vars.tcl
+
+# DFFHQx4 has no scan twin. The platform sets its own list after the design's, so this one
+# goes on make's command line. Synthesis maps no SLVT, which is kept for timing repair, as in
+# the partition.
+ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ENGINE_SYNTH_DONT_USE = $(ENGINE_DONT_USE) *_ASAP7_75t_SL
+export ENGINE_DONT_USE
+
+ORFS_ENGINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/pr_engine/config.mk \
+	WORK_HOME=$(ENGINE_BUILD)/synth NUM_CORES=$(THREADS) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
+	DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)"
+OPENROAD_ENGINE = taskset -c $(ENGINE_CPUS) openroad -no_init -exit -threads $(THREADS)
+
+ENGINE_RTL = $(shell $(ORFS_ENGINE) -s print-VERILOG_FILES | cut -d' ' -f2-)
+ENGINE_SDC ?= constraints/pr_engine_func.sdc
+export ENGINE_SDC
+ENGINE_SETUP = flow/scripts/top_setup.tcl $(ENGINE_SDC)
+
+# A stage runs again only when the hash of its inputs changes: its script, the constraints and
+# the stamp of the stage before it. File dates play no part.
+# $(call engine_stage,NAME,INPUTS,OUTPUT,COMMAND)
+define engine_stage
+	@mkdir -p $(ENGINE_DIR)/logs
+	@cat $(2) | sha256sum | cut -d' ' -f1 > $(ENGINE_DIR)/$(1).inputs
+	@if cmp -s $(ENGINE_DIR)/$(1).inputs $(ENGINE_DIR)/$(1).stamp && [ -e $(3) ]; then \
+	    echo "pr_engine $(1): inputs unchanged"; \
+	    rm $(ENGINE_DIR)/$(1).inputs; \
+	else \
+	    echo "pr_engine $(1): running"; \
+	    rm -f $(ENGINE_DIR)/$(1).stamp; \
+	    start=$$SECONDS; \
+	    ( $(4) ) > $(ENGINE_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(ENGINE_DIR)/logs/$(1).log; exit 1; }; \
+	    echo "pr_engine $(1): done in $$((SECONDS - start)) s"; \
+	    mv $(ENGINE_DIR)/$(1).inputs $(ENGINE_DIR)/$(1).stamp; \
+	fi
+endef
+
+# TOP LEVEL PR_ENGINE
+
+# Inside the project Makefile the partition's abstract is built first.
+ifdef BANK_DIR
+synth-pr_engine: abstract-pr_bank
+endif
+
+.PHONY: synth-pr_engine
+synth-pr_engine:
+	$(call engine_stage,synth,$(ENGINE_RTL) flow/pr_engine/config.mk $(ENGINE_SDC) $(BANK_VIEWS)/pr_bank.lef $(BANK_VIEWS)/pr_bank_slow.lib <(echo "$(ENGINE_SYNTH_DONT_USE)"),\
+	    $(ENGINE_DIR)/synth.v,\
+	    $(ORFS_ENGINE) clean_synth && taskset -c $(ENGINE_CPUS) $(ORFS_ENGINE) synth vars && \
+	    cp $$($(ORFS_ENGINE) -s print-RESULTS_DIR | cut -d' ' -f2)/1_2_yosys.v $(ENGINE_DIR)/synth.v)
+
+.PHONY: floorplan-pr_engine
+floorplan-pr_engine: synth-pr_engine
+	$(call engine_stage,floorplan,$(ENGINE_DIR)/synth.stamp flow/scripts/top_floorplan.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/floorplan.odb,$(OPENROAD_ENGINE) flow/scripts/top_floorplan.tcl)
+
+.PHONY: tap-pr_engine
+tap-pr_engine: floorplan-pr_engine
+	$(call engine_stage,tap,$(ENGINE_DIR)/floorplan.stamp flow/scripts/top_tap.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/tap.odb,$(OPENROAD_ENGINE) flow/scripts/top_tap.tcl)
+
+.PHONY: pdn-pr_engine
+pdn-pr_engine: tap-pr_engine
+	$(call engine_stage,pdn,$(ENGINE_DIR)/tap.stamp flow/scripts/top_pdn.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/pdn.odb,$(OPENROAD_ENGINE) flow/scripts/top_pdn.tcl)
+
+.PHONY: global-place-pr_engine
+global-place-pr_engine: pdn-pr_engine
+	$(call engine_stage,place_global,$(ENGINE_DIR)/pdn.stamp flow/scripts/top_place.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/place_global.odb,$(OPENROAD_ENGINE) flow/scripts/top_place.tcl)
+
+.PHONY: scan-pr_engine
+scan-pr_engine: global-place-pr_engine
+	$(call engine_stage,scan,$(ENGINE_DIR)/place_global.stamp flow/scripts/top_scan.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/scan.odb,$(OPENROAD_ENGINE) flow/scripts/top_scan.tcl)
+
+.PHONY: repair-pr_engine
+repair-pr_engine: scan-pr_engine
+	$(call engine_stage,repair,$(ENGINE_DIR)/scan.stamp flow/scripts/top_repair.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/repair.odb,$(OPENROAD_ENGINE) flow/scripts/top_repair.tcl)
+
+.PHONY: place-pr_engine
+place-pr_engine: repair-pr_engine
+	$(call engine_stage,placed,$(ENGINE_DIR)/repair.stamp flow/scripts/top_detail.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/placed.odb,$(OPENROAD_ENGINE) flow/scripts/top_detail.tcl)
+
+.PHONY: report-pr_engine
+report-pr_engine: place-pr_engine
+	$(call engine_stage,report,$(ENGINE_DIR)/placed.stamp flow/scripts/top_report.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/reports/placed.txt,$(OPENROAD_ENGINE) flow/scripts/top_report.tcl)
+	$(call engine_stage,image,$(ENGINE_DIR)/placed.stamp flow/scripts/top_image.py,\
+	    $(ENGINE_DIR)/pr_engine_placed.png,klayout -zz -r flow/scripts/top_image.py)
+
+.PHONY: clean-pr_engine
+clean-pr_engine:
+	rm -rf $(ENGINE_DIR)
