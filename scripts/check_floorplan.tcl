@@ -164,7 +164,9 @@ for {set k 0} {$k < $columns} {incr k} {
 # PINS
 
 set tech [[ord::get_db] getTech]
-set limits [read [open signoff/pr_bank.limits.toml]]
+set file [open signoff/pr_bank.limits.toml]
+set limits [read $file]
+close $file
 if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> top_layer]} {
     fail "signoff/pr_bank.limits.toml gives no routing top layer"
     set top_layer $max_routing_layer

@@ -7,11 +7,11 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 proc worst_slack {args} {
-  set paths [find_timing_paths -path_delay max {*}$args]
-  if {[llength $paths] == 0} {
+  set slacks [lmap path [find_timing_paths -path_delay max {*}$args] {get_property $path slack}]
+  if {[llength $slacks] == 0} {
     error "no timed path for $args"
   }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
 }
 
 proc cells_matching {patterns} {

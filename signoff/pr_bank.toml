@@ -1,0 +1,31 @@
+include = "signoff/pr_bank.limits.toml"
+design = "designs/pr_bank.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[files]
+synth = "build/pr_bank/1_synth.v"
+odb = "build/pr_bank/3_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pr_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pr_bank_shift.sdc"]
+
+# Partition budgets: the top takes 500 ps of the cycle on each side of the
+# pins, and every port is registered within 15 um inside the partition.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
