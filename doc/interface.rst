@@ -318,9 +318,11 @@ Responses
 
 Requests that meet:
 
-* A write address and its data are accepted together, in the ``axi_aclk``
-  cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1. One write
-  and one read can be outstanding.
+* A write address and its data are accepted together. ``s_axi_awready`` and
+  ``s_axi_wready`` rise in the ``axi_aclk`` cycle after both
+  ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, and ``s_axi_arready`` in the
+  cycle after ``s_axi_arvalid`` is 1, when the slave is free. One write and
+  one read can be outstanding.
 * When a write and a read are both waiting for the core in the same cycle, the
   write goes first, so a read of the same address returns the new value.
 * A write to ``CTRL`` that sets ``run`` ends idle. An index access after it
