@@ -58,8 +58,8 @@ set_input_delay {*}$axi_outside -max 800 [get_ports axi_aresetn]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_aresetn]
 
 # Scan chains. The tester's own timing takes 4 ns of the 10 ns shift period each way.
-set core_scan_in [get_ports -regexp {scan_in\[([0-9]|1[0-5])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-5])\]}]
+set core_scan_in [get_ports [lmap j {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format {scan_in[%d]} $j}]]
+set core_scan_out [get_ports [lmap j {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format {scan_out[%d]} $j}]]
 set_input_delay {*}$core_outside -max 4000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 4000 $core_scan_out

@@ -8,3 +8,75 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "pr_bank"
+lef = "build/pr_bank/pr_bank.lef"
+lib = { slow = "build/pr_bank/pr_bank_slow.lib", typical = "build/pr_bank/pr_bank_typical.lib", fast = "build/pr_bank/pr_bank_fast.lib" }
+
+[files]
+synth = "build/pr_engine/synth.v"
+odb = "build/pr_engine/placed.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pr_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pr_engine_shift.sdc"]
+
+# The core reset comes from the chip's reset logic in clk and takes the hit
+# budget. axi_aresetn arrives with the AXI signals and takes theirs.
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["axi_aresetn"]
+input_ns = [0.0, 0.8]
+
+# Scan ports carry data only in shift mode, where the tester takes 4 ns of
+# the 10 ns period each way. In functional mode they take the hit and road
+# budgets, and chain 16 the AXI budget.
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.44]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = ["hit_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["road_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Every input is driven by a register or repeater next to the pin, and every
+# output feeds one within about 15 um.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

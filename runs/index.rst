@@ -1,0 +1,158 @@
+Runs
+====
+
+Every run below was made on this repository's flow at 8 threads. Timing is at
+SS (0.63 V, 100 C) with 5% derates and 25/8 ps uncertainty, ideal clocks and
+placement parasitics, because no level has a clock tree yet. Figures that rest
+on the SRAMs' typical-only views are estimates. Overflow is from a global route
+made for the report only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - cells
+     - area um2
+     - record
+   * - bank R1
+     - pr_bank
+     - placed
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - 23,854
+     - 16,284
+     - :doc:`bank_place`
+   * - bank R2
+     - pr_bank
+     - placed
+     - +10.0
+     - 0
+     - +11.7
+     - not run
+     - not run
+     - 23,845 (synth)
+     - 16,289 (synth)
+     - :doc:`bank_place`
+   * - bank R3
+     - pr_bank
+     - placed
+     - +47.9
+     - 0
+     - +11.7
+     - not run
+     - not run
+     - not kept
+     - not kept
+     - :doc:`bank_place`
+   * - bank R4/R5
+     - pr_bank
+     - placed
+     - +50.1
+     - 0
+     - +11.7
+     - not run
+     - not run
+     - 23,915
+     - 54.4% util
+     - :doc:`bank_place`
+   * - top 1
+     - pr_engine
+     - placed
+     - -245.1
+     - -24,042
+     - +40.4
+     - not run
+     - not run
+     - 11,541
+     - 79% util
+     - :doc:`top_place`
+   * - top 3
+     - pr_engine
+     - placed
+     - -90.3
+     - -1,700.8
+     - +40.4
+     - 0
+     - not run
+     - 11,607
+     - 79% util
+     - :doc:`top_place`
+   * - top 5
+     - pr_engine
+     - placed
+     - -21.5
+     - -296.3
+     - +40.2
+     - 0
+     - not run
+     - 11,106
+     - 79% util
+     - :doc:`top_place`
+   * - top 6
+     - pr_engine
+     - placed
+     - -68.1
+     - -414.1
+     - +40.3
+     - 0
+     - not run
+     - 11,028
+     - 79% util
+     - :doc:`top_place`
+   * - top 8
+     - pr_engine
+     - placed
+     - -1.9
+     - -3.8
+     - +40.2
+     - 0
+     - not run
+     - 10,897
+     - 79% util
+     - :doc:`top_place`
+   * - slots 7
+     - pr_bank
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 21,451
+     - not kept
+     - :doc:`bank_first_synth`
+   * - ECO trial
+     - pr_bank
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 25,784
+     - not kept
+     - :doc:`eco_trial_synth`
+
+Top utilization counts the partitions as placed blocks. The top's own cells use
+about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
+
+Records
+-------
+
+.. toctree::
+
+   bank_first_synth
+   bank_place
+   top_place
+   eco_trial_synth
+   loop_slack
