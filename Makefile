@@ -126,3 +126,9 @@ check-floorplan: global-place-pr_bank
 .PHONY: clean-pr_bank
 clean-pr_bank:
 	rm -rf $(BANK_DIR)
+
+# LANDING CHECKS
+
+.PHONY: check
+check:
+	scripts/check.sh

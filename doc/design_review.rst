@@ -116,10 +116,10 @@ Findings
      - Read literally, the ECO needs about three gates per pattern, 192 per
        bank, against a limit of 150 added cells.
      - minor
-     - The ECO rule is fixed in Specification. Each slot keeps at least 24
-       spare gates and a local density under 65%, and the patched RTL is
-       synthesized early to count its cells.
-     - the cell count in runs/eco_trial_synth.rst (to be recorded)
+     - The ECO rule is fixed in Specification. The trial synthesis found 10
+       to 12 gates per pattern, so each slot keeps about 100 spare gates and a
+       local density under 65%. Open until the ECO is made.
+     - the trial synthesis in runs/eco_trial_synth.rst
    * - R12
      - The centre channel carries no logic, so the AXI, scan and reset ports
        cannot be registered at their pins on the north edge. Their registers

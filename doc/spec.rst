@@ -720,16 +720,18 @@ The base design reads bit 4 as 0 and does not store it. We deliver both
 revisions, and the base revision ships without the change.
 
 The change rewrites the firing logic of each slot between the bitmap macros.
-It costs about three gates per pattern, which is 192 per bank (8 slots x 8
-patterns x 3) against 150 added cells. Each slot region is therefore prepared
-from the first placement:
+The plan estimated three gates per pattern. The trial synthesis showed that
+the literal rule needs a four-bit "greater than" compare with the quorum for
+every pattern beside the existing equality, about 10 to 12 gates per pattern
+and 640 to 770 per bank, against 150 added cells. Each slot region is
+therefore prepared from the first placement:
 
 * The local density stays under 65%.
-* At least 24 spare gates per slot (192 per bank) of the kinds the patched
-  netlist needs are placed between the bitmap macros after global placement,
-  with inputs tied.
-* The patched RTL is synthesized during the trial netlist work to count its
-  cells and choose the spare mix.
+* About 100 spare gates per slot (NAND2, NOR2, AOI21, OAI21, XNOR2 and INV in
+  about equal numbers) are placed between the bitmap macros after global
+  placement, with inputs tied, so that the patch mostly reconnects them.
+* The patched RTL (``eco/quorum_layer01.patch``) is synthesized with the trial
+  netlist to count its cells and choose the spare mix.
 
 The new spare-bit flop joins an existing clock leaf and scan chain near the
 quorum register. The floorplan, macros, pins, clock tree and top are frozen
@@ -744,16 +746,47 @@ the sustained workload and on an event-boundary run, are committed as expected
 outputs together with their generator. Each later revision must match them
 cycle for cycle, and its run record gives the slack of both loops.
 
-Set after the first synthesis
------------------------------
+Measured at the first synthesis
+-------------------------------
 
-These figures are measured after the first synthesis: see runs/.
+The first synthesis of the complete RTL (runs/, first synthesis of pr_bank)
+gave the figures below. They replace the estimates above where they differ.
 
-* the choice of ``SLOTS`` and the partition cell count it gives
-* the top cell count
-* the average cell area behind the partition size above
-* the scan chain lengths at both levels
-* the cell count of the patched ECO netlist and the spare-gate mix
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - estimate
+     - measured
+   * - partition cells, ``SLOTS`` = 8
+     - 21,000
+     - 23,845 (22,025 without buffers and ties)
+   * - partition cells, ``SLOTS`` = 7
+     -
+     - 21,451 (19,680 without buffers and ties)
+   * - partition standard-cell area
+     - about 3,400 um2
+     - about 2,806 um2 (average 0.118 um2 a cell)
+   * - partition flops and clock gates
+     -
+     - 3,648 and 19
+   * - top cells of its own (placed, logic only)
+     - 15,000
+     - 10,897
+   * - partition scan chains
+     -
+     - 4 chains of 912 flops
+
+We keep ``SLOTS`` = 8. It is nearer 21,000 when buffers and ties are left
+aside, as the sign-off size check counts, and it is the only value that keeps
+8,192 patterns per bank, 512 candidate patterns per hit and 128 SRAMs. The
+partition outline did not need to change, because the smaller cell area makes
+up for the larger count (53% at the floorplan on 192 x 168 um).
+
+The trial synthesis of the quorum bit 4 change shows that the literal rule
+needs about 10 to 12 gates per pattern, not three. The spare gates in each slot
+region are sized from that (runs/, trial synthesis of the quorum bit 4 change).
 
 References
 ----------

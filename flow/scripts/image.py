@@ -18,3 +18,8 @@ view.load_layout(os.path.join(bank, "3_place.def"), options, True)
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.path.join(bank, "pr_bank_place.png"), 1600, 1400)
+
+# Small copy for the README
+small = os.environ.get("SMALL_IMAGE")
+if small:
+    view.save_image(small, 400, 350)
