@@ -37,19 +37,13 @@ name = ["axi_aresetn"]
 input_ns = [0.0, 0.8]
 
 # Scan ports carry data only in shift mode, where the tester takes 4 ns of
-# the 10 ns period each way. In functional mode they take the hit and road
-# budgets, and chain 16 the AXI budget.
-[[timing.port]]
-name = ["scan_in[16]", "scan_out[16]"]
-modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.8]
-
+# the 10 ns period each way. In functional mode the tester holds them still
+# and they keep a short budget.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.44]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # In shift mode the functional ports keep their functional budgets.
 [[timing.port]]

@@ -54,11 +54,12 @@ ifdef BANK_DIR
 synth-pr_engine: abstract-pr_bank
 endif
 
+# ORFS appends to its dump of variables (vars.tcl), so the old dump goes first.
 .PHONY: synth-pr_engine
 synth-pr_engine:
 	$(call engine_stage,synth,$(ENGINE_RTL) flow/pr_engine/config.mk $(ENGINE_SDC) $(BANK_VIEWS)/pr_bank.lef $(BANK_VIEWS)/pr_bank_slow.lib <(echo "$(ENGINE_SYNTH_DONT_USE)"),\
 	    $(ENGINE_DIR)/synth.v,\
-	    $(ORFS_ENGINE) clean_synth && taskset -c $(ENGINE_CPUS) $(ORFS_ENGINE) synth vars && \
+	    $(ORFS_ENGINE) clean_synth && rm -f $(ENGINE_VARS) && taskset -c $(ENGINE_CPUS) $(ORFS_ENGINE) synth vars && \
 	    cp $$($(ORFS_ENGINE) -s print-RESULTS_DIR | cut -d' ' -f2)/1_2_yosys.v $(ENGINE_DIR)/synth.v)
 
 .PHONY: floorplan-pr_engine

@@ -71,23 +71,30 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[string match {input*} [[$iterm getInst] getName]] || [string match {output*} [[$iterm getInst] getName]]} {
-      lappend port_buffers [[$iterm getInst] getName]
+    set name [[$iterm getInst] getName]
+    if {[regexp {^(input|output)\d+$} $name]} {
+      lappend port_buffers $name
     }
   }
 }
 move_into_rows
-repair_design -slew_margin 10 -cap_margin 10
-repair_tie_fanout -separation 5 [get_lib_pins */[lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]]
-repair_tie_fanout -separation 5 [get_lib_pins */[lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]]
+repair_design
+repair_tie_fanout -separation 5 [get_lib_pins */[join $::env(TIELO_CELL_AND_PORT) /]]
+repair_tie_fanout -separation 5 [get_lib_pins */[join $::env(TIEHI_CELL_AND_PORT) /]]
 move_into_rows
 read_project_sdc
 
 # SETUP AT THE SLOW CORNER
 # Buffer removal would also take out the port buffers, so they are held for it.
+# A second pass mends most of what the first leaves on the fanout trees it builds.
 set_dont_touch [get_cells $port_buffers]
 repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_pin_swap
 unset_dont_touch [get_cells $port_buffers]
+move_into_rows
+
+# Legalization lengthens a few wires, so the last electrical pass keeps a margin.
+repair_design -slew_margin 5 -cap_margin 5
 move_into_rows
 report_worst_slack -max
 report_tns

@@ -1,4 +1,8 @@
+# ORFS writes every exported make variable into its dump, ours too, so the
+# flow's own ENGINE_* settings are put back after it is read.
+set engine_settings [array get ::env ENGINE_*]
 source $::env(ENGINE_VARS)
+array set ::env $engine_settings
 source $::env(PLATFORM_TCL)
 
 # LIBERTY AT THE SLOW CORNER
