@@ -19,14 +19,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888888, "target_ns": 0.888888},
-    {"port": "axi_aclk", "period_ns": 1.777776, "target_ns": 1.777776}
+    {
+      "port": "clk",
+      "period_ns": 0.888888,
+      "target_ns": 0.888888
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 1.777776,
+      "target_ns": 1.777776
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pr_engine_tb",
-    "files": ["tb/pr_model.sv", "tb/pr_engine_tb.sv"],
+    "files": [
+      "tb/pr_model.sv",
+      "tb/pr_engine_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -42,14 +63,27 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=window",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/pr_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "pr_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pr_engine/config.mk", "sdc": ["constraints/pr_engine_func.sdc"]},
+  "flow": {
+    "config": "flow/pr_engine/config.mk",
+    "sdc": [
+      "constraints/pr_engine_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

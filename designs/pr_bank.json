@@ -53,7 +53,8 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=window",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

@@ -102,6 +102,8 @@ module pr_engine_tb;
   int last_ar_edge = 0;
   int last_aw_edge = 0;
   int last_w_edge = 0;
+  int writes_open = 0;
+  int reads_open = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -249,6 +251,16 @@ module pr_engine_tb;
     do @(negedge clk); while (!(axi_aclk && edge_count + 2 >= target));
   endtask
 
+  // A response with no request behind it
+  always @(negedge clk) begin
+    if (checking && !axi_aclk) begin
+      if (s_axi_bvalid && writes_open == 0)
+        fail("write response with no write outstanding");
+      if (s_axi_rvalid && reads_open == 0)
+        fail("read response with no read outstanding");
+    end
+  end
+
   task automatic axi_write(input logic [18:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, input bit aligned = 1'b0);
     bit address_taken;
@@ -257,6 +269,7 @@ module pr_engine_tb;
 
     if (!aligned)
       axi_after_edge();
+    writes_open++;
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = address;
     s_axi_wvalid = 1'b1;
@@ -297,6 +310,7 @@ module pr_engine_tb;
     response = s_axi_bresp;
     axi_after_edge();
     s_axi_bready = 1'b0;
+    writes_open--;
   endtask
 
   task automatic axi_read(input logic [18:0] address, output logic [1:0] response, output logic [31:0] data,
@@ -306,6 +320,7 @@ module pr_engine_tb;
 
     if (!aligned)
       axi_after_edge();
+    reads_open++;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
     s_axi_rready = 1'b1;
@@ -338,6 +353,7 @@ module pr_engine_tb;
     data = s_axi_rdata;
     axi_after_edge();
     s_axi_rready = 1'b0;
+    reads_open--;
   endtask
 
   // CHECKED ACCESSES
@@ -812,6 +828,31 @@ module pr_engine_tb;
     queue_close_hit(THREE_ROADS, 1'b1);
     queue_gap(120);
 
+    // Delays of 1 and 0 given to events behind open ones: they close in order after them
+    set_close_delay(64);
+    queue_close_hit(ONE_ROAD, 1'b1);
+    void'(queue_hit(16'h0900, 0, 1'b1));
+    set_close_delay(1);
+    queue_close_hit(THREE_ROADS, 1'b1);
+    set_close_delay(0);
+    void'(queue_hit(16'h0900, 1, 1'b1));
+    queue_gap(150);
+    set_close_delay(64);
+    queue_close_hit(ONE_ROAD, 1'b1);
+    set_close_delay(1);
+    void'(queue_hit(16'h0900, 2, 1'b1));
+    queue_gap(150);
+
+    // An event ending with a delay of 1 or 0 on the edge at which the older event closes
+    for (int delay = 1; delay >= 0; delay--) begin
+      int end_edge;
+      set_close_delay(64);
+      end_edge = queue_hit(16'h0020, ONE_ROAD, 1'b1);
+      set_close_delay(delay);
+      queue_hit_at(end_edge + 64, 16'h0900, 3, 1'b1);
+      queue_gap(100);
+    end
+
     // Forced closes at the reset delay, after four events of one dropped hit
     set_close_delay(64);
     queue_close_hit(SIXTEEN_ROADS, 1'b1);
@@ -858,6 +899,7 @@ module pr_engine_tb;
     logic [127:0] wide;
     logic [127:0] half;
     logic [127:0] other;
+    logic [127:0] spread;
     int hit_edge;
 
     for (int k = 0; k < SLOTS; k++) begin
@@ -865,11 +907,14 @@ module pr_engine_tb;
       half[16 * k +: 16] = index_field(8'h0F, 7'(20 + k));
       other[16 * k +: 16] = (k < 4) ? index_field(8'hFF, 7'd30) : 16'h0;
     end
-    set_quorum(2, 1);
-    set_quorum(6, 1);
+    for (int k = 0; k < SLOTS; k++)
+      spread[16 * k +: 16] = index_field(8'(1 << k), 7'(50 + k));
+    set_all_quorums(1);
     load_for_bank(0, 'h30, 2, wide);
     load_for_bank(1, 'h30, 2, half);
     load_for_bank(2, 'h30, 6, other);
+    for (int b = 0; b < BANKS; b++)
+      load_word(b, 3, 'h30, spread);
     write_check(ADDR_CLOSE_DELAY, 32'd200);
     start_engine();
 
@@ -884,6 +929,15 @@ module pr_engine_tb;
 
     hit_edge = queue_hit(16'h0030, 2, 1'b1);
     watch_burst(32, hit_edge);
+    wait_events_finished();
+
+    // Every slot of every bank at once, three events running, so each slot
+    // queue uses more than its first entry. The lane needs about 200 cycles.
+    write_check(ADDR_CLOSE_DELAY, 32'd400);
+    for (int e = 0; e < 3; e++) begin
+      void'(queue_hit(16'h0030, 3, 1'b1));
+      queue_gap(2);
+    end
 
     stop_engine();
     check_counters();
@@ -942,10 +996,25 @@ module pr_engine_tb;
     wait_cycles(8);
   endtask
 
+  // The same for a write of QUORUM[6].
+  task automatic write_with_reset(int distance, int cycles, output logic [1:0] response);
+    last_w_edge = 0;
+    fork
+      axi_write(addr_quorum(6), 32'd2, 4'hF, response);
+      begin
+        while (last_w_edge == 0)
+          @(negedge clk);
+        pulse_core_reset(last_w_edge + distance, cycles);
+      end
+    join
+    wait_cycles(8);
+  endtask
+
   task automatic test_reset_core();
     logic [1:0] response;
     logic [31:0] data;
     int read_cycles;
+    int write_cycles;
     int reset_edge;
     int release_edge;
     int slverr_seen = 0;
@@ -1037,6 +1106,15 @@ module pr_engine_tb;
       wait_hits_sent();
     end
 
+    // A write in flight at a core reset is answered with SLVERR
+    last_w_edge = 0;
+    write_check(addr_quorum(6), 32'd4);
+    write_cycles = edge_count - last_w_edge;
+    write_with_reset(write_cycles / 2 - 2, 4, response);
+    if (response !== SLVERR)
+      fail($sformatf("write in flight at a core reset: %s, expected SLVERR", response_name(response)));
+    read_check(addr_quorum(6));
+
     // Every distance across the read: any answer is legal but must be consistent
     for (int distance = -2; distance < read_cycles + 2; distance++) begin
       set_quorum(7, 3);
@@ -1089,6 +1167,7 @@ module pr_engine_tb;
 
     // Reset halfway through a forwarded write: it still takes effect, and its answer is lost
     axi_after_edge();
+    writes_open++;
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = addr_quorum(2);
     s_axi_wvalid = 1'b1;
@@ -1116,6 +1195,7 @@ module pr_engine_tb;
         fail("write answered before half its usual time; the reset case was not reached");
     end
     pulse_axi_reset(low_edge, 4, release_edge);
+    writes_open--;
     void'(model.write(addr_quorum(2), 32'd5, 4'hF, 1'b0));
 
     // Nothing answers until new requests come
@@ -1481,6 +1561,64 @@ module pr_engine_tb;
              model.roads_dropped);
   endtask
 
+  // RANDOM TRAFFIC
+  // One bank at a time runs at quorum 5, 4 and 3 while the others wait at 8.
+  // Every layer names the same bitmap word of a slot (a second one from
+  // layers 0 to 3), so the word is hit at every distance. Only quorum 3
+  // overloads the queues, because drops hide a wrong choice of roads. Four
+  // events are either all shorter or all longer than the close delay, so a
+  // timed close never meets a forced one.
+  task automatic test_random();
+    watchdog_edges = 24000;
+    predictable = 1'b0;
+    set_all_quorums(8);
+    for (int l = 0; l < LAYERS; l++)
+      for (int o = 0; o < (l < 4 ? 2 : 1); o++)
+        for (int b = 0; b < BANKS; b++) begin
+          logic [127:0] value = '0;
+          for (int k = 0; k < SLOTS; k++) begin
+            logic [7:0] mask = 8'(next_random());
+            int choice = random_below(16);
+            if (choice == 0)
+              value[16 * k +: 16] = bad_field(mask, 7'(k + 8 * o));
+            else if (choice < 14)
+              value[16 * k +: 16] = index_field(mask, 7'(k + 8 * o));
+          end
+          load_word(b, l, 'h33 + o, value);
+        end
+    start_engine();
+
+    for (int hot = 0; hot < BANKS; hot++) begin
+      int smallest = (hot % 2 == 0) ? 1 : 8;
+      int largest = (hot % 2 == 0) ? 20 : 40;
+      set_close_delay((hot % 2 == 0) ? 100 : 30);
+      for (int quorum = 5; quorum >= 3; quorum--) begin
+        set_quorum(hot, quorum);
+        for (int e = 0; e < 2 * quorum; e++) begin
+          int size = smallest + random_below(largest - smallest + 1);
+          for (int i = 0; i < size; i++) begin
+            int layer = random_below(LAYERS);
+            int offset = (layer < 4) ? 'h33 + random_below(2) : 'h33;
+            if (random_below(8) == 0)
+              void'(queue_hit(outside_window(layer), layer, i == size - 1));
+            else
+              void'(queue_hit(16'(offset), layer, i == size - 1));
+          end
+          queue_gap(random_below(4));
+        end
+        wait_hits_sent();
+        wait_cycles(16);
+      end
+      set_quorum(hot, 8);
+      wait_events_finished();
+    end
+
+    stop_engine();
+    check_counters();
+    $display("random: %0d roads fired, %0d sent, %0d dropped", model.roads_fired, model.roads_sent,
+             model.roads_dropped);
+  endtask
+
   // SEQUENCE
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1506,6 +1644,7 @@ module pr_engine_tb;
       "axi": test_axi();
       "window": test_window();
       "overflow": test_overflow();
+      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
