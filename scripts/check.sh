@@ -32,9 +32,9 @@ signoff_step() {
 }
 
 # FUNCTION, BOTH LEVELS, BESIDE THE FLOW
-signoff_step bank_function signoff/pr_bank.toml --only lock,design,bench,mutants --out build/check/signoff_pr_bank &
+signoff_step bank_function signoff/pr_bank.toml --only lock,design,bench,mutants -j 3 --out build/check/signoff_pr_bank &
 bank_function=$!
-signoff_step top_function signoff/pr_engine.toml --only lock,design,bench,mutants --out build/check/signoff_pr_engine &
+signoff_step top_function signoff/pr_engine.toml --only lock,design,bench,mutants -j 3 --out build/check/signoff_pr_engine &
 top_function=$!
 
 # TRACES OF THE FIRST RTL
