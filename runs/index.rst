@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run below was made on this repository's flow at 8 threads. Timing is at
-SS (0.63 V, 100 C) with 5% derates and 25/8 ps uncertainty, ideal clocks and
-placement parasitics, because no level has a clock tree yet. Figures that rest
+SS (0.63 V, 100 C) with 5% derates and 25/8 ps uncertainty. Placement runs
+have ideal clocks and placement parasitics. The partition's clock-tree and
+global-route runs have a built tree and route parasitics, with hold at FF. Figures that rest
 on the SRAMs' typical-only views are estimates. Overflow is from a global route
 made for the report only.
 
@@ -65,6 +66,17 @@ made for the report only.
      - 23,915
      - 54.4% util
      - :doc:`bank_place`
+   * - bank C16/G1
+     - pr_bank
+     - global route
+     - +10.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - not kept
+     - 17,679
+     - :doc:`bank_cts_route`
    * - top 1
      - pr_engine
      - placed
@@ -153,6 +165,7 @@ Records
 
    bank_first_synth
    bank_place
+   bank_cts_route
    top_place
    eco_trial_synth
    loop_slack
