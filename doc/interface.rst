@@ -21,8 +21,9 @@ synchronous to their own clock.
   An AXI transfer presented in the first ``axi_aclk`` cycle after the core
   leaves reset is accepted, possibly after ready has stayed low for one
   ``axi_aclk`` cycle, and completes normally. A low pulse of a single
-  cycle still holds the core in reset for two cycles, so the ``axi_aclk``
-  side sees it.
+  cycle (sampled low at edge n only) still holds the core in reset at edges
+  n+2 and n+3, so the ``axi_aclk`` side sees it, and the core works normally
+  from edge n+4.
 * ``axi_aresetn`` is registered twice by ``axi_aclk``. The AXI slave is in
   reset from the second ``axi_aclk`` edge that samples it low, and accepts a
   transfer from the second ``axi_aclk`` edge that samples it high.
@@ -188,7 +189,9 @@ Rules for the lane:
 * Every event gets exactly one end-of-event word, in event order. For each
   event, the roads sent plus the dropped count equal the roads fired.
 * A road is dropped when its slot queue is full at fire time, or when it has
-  not reached the lane when its event is closed.
+  not reached the lane when its event is closed. Each slot queue holds four
+  entries, and an entry holds the roads that one hit fired in one bitmap word.
+  A hit whose entry finds the queue full drops all of that entry's roads.
 * Without contention, a road leaves 13 cycles after its hit: a hit sampled at
   edge n gives ``road_valid`` = 1 sampled at edge n+13.
 * A burst in one bank leaves at one road per cycle once it has started.
