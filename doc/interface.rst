@@ -16,7 +16,8 @@ synchronous to their own clock.
 
 * ``rst_n`` is registered twice by ``clk``. If ``rst_n`` is first sampled low
   at edge n, the core logic is in reset at edges n+2 onwards. If it is first
-  sampled high again at edge m, the core logic works normally from edge m+2.
+  sampled high again at edge m, at least two edges later, the core logic
+  works normally from edge m+2.
   ``CTRL.run`` is 0 after a reset, so hits are ignored until it is set again.
   An AXI transfer presented in the first ``axi_aclk`` cycle after the core
   leaves reset is accepted, possibly after ready has stayed low for one
