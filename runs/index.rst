@@ -132,6 +132,17 @@ made for the report only.
      - 10,897
      - 79% util
      - :doc:`top_place`
+   * - top 11
+     - pr_engine
+     - placed
+     - -72.6
+     - -154.6
+     - +15 (FF)
+     - not run
+     - not run
+     - not kept
+     - 79% util
+     - :doc:`top_place`
    * - slots 7
      - pr_bank
      - synthesis

@@ -22,4 +22,7 @@ first RTL exists so far.
      - +0.6 ps
      - :doc:`bank_place` R5, :doc:`top_place` run 8
 
-All three figures are at SS with ideal clocks and placement parasitics.
+All three figures are at SS with ideal clocks and placement parasitics. With
+the partition's clock tree and global route (runs/bank_cts_route), the
+partition's worst path is +10.3 ps and is a queue clock-gate enable, not the
+bitmap loop.

@@ -122,6 +122,29 @@ Run 8 meets the placement target (no worse than -44 ps). Its worst paths::
 
 Global route (M2 to M7) has no overflow and 341 mm of wire.
 
+Run 11: the committed scan budgets
+----------------------------------
+
+Runs 1 to 10 gave the functional-mode scan ports a budget of 0 ps, which the
+early sign-off check rejects. The SDC first gave them the hit and road budgets
+(400 and 440 ps), which missed by up to 367 ps on the far partitions' scan
+inputs, and then 100 ps. Run 11, with 100 ps, still misses::
+
+    repair: WNS -72.6 ps, TNS -154.6 ps, RSZ-0062 (setup not all repaired)
+    u_bank0/scan_in[0] -68 ps, scan_in[2] -25 ps
+    FF hold (both corners loaded, ideal clocks) +15 ps
+
+The path runs from the north pins about 470 um to the far partition's
+``scan_in`` pin, and inside the partition up to 163 um to the first flop of
+the chain (183 ps of setup in the partition's view), because the partition's
+chains are stitched by placement and their scan ports are not registered at
+the pins. The fix is in the scan order, not in the budget: either the top
+stitches its own flops of chain j ahead of the partition chains, so that the
+port feeds a top register and the top register feeds the partition over a
+whole cycle, or the partition starts each chain at a flop next to its
+``scan_in`` pin. Neither is done yet, so the top does not meet the placement
+target with the committed constraints.
+
 Not checked
 -----------
 
