@@ -18,19 +18,21 @@ The picture is the placed partition of run R5 (`runs/bank_place.rst`), written
 by `flow/scripts/image.py` with `SMALL_IMAGE=doc/images/pr_bank_place.png`.
 
 **Status: not signed off.** Both levels are synthesized at full size and placed
-on the designed floorplans at 888.888 ps. Clock trees, routing, GDS and the
-sign-off runs of the layout are not done yet, so no level has a sign-off
-verdict beyond the early checks.
+on the designed floorplans at 888.888 ps. The partition also has its clock
+tree, spare gates and a global route with no overflow. The top misses the
+placement target with the committed scan budgets (run 11, -72.6 ps on the far
+partitions' scan inputs). No level has a routed database, GDS or a sign-off
+verdict beyond the early checks and the function checks.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition placed WNS +50.1 ps, top placed WNS -1.9 ps (ideal clocks, placement parasitics) | `runs/bank_place.rst` R5, `runs/top_place.rst` run 8 |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +50.1 ps placed (ideal clocks), +10.3 ps after clock tree and global route; top: -72.6 ps placed with the committed scan budgets, -1.9 ps with scan budgets of 0 (ideal clocks) | `runs/bank_place.rst` R5, `runs/bank_cts_route.rst` G1, `runs/top_place.rst` runs 8 and 11 |
 | rate | one hit per cycle | 1.0 hits per cycle (RTL bench, `test=workload`) | signoff bench, commit 71a98da |
 | latency, west to east | at most 13 cycles | 13 cycles (RTL bench, `test=latency`) | signoff bench, commit 71a98da |
 | latency and rate on netlists | as above | not measured yet | |
-| hold | 8 ps uncertainty, SS and FF | not judged (no clock tree) | |
+| hold | 8 ps uncertainty, SS and FF | partition +10.0 ps at FF after clock tree and global route; top not judged | `runs/bank_cts_route.rst` G1 |
 | SLVT share | at most 25% of cells | partition 0.3%, top 7.5% (placed) | `runs/bank_place.rst` R4, `runs/top_place.rst` run 8 |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 54.4% placed | `runs/bank_place.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
@@ -42,12 +44,14 @@ verdict beyond the early checks.
 ## What is open
 
 - Clock trees, routing, GDS and the full sign-off run at both levels.
-- Mutants: the bench caught 20 of 30 drawn mutants over all modules (26 needed)
-  and 15 of 20 in control logic, on the first full run. The survivors are in
+- The top's functional scan paths into the far partitions (`runs/top_place.rst`
+  run 11), fixed by the scan order.
+- Mutants pass at 26 of 30 over all modules and 19 of 20 in control logic
+  (bars 26 and 14). Five survivors remain and are listed in
   `build/check/signoff_pr_engine/mutants/mutants.csv` after `make check`.
 - Coverage joins the checks at RTL freeze.
-- The quorum bit 4 change (requirement 7) needs spare gates in the slot
-  regions before the netlist is frozen (`runs/eco_trial_synth.rst`).
+- The quorum bit 4 change (requirement 7): 816 spare gates stand in the slot
+  regions (`runs/bank_cts_route.rst`), and the patch is not yet made.
 
 ## Tools
 
