@@ -429,8 +429,8 @@ Scan
 ----
 
 Every flop is a scan flop. Chain 16 holds the ``axi_aclk`` flops of the top.
-Chains 0 to 15 hold the ``clk`` flops: chain j passes through partition chains
-2(j mod 2) and 2(j mod 2) + 1 of bank j / 2, then through the top's own
-flops near that bank. In the RTL every ``scan_out`` is tied to 0 and the top
+Chains 0 to 15 hold the ``clk`` flops: chain j passes first through the top's
+own flops near bank j / 2, then through partition chains 2(j mod 2) and
+2(j mod 2) + 1 of that bank. In the RTL every ``scan_out`` is tied to 0 and the top
 wires the partition chains in that order. In shift mode the SRAM wrappers
 hold every chip enable and write enable low, so the index survives a shift.

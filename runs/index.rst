@@ -143,6 +143,17 @@ made for the report only.
      - not kept
      - 79% util
      - :doc:`top_place`
+   * - top 12
+     - pr_engine
+     - placed
+     - -18.5
+     - -278.7
+     - +40.6
+     - not run
+     - not run
+     - 10,929
+     - 79% util
+     - :doc:`top_place`
    * - slots 7
      - pr_bank
      - synthesis

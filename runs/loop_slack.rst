@@ -18,9 +18,9 @@ first RTL exists so far.
    * - first RTL
      - recorded
      - +342 ps
-     - +11.9 ps
-     - +0.6 ps
-     - :doc:`bank_place` R5, :doc:`top_place` run 8
+     - +4.9 ps
+     - -0.4 ps
+     - :doc:`bank_place` R5, :doc:`top_place` run 12
 
 All three figures are at SS with ideal clocks and placement parasitics. With
 the partition's clock tree and global route (runs/bank_cts_route), the

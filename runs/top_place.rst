@@ -142,8 +142,22 @@ the pins. The fix is in the scan order, not in the budget: either the top
 stitches its own flops of chain j ahead of the partition chains, so that the
 port feeds a top register and the top register feeds the partition over a
 whole cycle, or the partition starts each chain at a flop next to its
-``scan_in`` pin. Neither is done yet, so the top does not meet the placement
-target with the committed constraints.
+``scan_in`` pin. Run 12 takes the first: ``flow/scripts/top_scan.tcl`` now stitches chain j
+from its ``scan_in`` port through the top's flops near bank j / 2 into the
+partition's first chain, and the partition's last chain drives ``scan_out``
+as before. Run 12 was built in its own folder from the same partition view as
+run 11::
+
+    repair: worst slack +0.13 ps, TNS 0
+    placed: WNS -18.5 ps, TNS -278.7 ps, hold +40.6 ps (ideal clocks)
+    worst: rst_n -> u_axi_slave read data registers (axi_aclk), -18.5 ps
+    merge loop +4.9 ps; bank roads into the arbiter -0.4 (u_bank4) to +44.6 ps
+    SLVT 8.0% of 10,929 logic cells
+
+The scan inputs are no longer among the worst paths. The worst path is the
+``rst_n`` pin taken straight into the AXI domain, which the RTL does so that
+no transfer is taken at an edge where the core is being reset. Run 12 meets
+the placement target (no worse than -44 ps).
 
 Not checked
 -----------

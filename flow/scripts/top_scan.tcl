@@ -72,6 +72,22 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# The first net behind a chain of buffers
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set output [driver $net]
+    if {$output eq "NULL"} {
+      return $net
+    }
+    set inst [$output getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
 proc tied {net} {
   while {$net ne "NULL"} {
     set output [driver $net]
@@ -106,9 +122,12 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS 0 TO 15
-# Chain j leaves bank j/2 at its partition chain 2(j mod 2) + 1. The core
-# flops are shared out evenly among the banks by distance to each bank's scan
-# outputs, and each bank's share is split west and east between its two chains.
+# Chain j enters bank j/2 at its partition chain 2(j mod 2). The core flops
+# are shared out evenly among the banks by distance to each bank's scan pins,
+# and each bank's share is split west and east between its two chains. The
+# top's flops come first on a chain: the scan_in port then feeds a register
+# at the spine, which reaches the partition over a whole cycle, where a direct
+# wire to the far partitions' first chain flops did not fit.
 set anchors {}
 for {set bank 0} {$bank < 8} {incr bank} {
   set inst [$block findInst u_bank$bank]
@@ -156,20 +175,21 @@ set listing [open $::env(ENGINE_BUILD)/scan_chains.txt w]
 dict for {chain members} $chains {
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set feed [$in_port getNet]
+  if {$feed eq "NULL"} {
+    set feed [odb::dbNet_create $block scan_in_$chain]
+    $in_port connect $feed
+  }
+  lassign [$in_port getFirstPinLocation] found x y
+  set here [list $x $y]
+
+  set bank_input NULL
   if {$chain < 16} {
-    set feed [$out_port getNet]
-    if {$feed eq "NULL" || [tied $feed]} {
-      error "scan_out\[$chain\] is not driven by a partition chain"
+    set bank [$block findInst "u_bank[expr {$chain / 2}]"]
+    set bank_input [$bank findITerm "scan_in\[[expr {2 * ($chain % 2)}]\]"]
+    if {[source_net [$bank_input getNet]] ne $feed} {
+      error "scan_in\[$chain\] does not drive its partition chain"
     }
-    set here [lindex $anchors [expr {$chain / 2}]]
-  } else {
-    set feed [$in_port getNet]
-    if {$feed eq "NULL"} {
-      set feed [odb::dbNet_create $block scan_in_$chain]
-      $in_port connect $feed
-    }
-    lassign [$in_port getFirstPinLocation] found x y
-    set here [list $x $y]
   }
 
   set order {}
@@ -192,12 +212,16 @@ dict for {chain members} $chains {
     puts "chain $chain: no top flops"
     continue
   }
-  if {[$out_port getNet] ne "NULL"} {
-    set old [$out_port getNet]
-    $out_port disconnect
+  if {$chain < 16} {
+    set old [$bank_input getNet]
+    $bank_input disconnect
     if {$old ne $feed} {
       remove_dead_drivers $old
     }
+  } elseif {[$out_port getNet] ne "NULL"} {
+    set old [$out_port getNet]
+    $out_port disconnect
+    remove_dead_drivers $old
   }
   foreach flop $order {
     [$flop findITerm SI] connect $feed
@@ -209,7 +233,11 @@ dict for {chain members} $chains {
     }
     puts $listing "$chain [$flop getName]"
   }
-  $out_port connect $feed
+  if {$chain < 16} {
+    $bank_input connect $feed
+  } else {
+    $out_port connect $feed
+  }
   puts "chain $chain: [llength $order] top flops"
 }
 close $listing

@@ -19,33 +19,31 @@ by `flow/scripts/image.py` with `SMALL_IMAGE=doc/images/pr_bank_place.png`.
 
 **Status: not signed off.** Both levels are synthesized at full size and placed
 on the designed floorplans at 888.888 ps. The partition also has its clock
-tree, spare gates and a global route with no overflow. The top misses the
-placement target with the committed scan budgets (run 11, -72.6 ps on the far
-partitions' scan inputs). No level has a routed database, GDS or a sign-off
+tree, spare gates and a global route with no overflow. The top meets the
+placement target at -18.5 ps (run 12) after its scan chains were reordered.
+No level has a routed database, GDS or a sign-off
 verdict beyond the early checks and the function checks.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +50.1 ps placed (ideal clocks), +10.3 ps after clock tree and global route; top: -72.6 ps placed with the committed scan budgets, -1.9 ps with scan budgets of 0 (ideal clocks) | `runs/bank_place.rst` R5, `runs/bank_cts_route.rst` G1, `runs/top_place.rst` runs 8 and 11 |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +50.1 ps placed (ideal clocks), +10.3 ps after clock tree and global route; top: -18.5 ps placed (ideal clocks, target no worse than -44 ps) | `runs/bank_place.rst` R5, `runs/bank_cts_route.rst` G1, `runs/top_place.rst` run 12 |
 | rate | one hit per cycle | 1.0 hits per cycle (RTL bench, `test=workload`) | signoff bench, commit 71a98da |
 | latency, west to east | at most 13 cycles | 13 cycles (RTL bench, `test=latency`) | signoff bench, commit 71a98da |
 | latency and rate on netlists | as above | not measured yet | |
 | hold | 8 ps uncertainty, SS and FF | partition +10.0 ps at FF after clock tree and global route; top not judged | `runs/bank_cts_route.rst` G1 |
-| SLVT share | at most 25% of cells | partition 0.3%, top 7.5% (placed) | `runs/bank_place.rst` R4, `runs/top_place.rst` run 8 |
+| SLVT share | at most 25% of cells | partition 0.3%, top 8.0% (placed) | `runs/bank_place.rst` R4, `runs/top_place.rst` run 12 |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 54.4% placed | `runs/bank_place.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
 | static IR drop | 3% per rail (1% partition, 2% top) | not run | |
 | partition size | 21,000 cells (estimate) | 23,845 cells at synthesis (`SLOTS` = 8) | `runs/bank_first_synth.rst` |
-| top size | 15,000 cells of its own (estimate) | 10,897 logic cells placed | `runs/top_place.rst` run 8 |
+| top size | 15,000 cells of its own (estimate) | 10,929 logic cells placed | `runs/top_place.rst` run 12 |
 | functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
 
 ## What is open
 
 - Clock trees, routing, GDS and the full sign-off run at both levels.
-- The top's functional scan paths into the far partitions (`runs/top_place.rst`
-  run 11), fixed by the scan order.
 - Mutants pass at 26 of 30 over all modules and 19 of 20 in control logic
   (bars 26 and 14). Five survivors remain and are listed in
   `build/check/signoff_pr_engine/mutants/mutants.csv` after `make check`.
