@@ -106,6 +106,53 @@ abstract-pr_bank: place-pr_bank
 	$(call stage,abstract_fast,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/pr_bank_fast.lib,CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl)
 
+# CLOCK TREE TO GDS
+
+# These stages repair at both corners in one session, and each runs on its own set of cores.
+BANK_CPUS ?= 0-$(shell expr $(THREADS) - 1)
+OPENROAD_BACKEND = CORNERS="slow fast" taskset -c $(BANK_CPUS) $(OPENROAD)
+
+.PHONY: cts-pr_bank
+cts-pr_bank: place-pr_bank
+	$(call stage,4_cts,$(BANK_DIR)/3_place.stamp flow/scripts/cts.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/4_cts.odb,$(OPENROAD_BACKEND) flow/scripts/cts.tcl)
+	$(call stage,4_spares,$(BANK_DIR)/4_cts.stamp flow/scripts/spares.tcl $(BANK_SETTINGS),\
+	    $(BANK_DIR)/4_spares.odb,$(OPENROAD_BACKEND) flow/scripts/spares.tcl)
+
+.PHONY: route-pr_bank
+route-pr_bank: cts-pr_bank
+	$(call stage,5_1_global_route,$(BANK_DIR)/4_spares.stamp flow/scripts/global_route.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/5_1_global_route.odb,$(OPENROAD_BACKEND) flow/scripts/global_route.tcl)
+	$(call stage,5_2_route,$(BANK_DIR)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(BANK_SETTINGS),\
+	    $(BANK_DIR)/5_2_route.odb,$(OPENROAD_BACKEND) flow/scripts/detail_route.tcl)
+
+.PHONY: final-pr_bank
+final-pr_bank: route-pr_bank
+	$(call stage,6_final,$(BANK_DIR)/5_2_route.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
+	    $(BANK_DIR)/6_final.spef,$(OPENROAD_BACKEND) flow/scripts/final.tcl)
+	$(call stage,6_report_func,$(BANK_DIR)/6_final.stamp flow/scripts/final_report.tcl $(BANK_SETTINGS) $(BANK_SDC),\
+	    $(BANK_DIR)/reports/final_func.txt,MODE=func $(OPENROAD_BACKEND) flow/scripts/final_report.tcl)
+	$(call stage,6_report_shift,$(BANK_DIR)/6_final.stamp flow/scripts/final_report.tcl $(BANK_SETTINGS) $(BANK_SDC),\
+	    $(BANK_DIR)/reports/final_shift.txt,MODE=shift $(OPENROAD_BACKEND) flow/scripts/final_report.tcl)
+	$(call stage,6_image,$(BANK_DIR)/6_final.stamp flow/scripts/route_image.py,\
+	    $(BANK_DIR)/pr_bank_route.png,klayout -zz -r flow/scripts/route_image.py)
+
+.PHONY: gds-pr_bank
+gds-pr_bank: final-pr_bank
+	$(call stage,6_gds,$(BANK_DIR)/6_final.stamp flow/scripts/gds.py,\
+	    $(BANK_DIR)/6_final.gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/scripts/gds.py)
+
+# The top reads these views from $(BANK_DIR)/views once the partition is routed. The placed
+# abstract above stays for the landing checks, which stop at placement.
+.PHONY: views-pr_bank
+views-pr_bank: final-pr_bank
+	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/views/pr_bank_slow.lib,CORNERS=slow taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
+	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/views/pr_bank_typical.lib,CORNERS=typical taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
+	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/views/pr_bank_fast.lib,CORNERS=fast taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
+
 # FLOORPLAN CHECK
 
 # The check must pass on the database that CI places, and must fail on a copy of it with one

@@ -104,6 +104,49 @@ report-pr_engine: place-pr_engine
 	$(call engine_stage,image,$(ENGINE_DIR)/placed.stamp flow/scripts/top_image.py,\
 	    $(ENGINE_DIR)/pr_engine_placed.png,klayout -zz -r flow/scripts/top_image.py)
 
+# CLOCK TREE AND ROUTING
+
+# The stages after placement read both corners, so the partition's fast view is an input too.
+ENGINE_LATE_SETUP = $(ENGINE_SETUP) flow/scripts/top_stage_setup.tcl $(BANK_VIEWS)/pr_bank_fast.lib
+
+.PHONY: cts-pr_engine
+cts-pr_engine: place-pr_engine
+	$(call engine_stage,cts,$(ENGINE_DIR)/placed.stamp flow/scripts/top_cts.tcl $(ENGINE_LATE_SETUP),\
+	    $(ENGINE_DIR)/cts.odb,$(OPENROAD_ENGINE) flow/scripts/top_cts.tcl)
+
+.PHONY: global-route-pr_engine
+global-route-pr_engine: cts-pr_engine
+	$(call engine_stage,global_route,$(ENGINE_DIR)/cts.stamp flow/scripts/top_global_route.tcl $(ENGINE_LATE_SETUP),\
+	    $(ENGINE_DIR)/global_route.odb,$(OPENROAD_ENGINE) flow/scripts/top_global_route.tcl)
+
+.PHONY: route-pr_engine
+route-pr_engine: global-route-pr_engine
+	$(call engine_stage,route,$(ENGINE_DIR)/global_route.stamp flow/scripts/top_detail_route.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/route.odb,$(OPENROAD_ENGINE) flow/scripts/top_detail_route.tcl)
+
+.PHONY: final-pr_engine
+final-pr_engine: route-pr_engine
+	$(call engine_stage,final,$(ENGINE_DIR)/route.stamp flow/scripts/top_final.tcl $(ENGINE_SETUP),\
+	    $(ENGINE_DIR)/final.odb,$(OPENROAD_ENGINE) flow/scripts/top_final.tcl)
+
+# The partition is streamed as an instance of its own GDS once that exists.
+BANK_GDS ?= $(abspath build/pr_bank/6_final.gds)
+export BANK_GDS
+
+.PHONY: gds-pr_engine
+gds-pr_engine: final-pr_engine
+	$(call engine_stage,gds,$(ENGINE_DIR)/final.stamp flow/scripts/top_gds.py $(wildcard $(BANK_GDS)),\
+	    $(ENGINE_DIR)/pr_engine.gds,klayout -zz -r flow/scripts/top_gds.py)
+
+.PHONY: final-report-pr_engine
+final-report-pr_engine: gds-pr_engine
+	$(call engine_stage,final_report_func,$(ENGINE_DIR)/final.stamp flow/scripts/top_final_report.tcl $(ENGINE_LATE_SETUP),\
+	    $(ENGINE_DIR)/reports/final_func.txt,$(OPENROAD_ENGINE) flow/scripts/top_final_report.tcl)
+	$(call engine_stage,final_report_shift,$(ENGINE_DIR)/final.stamp flow/scripts/top_final_report.tcl $(ENGINE_LATE_SETUP) constraints/pr_engine_shift.sdc,\
+	    $(ENGINE_DIR)/reports/final_shift.txt,ENGINE_SDC=constraints/pr_engine_shift.sdc $(OPENROAD_ENGINE) flow/scripts/top_final_report.tcl)
+	$(call engine_stage,routed_image,$(ENGINE_DIR)/final.stamp flow/scripts/top_routed_image.py,\
+	    $(ENGINE_DIR)/pr_engine_routed.png,klayout -zz -r flow/scripts/top_routed_image.py)
+
 .PHONY: clean-pr_engine
 clean-pr_engine:
 	rm -rf $(ENGINE_DIR)

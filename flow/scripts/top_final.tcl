@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] top_setup.tcl]
+read_db $::env(ENGINE_BUILD)/route.odb
+
+# FILL
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to wires already drawn.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# SUPPLIES
+global_connect
+check_supply_pins
+
+write_db $::env(ENGINE_BUILD)/final.odb
+write_def $::env(ENGINE_BUILD)/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(ENGINE_BUILD)/final.v

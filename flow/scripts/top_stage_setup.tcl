@@ -1,0 +1,91 @@
+source [file join [file dirname [info script]] top_setup.tcl]
+
+# CORNERS
+# Setup is repaired and reported at SS and hold at both SS and FF, so the fast
+# Liberty of the cells and of the partition is read next to the slow one.
+set fast_libraries [concat $::env(BC_NLDM_LIB_FILES) [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]]
+foreach lib $fast_libraries {
+  read_liberty $lib
+}
+define_scene slow -mode default -liberty $::env(LIB_FILES)
+define_scene fast -mode default -liberty $fast_libraries
+
+# ROW AREAS
+# Only the spine and the two end zones have rows. A cell that a repair or the
+# tree builder puts over a channel or a partition goes to the nearest point of
+# a row area before legalization, which then takes seconds instead of minutes.
+proc row_areas {} {
+  set areas {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set key [list [$box xMin] [$box xMax]]
+    if {[dict exists $areas $key]} {
+      lassign [dict get $areas $key] low high
+      dict set areas $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+    } else {
+      dict set areas $key [list [$box yMin] [$box yMax]]
+    }
+  }
+  return $areas
+}
+
+proc move_into_rows {} {
+  set areas [row_areas]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best_length -1
+    dict for {span heights} $areas {
+      set area_x [expr {min(max($x, [lindex $span 0]), [lindex $span 1])}]
+      set area_y [expr {min(max($y, [lindex $heights 0]), [lindex $heights 1])}]
+      set length [expr {abs($area_x - $x) + abs($area_y - $y)}]
+      if {$best_length < 0 || $length < $best_length} {
+        set best_length $length
+        set best [list $area_x $area_y]
+      }
+    }
+    if {$best_length > 0} {
+      lassign $best area_x area_y
+      $inst setLocation [expr {$area_x - [$box getDX] / 2}] [expr {$area_y - [$box getDY] / 2}]
+      incr moved
+    }
+  }
+  puts "cells moved into the row areas: $moved"
+}
+
+# CLOCK ARRIVALS
+# The latest rising arrival of clk at a pin at SS. The search is brought up to
+# date first, since the tree is edited between queries.
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set latest ""
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# The insertion delay that the partition's slow view gives for its clk pin.
+proc bank_insertion {} {
+  set view [open [lindex $::env(ADDITIONAL_LIBS) 0]]
+  set text [read $view]
+  close $view
+  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
+    error "the partition's slow view gives no insertion delay on clk"
+  }
+  return $insertion
+}
