@@ -154,6 +154,17 @@ made for the report only.
      - 10,929
      - 79% util
      - :doc:`top_place`
+   * - top 13
+     - pr_engine
+     - global route
+     - -161.8
+     - -897.6
+     - -9.0 (FF)
+     - 0
+     - not run
+     - not kept
+     - not kept
+     - :doc:`top_cts_route`
    * - slots 7
      - pr_bank
      - synthesis
@@ -189,5 +200,6 @@ Records
    bank_place
    bank_cts_route
    top_place
+   top_cts_route
    eco_trial_synth
    loop_slack
