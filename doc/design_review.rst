@@ -72,7 +72,8 @@ Findings
        filled under credits. The buffers are the requesters, and an empty
        buffer passes its road straight through.
      - ``test=burst`` (one road per cycle from one bank), and the arbiter
-       paths in runs/top_place.rst (to be recorded)
+       paths in runs/top_place.rst (run 12: merge loop +4.9 ps, bank roads
+       -0.4 to +44.6 ps, placed with ideal clocks)
    * - R6
      - A read of a ``u_bank7`` register is forwarded to the core and ``rst_n``
        falls before the data returns. ``rvalid`` then stays low and no later
@@ -126,7 +127,10 @@ Findings
        sit at the spine, about 173 um away.
      - minor
      - Stated in Specification. The AXI budget leaves 953 ps for that wire.
-     - timing and slew of those nets in runs/top_place.rst (to be recorded)
+       The scan chains start at a top register at the spine.
+     - timing of those nets in runs/top_place.rst (run 12: worst north-edge
+       path -18.5 ps, from ``rst_n`` into the AXI domain). Slew after
+       routing is not checked yet.
 
 Checked and found to hold
 -------------------------
