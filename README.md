@@ -44,9 +44,10 @@ verdict beyond the early checks and the function checks.
 ## What is open
 
 - Clock trees, routing, GDS and the full sign-off run at both levels.
-- Mutants pass at 26 of 30 over all modules and 19 of 20 in control logic
-  (bars 26 and 14). Five survivors remain and are listed in
-  `build/check/signoff_pr_engine/mutants/mutants.csv` after `make check`.
+- Mutants pass at both levels: at the top 26 of 30 over all modules and 19 of
+  20 in control logic, in the partition 27 of 30 and 19 of 20 (bars 26 and
+  14). The survivors are listed in `build/check/signoff_*/mutants/mutants.csv`
+  after `make check`.
 - Coverage joins the checks at RTL freeze.
 - The quorum bit 4 change (requirement 7): 816 spare gates stand in the slot
   regions (`runs/bank_cts_route.rst`), and the patch is not yet made.
