@@ -1,5 +1,5 @@
-Partition clock tree, spare gates and global route
-==================================================
+Partition clock tree, spare gates and routing
+=============================================
 
 These runs start from the placed partition of R5 (:doc:`bank_place`). Slow is
 SS 0.63 V 100 C and fast is FF. Clock wires are estimated on M5
@@ -94,8 +94,46 @@ M6 and the clock on M4 to M6::
             94 hold buffers
     after: WNS +10.3 ps slow, hold +10.0 ps fast, TNS 0, 56% utilization
 
+D1: detailed route and the final database
+-----------------------------------------
+
+Detailed routing took 83 minutes on 8 threads and converged in five
+iterations::
+
+    [INFO DRT-0199]   Number of violations = 7042.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 713.    (iteration 1)
+    [INFO DRT-0199]   Number of violations = 306.    (iteration 2)
+    [INFO DRT-0199]   Number of violations = 1.      (iteration 3)
+    [INFO DRT-0199]   Number of violations = 0.      (iteration 4)
+    [INFO ANT-0002] Found 0 net violations.
+
+The final stage extracts parasitics and reports both modes at both corners
+with the propagated clock (the flow's own report, not the sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS ps
+     - hold WNS ps
+   * - func, SS
+     - +34.5 (``u_cfg/cfg_rdata[11]``)
+     - -4.9 (two SI pins in slot 0, TNS -9.4)
+   * - func, FF
+     - +237.7
+     - +0.1
+   * - shift, FF
+     - +9,348
+     - +1.8
+
+The two hold misses at SS are scan paths (``written_bits[0]`` and
+``update_bits[34]`` of slot 0), where the previous flop's output reaches the
+SI pin too early. The bitmap update loop has about +38 ps at SS
+(``update_newly`` registers), the loop the plan budgets most tightly.
+
 Not checked
 -----------
 
-Detailed routing was still running when this record was written. No DRC, LVS,
-IR drop or sign-off figure exists for the partition yet.
+The sign-off run of the routed partition had not been made when this record
+was written, so DRC, LVS, IR drop, power and sign-off timing are not judged.
+The hold misses wait for a scripted ECO on the routed database.

@@ -77,6 +77,17 @@ made for the report only.
      - not kept
      - 17,679
      - :doc:`bank_cts_route`
+   * - bank D1
+     - pr_bank
+     - routed, extracted
+     - +34.5
+     - 0
+     - -4.9 (SS), +0.1 (FF)
+     - 0
+     - 0 (router)
+     - not kept
+     - 17,679
+     - :doc:`bank_cts_route`
    * - top 1
      - pr_engine
      - placed

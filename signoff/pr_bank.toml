@@ -11,7 +11,8 @@ model = ["models/fakeregfile_128x64.v"]
 
 [files]
 synth = "build/pr_bank/1_synth.v"
-odb = "build/pr_bank/3_place.odb"
+odb = "build/pr_bank/6_final.odb"
+gds = "build/pr_bank/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -18,21 +18,22 @@ The picture is the placed partition of run R5 (`runs/bank_place.rst`), written
 by `flow/scripts/image.py` with `SMALL_IMAGE=doc/images/pr_bank_place.png`.
 
 **Status: not signed off.** Both levels are synthesized at full size and placed
-on the designed floorplans at 888.888 ps. The partition also has its clock
-tree, spare gates and a global route with no overflow. The top meets the
+on the designed floorplans at 888.888 ps. The partition is also routed with its
+clock tree and spare gates: +34.5 ps setup at SS on extracted parasitics, no
+router or antenna violation, and two scan-path hold misses of 4.9 ps at SS. The top meets the
 placement target at -18.5 ps (run 12) after its scan chains were reordered.
-No level has a routed database, GDS or a sign-off
-verdict beyond the early checks and the function checks.
+No level has a sign-off verdict beyond the early checks and the
+function checks.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +50.1 ps placed (ideal clocks), +10.3 ps after clock tree and global route; top: -18.5 ps placed (ideal clocks, target no worse than -44 ps) | `runs/bank_place.rst` R5, `runs/bank_cts_route.rst` G1, `runs/top_place.rst` run 12 |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +50.1 ps placed (ideal clocks), +34.5 ps routed and extracted; top: -18.5 ps placed (ideal clocks, target no worse than -44 ps) | `runs/bank_place.rst` R5, `runs/bank_cts_route.rst` D1, `runs/top_place.rst` run 12 |
 | rate | one hit per cycle | 1.0 hits per cycle (RTL bench, `test=workload`) | signoff bench, commit 71a98da |
 | latency, west to east | at most 13 cycles | 13 cycles (RTL bench, `test=latency`) | signoff bench, commit 71a98da |
 | latency and rate on netlists | as above | not measured yet | |
-| hold | 8 ps uncertainty, SS and FF | partition +10.0 ps at FF after clock tree and global route; top not judged | `runs/bank_cts_route.rst` G1 |
+| hold | 8 ps uncertainty, SS and FF | partition routed: +0.1 ps at FF, -4.9 ps at SS on two scan paths; top not judged | `runs/bank_cts_route.rst` D1 |
 | SLVT share | at most 25% of cells | partition 0.3%, top 8.0% (placed) | `runs/bank_place.rst` R4, `runs/top_place.rst` run 12 |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 54.4% placed | `runs/bank_place.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
