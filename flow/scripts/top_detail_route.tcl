@@ -9,7 +9,7 @@ detailed_route \
   -drc_report_iter_step 10 \
   -verbose 1
 
-# The router's checker afterwards finds nothing, and every net is connected.
+# Every net must be connected after the last pass.
 if {![design_is_routed]} {
   error "some nets are left unrouted"
 }
