@@ -16,12 +16,9 @@ set_wire_rc -clock -layer $clock_estimate_layer
 
 # SRAM CLOCK PINS
 
-set sram_clock_levels 3
-set band_clock_levels 2
-
-# The tree builder would give the 16 SRAMs a macro tree of their own, clocked well ahead of
-# the flops that feed them, and hold repair would then pile buffers on every SRAM input.
-# Their clock pins leave the clock net here and join the register tree after it is built.
+# The tree builder would give the 16 SRAMs a macro tree of their own, balanced apart from the
+# flops that exchange data with them. Their clock pins leave the clock net here and join the
+# register tree after it is built.
 set sram_clock_pins {}
 foreach iterm [$clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -74,10 +71,11 @@ proc path_to_root {net} {
 
 # A new buffer on a tree net takes the given sink pins off their nets. It stands beside the
 # net's driver unless told otherwise, so that a long wire to the sinks is on its own output
-# and loads no shared branch.
+# and loads no shared branch. The buffer and its net must not share a name, because a SPEF
+# reader then takes the net's nodes for pins of the buffer and drops the net's parasitics.
 proc feed_from {source_net sinks name {location {}}} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_buffer]
     if {$location eq {}} {
         set location [[[clock_driver $source_net] getInst] getLocation]
     }
@@ -107,10 +105,11 @@ foreach net [$block getNets] {
     }
 }
 
-# Each SRAM gets a buffer beside its clock pin, fed from the branch $sram_clock_levels levels above the
-# leaf nearest that pin, so that it is clocked ahead of the flops around it. That covers part
-# of the 50 ps of hold that the fakeram inputs need. Gated leaves are passed over, because the
-# SRAMs are never gated.
+# Each SRAM gets a buffer beside its clock pin, fed from the branch three levels above the
+# leaf nearest that pin, so that it is clocked no later than the flops around it. That covers
+# part of the 50 ps of hold that the fakeram inputs need. Gated leaves are passed over,
+# because the SRAMs are never gated.
+set sram_clock_levels 3
 set sram_pins {}
 foreach iterm $sram_clock_pins {
     dict lappend sram_pins [$iterm getInst] $iterm
@@ -137,13 +136,14 @@ dict for {sram pins} $sram_pins {
 # The port registers lie in the pin band, about 80 um from the branches of the tree over the
 # slot rows, and their leaves came out up to 100 ps later than the mean that the port budgets
 # count from. The band's leaves of each branch are therefore fed from one level higher.
+set band_clock_levels 2
 set band_bottom [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu $pin_band]}]
 set band_groups {}
 foreach leaf $leaves {
     lassign $leaf path leaf_x leaf_y
     if {$leaf_y > $band_bottom && [llength $path] > $band_clock_levels} {
-        set leaf_input [lsearch -inline -all -regexp [lmap iterm [[[clock_driver [lindex $path 0]] getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] .]
-        dict lappend band_groups [lindex $path $band_clock_levels] {*}$leaf_input
+        set leaf_buffer [[clock_driver [lindex $path 0]] getInst]
+        dict lappend band_groups [lindex $path $band_clock_levels] [$leaf_buffer findITerm A]
     }
 }
 set group 0
