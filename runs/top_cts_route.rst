@@ -54,6 +54,22 @@ What follows
 
 The tree must balance the west end zone's registers with the spine (they are
 the late launch of the filter path), and the run must restart from the run 12
-placement with the new scan order and the partition's routed view. Detailed
-routing of run 13 was started with timing unmet to get a first full sign-off
-run; it had not finished when this record was written.
+placement with the new scan order and the partition's routed view.
+
+Detailed routing of run 13 was started with timing unmet to get a first full
+sign-off run. It did not converge: 4,818 violations after iteration 0 and
+6,234 at 10% of iteration 1, and it was still running when the session
+ended. The likely cause, not yet confirmed from the markers, is that the
+partitions stand at x = 20 + 202k um, off the 0.048 um M4/M5 track pitch, so
+every partition pin needs off-track access. The floorplan should put the
+partitions on the track grid.
+
+Two budgets must be agreed before the next tree. The partition's routed view
+will carry about 350 to 390 ps of insertion delay (its own tree has 142 to 388
+ps of latency), while the top's registers sit at a mean of about 467 ps. The
+``clk`` and ``axi_aclk`` trees must also stay balanced against each other,
+because their crossings are timed. Before the AXI root was delayed they missed
+by 375 ps (setup) and 187 ps (hold). About 1,989 hold buffers went onto
+partition outputs because the placement view assumes an ideal clock inside the
+partition, so that count will fall with the routed view. The FF library lacks
+some XOR and XNOR arcs that the SS library has (STA-1111).
