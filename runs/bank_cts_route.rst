@@ -134,6 +134,29 @@ SI pin too early. The bitmap update loop has about +38 ps at SS
 Not checked
 -----------
 
-The sign-off run of the routed partition had not been made when this record
-was written, so DRC, LVS, IR drop, power and sign-off timing are not judged.
-The hold misses wait for a scripted ECO on the routed database.
+First sign-off run
+------------------
+
+The whole sign-off run on the routed partition gave SIGNOFF FAIL. Placement,
+grid, electrical, sdc, routing, drc, lvs, bench, coverage and mutants passed.
+The clock-tree stage had named each new clock buffer like its net, so Yosys
+refused the final netlist and the SPEF dropped 21 nets. ``cts.tcl`` now names
+them ``*_buffer``. The routed database was patched once by hand for a rerun
+(21 buffers renamed), so the next ``make`` rebuilds from the clock tree. In
+the rerun, parasitics, crossings, gatesim, power (125.6 mW, an estimate on
+typical-only SRAM views) and lvs passed. Still failing:
+
+* slack: scan-path hold, -16.8 ps at SS and -15.4 ps at FF (the flow's own
+  report above gave +0.1 ps at FF before the rename)
+* clocks: 61.2 ps of slew at TT on one clock pin, against 60 ps
+* ir: 1.65% on VDD and 1.46% on VSS against the partition's 1%, at 16 and 17
+  pins at row ends by bitmap 6's halo, where two clock buffers stand together
+* equiv and rtl: no ``[[inserted]]`` entry for scan, now added to
+  ``signoff/pr_bank.toml`` but not rerun
+* structure: ``scan_out[0..3]`` reported as drivers that can fight, not yet
+  explained
+* record: no ``runs/signoff.csv`` row yet
+
+The fixes, in order, are a rebuild from the tree with the naming fix, a larger
+hold margin at global route or a post-route hold ECO, and keeping large clock
+buffers off row ends at the macro halos.

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
         incr spares
     }
 }
-puts [format "standard cells %d, SLVT %d (%.1f%%), spare gates and ties %d" $cells $slvt [expr {100.0 * $slvt / $cells}] $spares]
+puts [format "standard cells %d, SLVT %d (%.1f%%), spare gates %d" $cells $slvt [expr {100.0 * $slvt / $cells}] $spares]
 
 # CLOCK
 

@@ -20,7 +20,9 @@ by `flow/scripts/image.py` with `SMALL_IMAGE=doc/images/pr_bank_place.png`.
 **Status: not signed off.** Both levels are synthesized at full size and placed
 on the designed floorplans at 888.888 ps. The partition is also routed with its
 clock tree and spare gates: +34.5 ps setup at SS on extracted parasitics, no
-router or antenna violation, and two scan-path hold misses of 4.9 ps at SS. The top meets the
+router or antenna violation, and scan-path hold misses of up to 16.8 ps. Its first sign-off run
+failed on hold, one clock slew, local IR drop (1.65%) and scan entries of the
+configuration (`runs/bank_cts_route.rst`). The top meets the
 placement target at -18.5 ps (run 12) after its scan chains were reordered.
 No level has a sign-off verdict beyond the early checks and the
 function checks.
@@ -33,11 +35,11 @@ function checks.
 | rate | one hit per cycle | 1.0 hits per cycle (RTL bench, `test=workload`) | signoff bench, commit 71a98da |
 | latency, west to east | at most 13 cycles | 13 cycles (RTL bench, `test=latency`) | signoff bench, commit 71a98da |
 | latency and rate on netlists | as above | not measured yet | |
-| hold | 8 ps uncertainty, SS and FF | partition routed: +0.1 ps at FF, -4.9 ps at SS on two scan paths; top not judged | `runs/bank_cts_route.rst` D1 |
+| hold | 8 ps uncertainty, SS and FF | partition routed: -16.8 ps at SS and -15.4 ps at FF on scan paths (sign-off run); top not judged | `runs/bank_cts_route.rst` D1 |
 | SLVT share | at most 25% of cells | partition 0.3%, top 8.0% (placed) | `runs/bank_place.rst` R4, `runs/top_place.rst` run 12 |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 54.4% placed | `runs/bank_place.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
-| static IR drop | 3% per rail (1% partition, 2% top) | not run | |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 1.65% VDD, 1.46% VSS (fails its 1%); top not run | `runs/bank_cts_route.rst` |
 | partition size | 21,000 cells (estimate) | 23,845 cells at synthesis (`SLOTS` = 8) | `runs/bank_first_synth.rst` |
 | top size | 15,000 cells of its own (estimate) | 10,929 logic cells placed | `runs/top_place.rst` run 12 |
 | functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
