@@ -119,16 +119,20 @@ cts-pr_bank: place-pr_bank
 	$(call stage,4_spares,$(BANK_DIR)/4_cts.stamp flow/scripts/spares.tcl $(BANK_SETTINGS),\
 	    $(BANK_DIR)/4_spares.odb,$(OPENROAD_BACKEND) flow/scripts/spares.tcl)
 
-.PHONY: route-pr_bank
-route-pr_bank: cts-pr_bank
+.PHONY: global-route-pr_bank route-pr_bank
+global-route-pr_bank: cts-pr_bank
 	$(call stage,5_1_global_route,$(BANK_DIR)/4_spares.stamp flow/scripts/global_route.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/5_1_global_route.odb,$(OPENROAD_BACKEND) flow/scripts/global_route.tcl)
+
+route-pr_bank: global-route-pr_bank
 	$(call stage,5_2_route,$(BANK_DIR)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(BANK_SETTINGS),\
 	    $(BANK_DIR)/5_2_route.odb,$(OPENROAD_BACKEND) flow/scripts/detail_route.tcl)
+	$(call stage,5_3_timing_eco,$(BANK_DIR)/5_2_route.stamp flow/scripts/timing_eco.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/5_3_timing_eco.odb,$(OPENROAD_BACKEND) flow/scripts/timing_eco.tcl)
 
 .PHONY: final-pr_bank
 final-pr_bank: route-pr_bank
-	$(call stage,6_final,$(BANK_DIR)/5_2_route.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
+	$(call stage,6_final,$(BANK_DIR)/5_3_timing_eco.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
 	    $(BANK_DIR)/6_final.spef,$(OPENROAD_BACKEND) flow/scripts/final.tcl)
 	$(call stage,6_report_func,$(BANK_DIR)/6_final.stamp flow/scripts/final_report.tcl $(BANK_SETTINGS) $(BANK_SDC),\
 	    $(BANK_DIR)/reports/final_func.txt,MODE=func $(OPENROAD_BACKEND) flow/scripts/final_report.tcl)
@@ -141,6 +145,16 @@ final-pr_bank: route-pr_bank
 gds-pr_bank: final-pr_bank
 	$(call stage,6_gds,$(BANK_DIR)/6_final.stamp flow/scripts/gds.py,\
 	    $(BANK_DIR)/6_final.gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/scripts/gds.py)
+
+# Views after the tree, which let the top's tree be built before the partition is routed.
+.PHONY: tree-views-pr_bank
+tree-views-pr_bank: cts-pr_bank
+	$(call stage,tree_views_slow,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/tree_views/pr_bank_slow.lib,ABSTRACT_STAGE=4_spares CORNERS=slow $(OPENROAD) flow/scripts/abstract.tcl)
+	$(call stage,tree_views_typical,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/tree_views/pr_bank_typical.lib,ABSTRACT_STAGE=4_spares CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl)
+	$(call stage,tree_views_fast,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/tree_views/pr_bank_fast.lib,ABSTRACT_STAGE=4_spares CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl)
 
 # The top reads these views from $(BANK_DIR)/views once the partition is routed. The placed
 # abstract above stays for the landing checks, which stop at placement.

@@ -1,15 +1,31 @@
 source flow/pr_bank/settings.tcl
 source flow/scripts/libraries.tcl
-read_db $::env(BANK_DIR)/3_place.odb
+
+# The placed database gives the views that the landing checks use. The database after the
+# tree gives views with the clock's insertion delay, so that the top's tree can be built
+# before the partition is routed.
+set stage 3_place
+set views $::env(BANK_DIR)
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+    set stage $::env(ABSTRACT_STAGE)
+    set views $::env(BANK_DIR)/tree_views
+    set ::clock_tree_built 1
+}
+file mkdir $views
+read_db $::env(BANK_DIR)/$stage.odb
 
 # The views are written without port drivers, since write_timing_model adds a driving cell into
 # every arc, and in one session a corner, since with several corners loaded every view gets
 # the slow clock to output.
 set ::abstract_view 1
+if {[info exists ::clock_tree_built]} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 source flow/scripts/constraints.tcl
 estimate_parasitics -placement
 
-set view $::env(BANK_DIR)/pr_bank_$corners.lib
+set view $views/pr_bank_$corners.lib
 write_timing_model -library_name pr_bank_$corners -cell_name pr_bank $view
 
 # write_timing_model lists the supply ports as signal inputs, where the LEF has power pins.
@@ -22,4 +38,4 @@ set file [open $view w]
 puts -nonewline $file $text
 close $file
 
-write_abstract_lef -bloat_occupied_layers $::env(BANK_DIR)/pr_bank.lef
+write_abstract_lef -bloat_occupied_layers $views/pr_bank.lef

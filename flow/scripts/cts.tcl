@@ -98,18 +98,21 @@ foreach net [$block getNets] {
         if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             set path [path_to_root $net]
             if {[llength $path]} {
-                lappend leaves [list $path {*}[[clock_driver $net] getAvgXY]]
+                lassign [[clock_driver $net] getAvgXY] found x y
+                lappend leaves [list $path $x $y]
             }
             break
         }
     }
 }
 
-# Each SRAM gets a buffer beside its clock pin, fed from the branch three levels above the
-# leaf nearest that pin, so that it is clocked no later than the flops around it. That covers
-# part of the 50 ps of hold that the fakeram inputs need. Gated leaves are passed over,
-# because the SRAMs are never gated.
+# Each SRAM gets a buffer beside its clock pin, fed from a branch above the leaf nearest that
+# pin, so that it is clocked a little ahead of the flops around it. The branch is chosen
+# from measured arrivals below. Gated leaves are passed over, because the SRAMs are never
+# gated.
 set sram_clock_levels 3
+set sram_clock_lead 30.0
+set feeds {}
 set sram_pins {}
 foreach iterm $sram_clock_pins {
     dict lappend sram_pins [$iterm getInst] $iterm
@@ -123,37 +126,136 @@ dict for {sram pins} $sram_pins {
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $nearest_distance && [llength $path] > $sram_clock_levels} {
             set nearest [lindex $path $sram_clock_levels]
+            set nearest_path $path
             set nearest_distance $distance
         }
     }
     set name "clock_sram_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
     feed_from $nearest $pins $name [list [expr {$x - [ord::microns_to_dbu 2.0]}] $y]
-    utl::info FLW 60 "[$sram getName] clocked by $name from [$nearest getName]."
+    lappend feeds [list $name $nearest_path $sram_clock_levels [list ${name}_buffer/Y] $sram_clock_lead]
 }
 
 # PORT REGISTER LEAVES
 
 # The port registers lie in the pin band, about 80 um from the branches of the tree over the
 # slot rows, and their leaves came out up to 100 ps later than the mean that the port budgets
-# count from. The band's leaves of each branch are therefore fed from one level higher.
+# count from. The band's leaves of each branch are therefore fed from a higher level, at
+# most eight leaves to a feed. The feeds stand a few microns apart beside the branch's driver,
+# because two large clock buffers side by side at a row end broke the partition's IR-drop limit.
 set band_clock_levels 2
+set band_leaves_per_feed 8
+set band_feed_step [ord::microns_to_dbu 4.0]
 set band_bottom [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu $pin_band]}]
 set band_groups {}
 foreach leaf $leaves {
     lassign $leaf path leaf_x leaf_y
     if {$leaf_y > $band_bottom && [llength $path] > $band_clock_levels} {
         set leaf_buffer [[clock_driver [lindex $path 0]] getInst]
-        dict lappend band_groups [lindex $path $band_clock_levels] [$leaf_buffer findITerm A]
+        dict lappend band_groups [lindex $path $band_clock_levels] [list $leaf_x [$leaf_buffer findITerm A] $path]
     }
 }
 set group 0
-dict for {source inputs} $band_groups {
-    feed_from $source $inputs clock_band_$group
-    utl::info FLW 61 "[llength $inputs] band leaves fed by clock_band_$group from [$source getName]."
-    incr group
+dict for {source entries} $band_groups {
+    set sorted [lsort -integer -index 0 $entries]
+    set inputs [lmap entry $sorted {lindex $entry 1}]
+    set source_driver [[clock_driver $source] getInst]
+    lassign [$source_driver getLocation] source_x source_y
+    set feed_count [expr {([llength $inputs] + $band_leaves_per_feed - 1) / $band_leaves_per_feed}]
+    for {set feed 0} {$feed < $feed_count} {incr feed} {
+        set first [expr {$feed * $band_leaves_per_feed}]
+        set last [expr {($feed + 1) * $band_leaves_per_feed - 1}]
+        set chunk [lrange $inputs $first $last]
+        set outputs {}
+        foreach entry [lrange $sorted $first $last] {
+            lappend outputs [[[clock_driver [lindex $entry 2 0]] getInst] getName]/Y
+        }
+        set x [expr {$source_x + ($feed - ($feed_count - 1) / 2.0 + 0.5) * $band_feed_step}]
+        feed_from $source $chunk clock_band_$group [list [expr {int($x)}] $source_y]
+        lappend feeds [list clock_band_$group [lindex $sorted $first 2] $band_clock_levels $outputs 0.0]
+        incr group
+    }
+}
+
+# FEED LEVELS
+
+# The levels above are first guesses. With the feeds in place, each one is moved to the
+# branch of its leaf's path whose arrival brings its sinks nearest to the target: the
+# band registers to the mean arrival of the leaves, and the SRAMs 30 ps ahead of it, which
+# covers part of the fakeram inputs' hold and still leaves their outputs late enough.
+proc clock_arrival {pin} {
+    sta::worst_slack_cmd max
+    set latest ""
+    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+proc net_arrival {net} {
+    return [clock_arrival [[[clock_driver $net] getInst] getName]/Y]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set band_buffers {}
+foreach feed $feeds {
+    lappend band_buffers {*}[lindex $feed 3]
+}
+set leaf_outputs {}
+foreach leaf $leaves {
+    set output [[[clock_driver [lindex $leaf 0 0]] getInst] getName]/Y
+    if {$output ni $band_buffers} {
+        lappend leaf_outputs $output
+    }
+}
+set leaf_mean [mean_arrival $leaf_outputs]
+utl::info FLW 62 [format "mean arrival at the leaves %.1f ps" $leaf_mean]
+
+foreach feed $feeds {
+    lassign $feed name path level outputs lead
+    set feed_delay [expr {[mean_arrival $outputs] - [net_arrival [lindex $path $level]]}]
+    set target [expr {$leaf_mean - $lead}]
+    set best $level
+    set best_error inf
+    for {set candidate 1} {$candidate < [llength $path]} {incr candidate} {
+        set error [expr {abs([net_arrival [lindex $path $candidate]] + $feed_delay - $target)}]
+        if {$error < $best_error} {
+            set best $candidate
+            set best_error $error
+        }
+    }
+    set buffer [$block findInst ${name}_buffer]
+    if {$best != $level} {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $path $best]
+        lassign [[[clock_driver [lindex $path $best]] getInst] getLocation] x y
+        if {![string match clock_sram_* $name]} {
+            $buffer setLocation $x $y
+        }
+    }
+    utl::info FLW 63 [format "%s fed %d levels above its leaf, %.1f ps from its target" $name $best $best_error]
 }
 
 # The new feeds are long, so they get repeaters like the rest of the tree.
+estimate_parasitics -placement
 repair_clock_nets
 
 # Legalize the tree buffers before the timing is read again.
@@ -177,7 +279,7 @@ report_worst_slack -min
 # The margins cover routing and the few picoseconds by which hold inside the bank reads worse
 # when the top is timed flat.
 set setup_margin 20
-set hold_margin 15
+set hold_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 

@@ -26,7 +26,8 @@ global_route -congestion_iterations 50 -verbose \
 # REPAIR ON ROUTED WIRES
 
 # Slew, capacitance and timing are repaired once more on the global routes, and the cells that
-# move are routed again incrementally.
+# move are routed again incrementally. Hold gets 25 ps of margin, because the first routed
+# partition read up to 17 ps worse at sign-off than here.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -34,7 +35,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 25 -max_buffer_percent 20
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose

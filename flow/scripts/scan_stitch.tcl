@@ -46,19 +46,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    # The RTL ties every scan output low. The tie is cut off here and removed once it drives
-    # nothing else.
+    # The RTL ties every scan output low, through a tie cell and often a buffer. The port is
+    # cut off that net, and the dead cells and nets are removed back to the tie, because a net
+    # left with the port's name would be written out as a second driver of the port.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$scan_out getNet]
-    if {$tied ne "NULL"} {
+    set dead [$scan_out getNet]
+    if {$dead ne "NULL"} {
         $scan_out disconnect
-        if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-            set tie [[lindex [$tied getITerms] 0] getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $tied
+    }
+    while {$dead ne "NULL" && [llength [$dead getBTerms]] == 0 && [llength [$dead getITerms]] == 1} {
+        set driver [[lindex [$dead getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} {
+            break
+        }
+        set upstream "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set upstream [$iterm getNet]
             }
         }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $dead
+        set dead $upstream
     }
     $scan_out connect $link
     utl::info FLW 20 "Scan chain $chain: [llength $ordered] flops, scan_in\[$chain\] to scan_out\[$chain\]."
