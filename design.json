@@ -54,17 +54,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=boundary",
-      "+test=short_events",
-      "+test=close",
-      "+test=burst",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=axi",
-      "+test=window",
-      "+test=overflow",
-      "+test=random"
+      "+test=latency,burst",
+      "+test=short_events,window",
+      "+test=close,overflow",
+      "+test=reset_core,reset_axi",
+      "+test=axi,random",
+      "+test=tag_reuse",
+      "+test=eoe_backlog",
+      "+test=run_midevent",
+      "+test=long_delay,close_zero",
+      "+test=axi_reset_forwarded"
     ]
   },
   "spec": "doc/spec.rst",

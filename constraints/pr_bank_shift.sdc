@@ -47,14 +47,14 @@ set_input_delay {*}$outside -max 500 [get_ports hit_*]
 set_input_delay {*}$outside -min 0 [get_ports hit_*]
 
 # Road interface
-set_output_delay {*}$outside -max 500 [get_ports {road_valid road_tag* road_pattern*}]
-set_output_delay {*}$outside -min 0 [get_ports {road_valid road_tag* road_pattern*}]
+set_output_delay {*}$outside -max 500 [get_ports {road_valid road_event* road_pattern*}]
+set_output_delay {*}$outside -min 0 [get_ports {road_valid road_event* road_pattern*}]
 set_input_delay {*}$outside -max 500 [get_ports road_credit]
 set_input_delay {*}$outside -min 0 [get_ports road_credit]
 
 # Drop reports
-set_output_delay {*}$outside -max 500 [get_ports drop_*]
-set_output_delay {*}$outside -min 0 [get_ports drop_*]
+set_output_delay {*}$outside -max 500 [get_ports {end_* drop_*}]
+set_output_delay {*}$outside -min 0 [get_ports {end_* drop_*}]
 
 # Configuration
 set_input_delay {*}$outside -max 500 [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]

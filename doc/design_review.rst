@@ -47,7 +47,8 @@ Findings
        event 4 the tag of event 0 while event 0 is still open. Its roads are
        discarded and counted with event 0.
      - serious
-     - A 3-bit tag, for four open events plus the current one.
+     - A 3-bit tag, for four open events plus the current one. Replaced by
+       the 8-bit event number of S1.
      - ``test=short_events`` (five or more short events back to back with
        forced closes, checking event numbers and dropped counts)
    * - R4
@@ -131,6 +132,84 @@ Findings
      - timing of those nets in runs/top_place.rst (run 12: worst north-edge
        path -18.5 ps, from ``rst_n`` into the AXI domain). Slew after
        routing is not checked yet.
+
+Second review
+-------------
+
+A second reading of the requirements and the plan, with nothing run, gave six
+more cases. Each became a directed bench run on the design as it stood. The
+rows below keep the cases that held, with the run that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - One-hit events back to back, with roads waiting in the top buffers. With
+       a 3-bit tag, event 8 takes the tag of event 0 while roads and drop
+       reports of event 0 are still in flight, so the top can number a road
+       of one with the other and mix their drop counts. The count of live
+       events left out events closed but not yet reported.
+     - serious
+     - The full 8-bit event number travels with hits, closes, roads and
+       reports. A number is in use until its end-of-event word has left, at
+       most D + 21 events, so numbers never meet. Replaces the tag of R3.
+     - ``test=tag_reuse``
+   * - S2
+     - Quorum 1 and a one-hit event every cycle, each firing a road. Every
+       close needs an end-of-event word on a lane that carries one word per
+       cycle, so a backlog could grow without bound.
+     - serious
+     - Already handled: end-of-event words take the lane ahead of roads, and
+       the top discards and counts an event's buffered roads when it sends
+       the word. The lane keeps up with one close per cycle.
+     - ``test=eoe_backlog``
+   * - S3
+     - ``CTRL.run`` cleared after layers 0 to 2 of a pattern were hit. The
+       end-of-event flag of that event is lost, its word-valid flops stay set,
+       and after an index load and a restart the first layer 3 hit of a new
+       event fires a false road at quorum 4.
+     - serious
+     - The input stage follows event boundaries on the pins at all times, and
+       a change of ``run`` takes effect only at a boundary. Idle requires the
+       stop to have taken effect.
+     - ``test=run_midevent``
+   * - S4
+     - At the default delay, events of fewer than 16 hits forced closes after
+       about 32 cycles and discarded roads that the programmed delay would
+       have let out. The requirement closes each event a programmed delay
+       after its last hit.
+     - serious
+     - No forced closes. The close timers are a 96-bit shift register and the
+       drop counts of open events a 128-entry table, which sets the legal
+       ``CLOSE_DELAY`` to 0 to 96 (reset 64). ``FORCED_CLOSES`` reads 0.
+     - ``test=long_delay``
+   * - S5
+     - A bank read forwarded to the core when ``axi_aresetn`` alone pulses
+       low. The slave forgets it, but the core still answers, and a read of
+       another register in the first cycle after the reset could take that
+       answer.
+     - serious
+     - Already handled: the core finishes the access and drops the answer,
+       and the slave forwards nothing while the core reports an access in
+       progress.
+     - ``test=axi_reset_forwarded``
+   * - S6
+     - ``CLOSE_DELAY`` of 0 or 1, counted from the west pins, would let close(e)
+       enter the broadcast word before e's last hit and pass it in the slot
+       queues.
+     - serious
+     - The delay counts from the filter stage, so close(e) could at worst
+       share the word of e's end-of-event marker, and the first RTL then kept
+       that word's fires out of the queues. A delay of 0 now acts as 1, so
+       the close is always in a later word, which also took the same-word
+       case out of the slot's drop counts.
+     - ``test=close_zero``
 
 Checked and found to hold
 -------------------------

@@ -144,6 +144,20 @@ event.
 Events are numbered from 0 after a core reset, modulo 256. Every accepted hit
 belongs to the current event, and a hit with ``hit_eoe`` = 1 ends it. The next
 accepted hit belongs to the next event. An event with no hits can not exist.
+The full 8-bit number travels with every hit, close, road and bank report. A
+number is in use from its event's first hit until its end-of-event word has
+left the lane, which is at most ``CLOSE_DELAY`` + 21 events at one event per
+cycle, so two events in flight never share a number.
+
+The input stage follows event boundaries on the pins whether the engine runs or
+not. The pins are at a boundary after a core reset and after every valid hit
+with ``hit_eoe`` = 1. A change of ``CTRL.run`` takes effect at the next
+boundary, so the engine always takes whole events:
+
+* When ``run`` is set, the first hit accepted is the first hit after a
+  boundary. If the pins are at a boundary, that is the next hit.
+* When ``run`` is cleared, hits are still accepted up to and including the next
+  end-of-event hit. If the pins are at a boundary, the engine stops at once.
 
 Pattern matching
 ----------------
@@ -201,18 +215,19 @@ Closing events
 --------------
 
 An event is open from the edge that samples its end-of-event hit until it is
-closed. The close of event e is issued ``CLOSE_DELAY`` cycles after the edge
-that sampled e's end-of-event hit. It travels behind every hit of e through
-the bank pipelines, so ``CLOSE_DELAY`` below the pipeline depth discards
-roads, which are counted. With ``CLOSE_DELAY`` = 0 even the roads of e's last
-hit are discarded.
+closed. The close of event e is issued D cycles after the edge that sampled
+e's end-of-event hit, where D is the delay in use. It travels behind every hit
+of e through the bank pipelines, so a D below the pipeline depth discards
+roads, which are counted. A ``CLOSE_DELAY`` of 0 acts as 1, so the close of e
+is always in a broadcast word after that of e's end-of-event marker and can
+never pass a hit of its own event. The shortest delay in effect is 1 cycle.
 
-At most four events are open. An end-of-event hit that would make a fifth open
-event closes the oldest at once, and ``FORCED_CLOSES`` counts it. The close
-delay in effect is therefore the smaller of ``CLOSE_DELAY`` and the time until
-four more events have ended. Closes are issued in event order, at most one per
-cycle. An event whose delay has run out waits until every older event has
-been closed, which can only happen after ``CLOSE_DELAY`` was lowered.
+The delay in use is taken from ``CLOSE_DELAY`` by an end-of-event hit that
+finds no event open. An end-of-event hit that finds events open gets the delay
+that they have. Every open event therefore has the same delay, and closes come
+exactly D cycles after their own end-of-event hits, in event order, at most one
+per cycle. Events are never closed early, however many are open. At one event
+per cycle at most 97 events are open.
 
 The end-of-event word of e reaches the east pins 20 cycles after the close is
 issued when the lane is free, that is at edge n + ``CLOSE_DELAY`` + 20 for an
@@ -239,7 +254,7 @@ writes.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``run``: hits are accepted
+     - [0] ``run``: hits are accepted, from an event boundary on
    * - 0x00004
      - ``STATUS``
      - RO
@@ -249,7 +264,8 @@ writes.
      - ``CLOSE_DELAY``
      - RW
      - 64
-     - [15:0] cycles from an end-of-event hit to its close
+     - [6:0] cycles from an end-of-event hit to its close, 0 to 96; a larger
+       value is stored as 96
    * - 0x0000C
      - ``EVENT``
      - RO
@@ -259,7 +275,8 @@ writes.
      - ``FORCED_CLOSES``
      - RO
      - 0
-     - [15:0] forced closes, saturating
+     - reads 0, since no close is forced; kept so that software written for
+       the first register map reads what it read there
    * - 0x00040 + 4L
      - ``WINDOW_BASE[L]``
      - RW
@@ -281,9 +298,10 @@ writes.
      - none
      - bits ``32j+31:32j`` of index word w (0 to 255) of layer L in bank b
 
-``idle`` is 1 when ``CTRL.run`` is 0, every ended event has sent its
-end-of-event word, and every pipeline, queue and buffer is empty. A current
-event that has taken hits but has not ended does not prevent idle.
+``idle`` is 1 when a cleared ``CTRL.run`` has taken effect at an event
+boundary, every ended event has sent its end-of-event word, and every
+pipeline, queue and buffer is empty. ``CTRL.run`` reads back the value
+written, whether or not it has taken effect.
 
 Index words are loaded as four lanes through a staging register in each bank.
 A write to lane 0, 1 or 2 fills that lane and marks it written. A write to lane
@@ -335,8 +353,8 @@ Requests that meet:
   ``WINDOW_BASE`` or ``QUORUM`` write takes effect for hits that reach the
   filter or the update stage after it. Changing them mid-event is legal; the
   bench does not rely on the exact cycle.
-* ``CLOSE_DELAY`` applies to end-of-event hits sampled after the write. An
-  event already open keeps the delay it started with.
+* A ``CLOSE_DELAY`` write is taken up by the first end-of-event hit after it
+  that finds no event open (see Closing events).
 
 Partition ports
 ---------------
@@ -368,27 +386,32 @@ registered inside the partition next to the pin.
      - in
      - 1
      - end of event; may come with ``hit_valid`` = 0 (dropped last hit)
-   * - ``hit_tag``
+   * - ``hit_event``
      - in
-     - 3
-     - event tag (event number modulo 8) of the hit or marker
-   * - ``hit_close``, ``hit_close_tag``
+     - 8
+     - event number of the hit or marker
+   * - ``hit_close``, ``hit_close_event``
      - in
-     - 1, 3
-     - close of the event with this tag, processed after the hit of the same
-       word
-   * - ``road_valid``, ``road_tag``, ``road_pattern``
+     - 1, 8
+     - close of this event, processed after the hit of the same word
+   * - ``road_valid``, ``road_event``, ``road_pattern``
      - out
-     - 1, 3, 13
+     - 1, 8, 13
      - one road, sent only with a credit
    * - ``road_credit``
      - in
      - 1
      - one credit returned by the top; the bank holds four after reset
-   * - ``drop_valid``, ``drop_tag``, ``drop_count``
+   * - ``end_valid``, ``end_event``, ``end_count``
      - out
-     - 1, 3, 14
-     - the bank's dropped roads of one closed event
+     - 1, 8, 14
+     - an event's roads that the bank dropped at a full slot queue, reported
+       as its end-of-event marker passes the queues
+   * - ``drop_valid``, ``drop_event``, ``drop_count``
+     - out
+     - 1, 8, 9
+     - an event's roads that its close discarded from the slot queues, at most
+       256
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 14, 32
@@ -417,13 +440,21 @@ Rules between the top and a bank:
 
 * The bank sends a road only while it holds a credit, and the top returns one
   credit each time a road of that bank leaves the top's buffer or passes it.
-* The bank reports each closed event once, in close order, after the close has
-  passed every slot queue and no road of that event is left in the bank. The
-  report comes at least one cycle after the bank's last road of that event.
-* The top restores a road's 8-bit event number from its tag, as the first event
-  with that tag at or after the oldest event that not all banks have reported.
-* When all eight banks have reported event e, any road of e still in the
-  top's buffers is discarded and counted, and e's end-of-event word is queued.
+* The bank sends two reports for each event, in event order. The end report
+  comes as the end-of-event marker passes the slot queues and counts the
+  roads dropped at a full queue. The close report comes two cycles after the
+  close has passed the slot queues, counts the roads that the close
+  discarded, and comes at least one cycle after the bank's last road of that
+  event. The end count saturates at 16383. A close can find at most 256 roads
+  in the 32 entries of the slot queues.
+* Every bank takes the same broadcast word and has the same pipeline, so all
+  eight banks report in the same cycle. The top keeps the sum of the end
+  reports of each event in a 128-entry table indexed by ``event[6:0]``. An
+  entry is read D + 1 cycles after it was written, and the next event with
+  the same index writes it no sooner than 128 cycles after.
+* With the close reports of event e, any road of e still in the top's buffers
+  is discarded and counted, and e's end-of-event word is queued with the table
+  entry, the close reports and the discarded roads added up.
 
 Scan
 ----

@@ -160,7 +160,7 @@ revisions keep its cycle timing at the top ports.
    * - 4
      - bank
      - partition input
-     - hit, layer, offset, end-of-event flag, event tag and close field, next
+     - hit, layer, offset, end-of-event flag, event number and close field, next
        to the partition pins
    * - 5
      - bank
@@ -181,7 +181,7 @@ revisions keep its cycle timing at the top ports.
    * - 9
      - bank
      - slot queue
-     - fire mask, word address and event tag enter the slot queue
+     - fire mask, word address and event number enter the slot queue
    * - 10
      - bank
      - bank merge
@@ -227,63 +227,65 @@ Interface.
 Events and closing
 ------------------
 
-The top numbers events modulo 256 and sends a 3-bit tag (the event number
-modulo 8) with each broadcast word. ``hit_eoe`` marks the last hit of an
-event. When the window filter drops that hit, its end-of-event flag still goes
-to the banks as a marker with no lookup, so an event can end on a dropped hit
-or contain no kept hit.
-
-At most four events are open, that is ended but not yet closed. Together with
-the event that is still taking hits, five events are live on eight tag values.
+The top numbers events modulo 256 and sends the full event number with each
+broadcast word. ``hit_eoe`` marks the last hit of an event. When the window
+filter drops that hit, its end-of-event flag still goes to the banks as a
+marker with no lookup, so an event can end on a dropped hit or contain no kept
+hit. The input stage follows event boundaries on the pins at all times, and a
+change of ``CTRL.run`` takes effect only at a boundary. A stop in mid-event
+would lose the end-of-event flag, leave the word-valid flops of that event
+set, and let the first hits of a later event complete a stale pattern.
 
 At an event boundary each slot clears its 128 word-valid flops when the
 end-of-event marker passes its update stage. The first hit of the next event
 can be one cycle behind and must see all words as empty. The bypass data and
-the valid state are therefore matched on the tag as well as on the address.
+the valid state are therefore matched on the event as well as on the address.
+The two stages compared are at most two events apart, so the low bits of the
+number are enough there.
 
 Roads of all events go to the lane in the order they are granted, each with
 its event number. The only ordering rule is that no road of event e follows
 the end-of-event word of e.
 
 Each slot queue holds four entries, and an entry is one fire mask with its
-word address and tag. The bank merge sends the roads of the head entry one per
-cycle. A fire that finds all four entries in use is dropped with all its
-roads, which are counted.
+word address and event number. The bank merge sends the roads of the head
+entry one per cycle. A fire that finds all four entries in use is dropped with
+all its roads, which are counted.
 
 Closing an event works as follows:
 
-* ``CLOSE_DELAY`` cycles after the end-of-event hit of e is sampled at the
-  west pins, ``pr_event_close`` sets close(e) as a field of the broadcast
-  word. The close therefore follows all hits of e through the bank pipeline.
+* D cycles after the end-of-event hit of e is sampled, ``pr_event_close`` sets
+  close(e) as a field of the broadcast word. The close therefore follows all
+  hits of e through the bank pipeline. A delay of 0 acts as 1, so the close is
+  never in the word of its own end-of-event marker.
+* As the end-of-event marker of e passes the slot queues, each bank reports
+  the roads of e that found their slot queue full (end report). The top adds
+  the eight reports into a 128-entry table.
 * As the close passes each slot queue, the slot discards and counts any road
   of e still queued. A road that waits for a credit stays at the head of its
-  slot queue, so the close finds it there.
-* Each bank then reports its drops for e, which are the roads of e that found
-  their slot queue full at fire time and those discarded at the close.
-* Once all eight banks have reported, ``pr_road_merge`` discards and counts
-  any road of e still in its buffers and queues the end-of-event word of e
-  with the total count.
+  slot queue, so the close finds it there. Each bank reports the discarded
+  roads two cycles later (close report).
+* With the close reports, ``pr_road_merge`` discards and counts any road of e
+  still in its buffers and queues the end-of-event word of e with the table
+  entry, the close reports and its own discards added up. End-of-event words
+  take the lane ahead of roads, so one close per cycle never backs up.
 
-An end-of-event hit that would make a fifth open event closes the oldest event
-at once, and a status counter counts these forced closes. The close delay in
-effect is therefore the smaller of ``CLOSE_DELAY`` and the time until four
-more events have ended. ``CLOSE_DELAY`` is 16 bits and resets to 64. Values
-below the pipeline depth are legal and discard roads, which are counted.
+There are no forced closes. The delay in use D is taken from ``CLOSE_DELAY``
+by an end-of-event hit that finds no event open, and stays while any event is
+open, so every event is closed exactly D cycles after its end. The open events
+are one bit each in a 96-bit shift register, entered D places from its end and
+closed when they leave it. ``CLOSE_DELAY`` is 7 bits, 0 to 96, and resets to 64
+as in the first RTL. Values below the pipeline depth are legal and discard
+roads, which are counted. ``FORCED_CLOSES`` stays in the register map and reads
+0.
 
-Event e+8 is the next event with the tag of e, and the top numbers a road by
-its tag and the oldest event not yet reported by all banks. The reports of e
-must therefore reach the top before the first road of e+8. A forced close of e
-is issued no later than the word after the end-of-event hit of e+4, and e+5 to
-e+7 must each take at least one word before e+8 can start. So e+8 starts at
-least three words after the word that carries close(e). We take two rules from
-this:
-
-* A bank reports a fixed number of cycles after the close passes its slot
-  queues, at most two cycles later than a road from the same word would leave
-  it. The report does not wait for a credit, because a report held behind a
-  busy lane would let a road of e+8 from another bank be numbered e.
-* The top applies a report before it numbers a road that arrives in the next
-  cycle.
+The limit of 96 comes from the end-report table. Its entry for e is written as
+the marker passes the slot queues and read with the close reports D + 1 cycles
+later. At one event per cycle, the next event with the same index writes the
+entry 128 cycles after e's. A table of 64 entries would hold delays up to 62
+only, short of the reset value, which keeps the first RTL's traces. An event
+number is in use from the first hit to the end-of-event word, at most D + 21
+events, below 256.
 
 Units
 -----
@@ -312,7 +314,7 @@ gates sit behind wrappers.
      - bank road buffers and credits, bank round-robin, end-of-event words
    * - top
      - ``pr_event_close``
-     - event numbers and tags, close timers, forced closes
+     - event numbers, close ring
    * - top
      - ``pr_axi_slave``
      - AXI4-Lite slave on ``axi_aclk``, one read and one write outstanding
@@ -422,8 +424,8 @@ logic sits in the 15 um beside the pins of bitmap SRAM k (see Floorplan).
 
 The bit mask of the bitmap SRAM lets the write carry only the new bits, which
 keeps the read data out of the write path. That is correct only for a word
-that is valid for the tag of the hit. The first write of a word in an event
-(valid flop clear and no bypass of the same tag) writes all 64 bits, with the
+that is valid for the event of the hit. The first write of a word in an event
+(valid flop clear and no bypass of the same event) writes all 64 bits, with the
 new bits as data and zeros elsewhere, so that no bit of an earlier event or of
 power-up survives. The mask is chosen from the same valid and bypass result
 that selects the old word.

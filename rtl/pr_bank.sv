@@ -10,18 +10,23 @@ module pr_bank #(
     input  logic [2:0]  hit_layer,
     input  logic [7:0]  hit_offset,
     input  logic        hit_eoe,
-    input  logic [2:0]  hit_tag,
+    input  logic [7:0]  hit_event,
     input  logic        hit_close,
-    input  logic [2:0]  hit_close_tag,
+    input  logic [7:0]  hit_close_event,
 
     // ROADS
     output logic        road_valid,
-    output logic [2:0]  road_tag,
+    output logic [7:0]  road_event,
     output logic [12:0] road_pattern,
     input  logic        road_credit,
+
+    // DROP REPORTS
+    output logic        end_valid,
+    output logic [7:0]  end_event,
+    output logic [13:0] end_count,
     output logic        drop_valid,
-    output logic [2:0]  drop_tag,
-    output logic [13:0] drop_count,
+    output logic [7:0]  drop_event,
+    output logic [8:0]  drop_count,
 
     // CONFIGURATION
     input  logic        cfg_valid,
@@ -35,7 +40,9 @@ module pr_bank #(
 
     // SCAN
     input  logic        scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]  scan_in,    // connected by scan insertion
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [3:0]  scan_out
 );
 
@@ -51,9 +58,9 @@ module pr_bank #(
     logic [2:0] input_layer;
     logic [7:0] input_offset;
     logic       input_eoe;
-    logic [2:0] input_tag;
+    logic [7:0] input_event;
     logic       input_close;
-    logic [2:0] input_close_tag;
+    logic [7:0] input_close_event;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -65,10 +72,10 @@ module pr_bank #(
             input_eoe   <= hit_eoe;
             input_close <= hit_close;
         end
-        input_layer     <= hit_layer;
-        input_offset    <= hit_offset;
-        input_tag       <= hit_tag;
-        input_close_tag <= hit_close_tag;
+        input_layer       <= hit_layer;
+        input_offset      <= hit_offset;
+        input_event       <= hit_event;
+        input_close_event <= hit_close_event;
     end
 
     // HIT PIPELINE
@@ -77,33 +84,35 @@ module pr_bank #(
     logic       index_valid;
     logic [2:0] index_layer;
     logic       index_eoe;
-    logic [2:0] index_tag;
+    logic [7:0] index_event;
     logic       index_close;
-    logic [2:0] index_close_tag;
+    logic [7:0] index_close_event;
 
     logic       gather_valid;
     logic [2:0] gather_layer;
     logic       gather_eoe;
-    logic [2:0] gather_tag;
+    logic [7:0] gather_event;
     logic       gather_close;
-    logic [2:0] gather_close_tag;
+    logic [7:0] gather_close_event;
 
     logic       bitmap_valid;
     logic [2:0] bitmap_layer;
     logic       bitmap_eoe;
-    logic [2:0] bitmap_tag;
+    logic [7:0] bitmap_event;
     logic       bitmap_close;
-    logic [2:0] bitmap_close_tag;
+    logic [7:0] bitmap_close_event;
 
     logic       update_valid;
     logic [2:0] update_layer;
-    logic [2:0] update_tag;
+    logic       update_eoe;
+    logic [7:0] update_event;
     logic       update_close;
-    logic [2:0] update_close_tag;
+    logic [7:0] update_close_event;
 
-    logic [2:0] queue_tag;
+    logic       queue_eoe;
+    logic [7:0] queue_event;
     logic       queue_close;
-    logic [2:0] queue_close_tag;
+    logic [7:0] queue_close_event;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -117,7 +126,9 @@ module pr_bank #(
             bitmap_eoe   <= 1'b0;
             bitmap_close <= 1'b0;
             update_valid <= 1'b0;
+            update_eoe   <= 1'b0;
             update_close <= 1'b0;
+            queue_eoe    <= 1'b0;
             queue_close  <= 1'b0;
         end else begin
             index_valid  <= input_valid;
@@ -130,23 +141,25 @@ module pr_bank #(
             bitmap_eoe   <= gather_eoe;
             bitmap_close <= gather_close;
             update_valid <= bitmap_valid;
+            update_eoe   <= bitmap_eoe;
             update_close <= bitmap_close;
+            queue_eoe    <= update_eoe;
             queue_close  <= update_close;
         end
-        index_layer      <= input_layer;
-        index_tag        <= input_tag;
-        index_close_tag  <= input_close_tag;
-        gather_layer     <= index_layer;
-        gather_tag       <= index_tag;
-        gather_close_tag <= index_close_tag;
-        bitmap_layer     <= gather_layer;
-        bitmap_tag       <= gather_tag;
-        bitmap_close_tag <= gather_close_tag;
-        update_layer     <= bitmap_layer;
-        update_tag       <= bitmap_tag;
-        update_close_tag <= bitmap_close_tag;
-        queue_tag        <= update_tag;
-        queue_close_tag  <= update_close_tag;
+        index_layer        <= input_layer;
+        index_event        <= input_event;
+        index_close_event  <= input_close_event;
+        gather_layer       <= index_layer;
+        gather_event       <= index_event;
+        gather_close_event <= index_close_event;
+        bitmap_layer       <= gather_layer;
+        bitmap_event       <= gather_event;
+        bitmap_close_event <= gather_close_event;
+        update_layer       <= bitmap_layer;
+        update_event       <= bitmap_event;
+        update_close_event <= bitmap_close_event;
+        queue_event        <= update_event;
+        queue_close_event  <= update_close_event;
     end
 
     // CONFIGURATION TARGET
@@ -211,36 +224,40 @@ module pr_bank #(
     // SLOTS
     logic [SLOTS-1:0]      take;
     logic [SLOTS-1:0]      request;
-    logic [SLOTS-1:0][2:0] head_tag;
+    logic [SLOTS-1:0][7:0] head_event;
     logic [SLOTS-1:0][6:0] head_word;
     logic [SLOTS-1:0][2:0] head_pattern;
-    logic [SLOTS-1:0][3:0] fired_count;
+    logic [SLOTS-1:0][3:0] full_count;
+    logic [SLOTS-1:0][5:0] discard_count;
+    logic [SLOTS-1:0]      discard_taken;
     logic [SLOTS-1:0]      slot_busy;
 
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
         pr_bank_slot u_slot (
-            .clk              (clk),
-            .rst_n            (reset_n),
-            .scan_en          (scan_en),
-            .quorum           (quorum),
-            .gather_valid     (gather_valid),
-            .gather_field     (slot_fields[k]),
-            .bitmap_layer     (bitmap_layer),
-            .bitmap_tag       (bitmap_tag),
-            .bitmap_eoe       (bitmap_eoe),
-            .update_layer     (update_layer),
-            .update_tag       (update_tag),
-            .update_close     (update_close),
-            .update_close_tag (update_close_tag),
-            .queue_tag        (queue_tag),
-            .take             (take[k]),
-            .request          (request[k]),
-            .head_tag         (head_tag[k]),
-            .head_word        (head_word[k]),
-            .head_pattern     (head_pattern[k]),
-            .fired_count      (fired_count[k]),
-            .parity_error     (parity_error[k]),
-            .busy             (slot_busy[k])
+            .clk                (clk),
+            .rst_n              (reset_n),
+            .scan_en            (scan_en),
+            .quorum             (quorum),
+            .gather_valid       (gather_valid),
+            .gather_field       (slot_fields[k]),
+            .bitmap_layer       (bitmap_layer),
+            .bitmap_tag         (bitmap_event[2:0]),
+            .bitmap_eoe         (bitmap_eoe),
+            .update_layer       (update_layer),
+            .update_event       (update_event),
+            .update_close       (update_close),
+            .update_close_event (update_close_event),
+            .queue_tag          (queue_event[2:0]),
+            .take               (take[k]),
+            .request            (request[k]),
+            .head_event         (head_event[k]),
+            .head_word          (head_word[k]),
+            .head_pattern       (head_pattern[k]),
+            .full_count         (full_count[k]),
+            .discard_count      (discard_count[k]),
+            .discard_taken      (discard_taken[k]),
+            .parity_error       (parity_error[k]),
+            .busy               (slot_busy[k])
         );
     end
 
@@ -250,25 +267,31 @@ module pr_bank #(
     pr_bank_merge #(
         .SLOTS (SLOTS)
     ) u_merge (
-        .clk             (clk),
-        .rst_n           (reset_n),
-        .request         (request),
-        .head_tag        (head_tag),
-        .head_word       (head_word),
-        .head_pattern    (head_pattern),
-        .take            (take),
-        .fired_count     (fired_count),
-        .queue_tag       (queue_tag),
-        .queue_close     (queue_close),
-        .queue_close_tag (queue_close_tag),
-        .road_credit     (road_credit),
-        .road_valid      (road_valid),
-        .road_tag        (road_tag),
-        .road_pattern    (road_pattern),
-        .drop_valid      (drop_valid),
-        .drop_tag        (drop_tag),
-        .drop_count      (drop_count),
-        .busy            (merge_busy)
+        .clk               (clk),
+        .rst_n             (reset_n),
+        .request           (request),
+        .head_event        (head_event),
+        .head_word         (head_word),
+        .head_pattern      (head_pattern),
+        .take              (take),
+        .full_count        (full_count),
+        .discard_count     (discard_count),
+        .discard_taken     (discard_taken),
+        .queue_event       (queue_event),
+        .queue_eoe         (queue_eoe),
+        .queue_close       (queue_close),
+        .queue_close_event (queue_close_event),
+        .road_credit       (road_credit),
+        .road_valid        (road_valid),
+        .road_event        (road_event),
+        .road_pattern      (road_pattern),
+        .end_valid         (end_valid),
+        .end_event         (end_event),
+        .end_count         (end_count),
+        .drop_valid        (drop_valid),
+        .drop_event        (drop_event),
+        .drop_count        (drop_count),
+        .busy              (merge_busy)
     );
 
     // IDLE
@@ -280,7 +303,8 @@ module pr_bank #(
                          | index_valid | index_eoe | index_close
                          | gather_valid | gather_eoe | gather_close
                          | bitmap_valid | bitmap_eoe | bitmap_close
-                         | update_valid | update_close | queue_close;
+                         | update_valid | update_eoe | update_close
+                         | queue_eoe | queue_close;
 
     always_ff @(posedge clk) begin
         if (!reset_n)

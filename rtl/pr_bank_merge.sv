@@ -7,25 +7,31 @@ module pr_bank_merge #(
 
     // SLOT QUEUES
     input  logic [SLOTS-1:0]      request,
-    input  logic [SLOTS-1:0][2:0] head_tag,
+    input  logic [SLOTS-1:0][7:0] head_event,
     input  logic [SLOTS-1:0][6:0] head_word,
     input  logic [SLOTS-1:0][2:0] head_pattern,
     output logic [SLOTS-1:0]      take,
-    input  logic [SLOTS-1:0][3:0] fired_count,
-    input  logic [2:0]            queue_tag,
+    input  logic [SLOTS-1:0][3:0] full_count,
+    input  logic [SLOTS-1:0][5:0] discard_count,
+    input  logic [SLOTS-1:0]      discard_taken,
+    input  logic [7:0]            queue_event,
+    input  logic                  queue_eoe,          // marker that has just passed the queues
     input  logic                  queue_close,        // close that has just passed the queues
-    input  logic [2:0]            queue_close_tag,
+    input  logic [7:0]            queue_close_event,
 
     // ROAD PORTS
     input  logic                  road_credit,
     output logic                  road_valid,
-    output logic [2:0]            road_tag,
+    output logic [7:0]            road_event,
     output logic [12:0]           road_pattern,
 
-    // DROP PORTS
+    // REPORT PORTS
+    output logic                  end_valid,
+    output logic [7:0]            end_event,
+    output logic [13:0]           end_count,
     output logic                  drop_valid,
-    output logic [2:0]            drop_tag,
-    output logic [13:0]           drop_count,
+    output logic [7:0]            drop_event,
+    output logic [8:0]            drop_count,
 
     output logic                  busy
 );
@@ -71,18 +77,18 @@ module pr_bank_merge #(
 
     // ROAD OUTPUT
     logic [2:0] slot_index;
-    logic [2:0] selected_tag;
+    logic [7:0] selected_event;
     logic [6:0] selected_word;
     logic [2:0] selected_pattern;
 
     always_comb begin
         slot_index       = '0;
-        selected_tag     = '0;
+        selected_event   = '0;
         selected_word    = '0;
         selected_pattern = '0;
         for (int k = 0; k < SLOTS; k++) begin
             slot_index       = slot_index | (k[2:0] & {3{take[k]}});
-            selected_tag     = selected_tag | (head_tag[k] & {3{take[k]}});
+            selected_event   = selected_event | (head_event[k] & {8{take[k]}});
             selected_word    = selected_word | (head_word[k] & {7{take[k]}});
             selected_pattern = selected_pattern | (head_pattern[k] & {3{take[k]}});
         end
@@ -93,75 +99,80 @@ module pr_bank_merge #(
             road_valid <= 1'b0;
         else
             road_valid <= send;
-        road_tag     <= selected_tag;
+        road_event   <= selected_event;
         road_pattern <= {slot_index, selected_word, selected_pattern};
     end
 
-    // FIRED ROADS
-    logic [6:0] fired_total;
-    logic [2:0] fired_tag;
-    logic [6:0] fired_sum;
+    // END REPORT
+    // Roads lost at a full queue are summed per event as its hits pass, and
+    // reported with its end-of-event marker.
+    logic [6:0]  full_sum;
+    logic [13:0] full_dropped;
+    logic [14:0] full_total;
+    logic [13:0] full_saturated;
 
     always_comb begin
-        fired_sum = '0;
+        full_sum = '0;
         for (int k = 0; k < SLOTS; k++) begin
-            fired_sum = fired_sum + {3'b0, fired_count[k]};
+            full_sum = full_sum + {3'b0, full_count[k]};
         end
+    end
+
+    assign full_total     = {1'b0, full_dropped} + {8'b0, full_sum};
+    assign full_saturated = full_total[14] ? 14'h3FFF : full_total[13:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || queue_eoe)
+            full_dropped <= '0;
+        else
+            full_dropped <= full_saturated;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n)
-            fired_total <= '0;
+            end_valid <= 1'b0;
         else
-            fired_total <= fired_sum;
-        fired_tag <= queue_tag;
+            end_valid <= queue_eoe;
+        end_event <= queue_event;
+        end_count <= full_saturated;
     end
 
-    // OUTSTANDING ROADS PER TAG
-    // Each tag counts roads fired minus roads sent. Roads dropped at a full
-    // queue or discarded at the close are never sent, so once the close has
-    // passed and the last fires and sends are in, the count is the drop count.
-    // A tag comes back only after three more events have ended behind the
-    // close, so the report clears its count before the next user can add to it.
-    logic [7:0][13:0] outstanding;
-    logic             closing_valid;
-    logic [2:0]       closing_tag;
-    logic             closed_valid;
-    logic [2:0]       closed_tag;
+    // CLOSE REPORT
+    // Held two cycles behind the queues, so the end-of-event word keeps its
+    // place on the lane.
+    logic [8:0] discard_sum;
+    logic       closing_valid;
+    logic [7:0] closing_event;
+    logic [8:0] closing_count;
+    logic       closed_valid;
+    logic [7:0] closed_event;
+    logic [8:0] closed_count;
+
+    always_comb begin
+        discard_sum = '0;
+        for (int k = 0; k < SLOTS; k++) begin
+            discard_sum = discard_sum + {3'b0, discard_count[k]} - {8'b0, discard_taken[k]};
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             closing_valid <= 1'b0;
             closed_valid  <= 1'b0;
+            drop_valid    <= 1'b0;
         end else begin
             closing_valid <= queue_close;
             closed_valid  <= closing_valid;
+            drop_valid    <= closed_valid;
         end
-        closing_tag <= queue_close_tag;
-        closed_tag  <= closing_tag;
+        closing_event <= queue_close_event;
+        closing_count <= discard_sum;
+        closed_event  <= closing_event;
+        closed_count  <= closing_count;
+        drop_event    <= closed_event;
+        drop_count    <= closed_count;
     end
 
-    always_ff @(posedge clk) begin
-        for (int t = 0; t < 8; t++) begin
-            if (!rst_n || (closed_valid && closed_tag == t[2:0]))
-                outstanding[t] <= '0;
-            else
-                outstanding[t] <= outstanding[t]
-                                + ((fired_tag == t[2:0]) ? {7'b0, fired_total} : 14'd0)
-                                - {13'b0, road_valid & (road_tag == t[2:0])};
-        end
-    end
-
-    // DROP REPORT
-    always_ff @(posedge clk) begin
-        if (!rst_n)
-            drop_valid <= 1'b0;
-        else
-            drop_valid <= closed_valid;
-        drop_tag   <= closed_tag;
-        drop_count <= outstanding[closed_tag];
-    end
-
-    assign busy = closing_valid | closed_valid | road_valid | drop_valid;
+    assign busy = closing_valid | closed_valid | road_valid | drop_valid | end_valid;
 
 endmodule

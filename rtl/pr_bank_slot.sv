@@ -11,27 +11,29 @@ module pr_bank_slot (
 
     // BITMAP READ STAGE
     input  logic [2:0]  bitmap_layer,
-    input  logic [2:0]  bitmap_tag,
+    input  logic [2:0]  bitmap_tag,           // event number bits 2:0
     input  logic        bitmap_eoe,
 
     // UPDATE STAGE
     input  logic [2:0]  update_layer,
-    input  logic [2:0]  update_tag,
+    input  logic [7:0]  update_event,
     input  logic        update_close,
-    input  logic [2:0]  update_close_tag,
+    input  logic [7:0]  update_close_event,
 
     // QUEUE STAGE
-    input  logic [2:0]  queue_tag,
+    input  logic [2:0]  queue_tag,            // event number bits 2:0
 
     // MERGE
     input  logic        take,
     output logic        request,
-    output logic [2:0]  head_tag,
+    output logic [7:0]  head_event,
     output logic [6:0]  head_word,
     output logic [2:0]  head_pattern,
 
     // ACCOUNTING
-    output logic [3:0]  fired_count,
+    output logic [3:0]  full_count,           // roads lost at a full queue
+    output logic [5:0]  discard_count,        // roads removed by a close
+    output logic        discard_taken,        // one of them taken in the same cycle
     output logic        parity_error,
     output logic        busy
 );
@@ -122,7 +124,9 @@ module pr_bank_slot (
     // UPDATE LOOP
     // The SRAM data only passes an AND-OR and the OR with the new bits. A word
     // written at distance one or two is taken from the update or write stage,
-    // because the SRAM does not hold it yet.
+    // because the SRAM does not hold it yet. Those stages are at most two
+    // events behind the read, so three bits of the event number tell them apart.
+    logic [2:0]  update_tag;
     logic        written_valid;
     logic [6:0]  written_word;
     logic [63:0] written_bits;
@@ -135,6 +139,7 @@ module pr_bank_slot (
     logic [63:0] new_bits;
     logic [7:0]  newly_set;
 
+    assign update_tag  = update_event[2:0];
     assign word_live   = word_valid[read_word];
     assign from_update = update_valid & (update_word == read_word) & (update_tag == bitmap_tag);
     assign from_write  = written_valid & (written_word == read_word) & (queue_tag == bitmap_tag)
@@ -179,35 +184,28 @@ module pr_bank_slot (
         assign fire[p] = update_valid & update_newly[p] & (count_ones(update_bits[8*p +: 8]) == quorum);
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst_n)
-            fired_count <= '0;
-        else
-            fired_count <= count_ones(fire);
-    end
-
     // ROAD QUEUE
     // The close of an event removes its entries, which are always the oldest.
-    // Fires of the closing event's own hit are not queued at all.
     logic [3:0]      live;
     logic [1:0]      head;
     logic [1:0]      tail;
     logic [3:0][7:0] entry_mask;
     logic [3:0][6:0] entry_word;
-    logic [3:0][2:0] entry_tag;
+    logic [3:0][7:0] entry_event;
     logic [7:0]      head_mask;
     logic [7:0]      remaining;
     logic            full;
     logic            fill;
     logic            pop;
+    logic [3:0]      closed;
     logic [3:0]      removed;
     logic [1:0]      removed_count;
 
-    assign head_mask = entry_mask[head];
-    assign remaining = head_mask & (head_mask - 8'd1);
-    assign full      = live[tail];
-    assign fill      = (|fire) & ~full & ~(update_close & (update_close_tag == update_tag));
-    assign pop       = take & (remaining == 8'd0);
+    assign head_mask  = entry_mask[head];
+    assign remaining  = head_mask & (head_mask - 8'd1);
+    assign full       = live[tail];
+    assign fill       = (|fire) & ~full;
+    assign pop        = take & (remaining == 8'd0);
 
     for (genvar i = 0; i < 4; i++) begin : g_entry
         logic       mask_clk;
@@ -216,12 +214,12 @@ module pr_bank_slot (
         logic       take_here;
         logic [7:0] mask;
         logic [6:0] word;
-        logic [2:0] tag;
+        logic [7:0] event_number;
 
         assign fill_here  = fill & (tail == 2'(i));
         assign take_here  = take & (head == 2'(i));
-        assign removed[i] = (pop & (head == 2'(i)))
-                          | (live[i] & update_close & (entry_tag[i] == update_close_tag));
+        assign closed[i]  = live[i] & update_close & (entry_event[i] == update_close_event);
+        assign removed[i] = (pop & (head == 2'(i))) | closed[i];
 
         pr_clock_gate u_mask_gate (
             .clk       (clk),
@@ -242,13 +240,13 @@ module pr_bank_slot (
         end
 
         always_ff @(posedge data_clk) begin
-            word <= update_word;
-            tag  <= update_tag;
+            word         <= update_word;
+            event_number <= update_event;
         end
 
-        assign entry_mask[i] = mask;
-        assign entry_word[i] = word;
-        assign entry_tag[i]  = tag;
+        assign entry_mask[i]  = mask;
+        assign entry_word[i]  = word;
+        assign entry_event[i] = event_number;
     end
 
     assign removed_count = {1'b0, removed[0]} + {1'b0, removed[1]} + {1'b0, removed[2]} + {1'b0, removed[3]};
@@ -265,6 +263,34 @@ module pr_bank_slot (
         end
     end
 
+    // DROP COUNTS
+    // A head road taken in the cycle of its close has left, so the bank merge
+    // takes it off the count. It is kept apart here because the take comes
+    // late from the merge's round robin.
+    logic [3:0] fire_total;
+    logic [5:0] closed_total;
+
+    always_comb begin
+        closed_total = '0;
+        for (int i = 0; i < 4; i++) begin
+            closed_total = closed_total + {2'b0, count_ones(entry_mask[i] & {8{closed[i]}})};
+        end
+    end
+
+    assign fire_total = count_ones(fire);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            full_count    <= '0;
+            discard_count <= '0;
+            discard_taken <= 1'b0;
+        end else begin
+            full_count    <= full ? fire_total : 4'd0;
+            discard_count <= closed_total;
+            discard_taken <= take & closed[head];
+        end
+    end
+
     // HEAD ROAD
     always_comb begin
         head_pattern = '0;
@@ -276,7 +302,7 @@ module pr_bank_slot (
 
     assign request   = live[head];
     assign head_word = entry_word[head];
-    assign head_tag  = entry_tag[head];
+    assign head_event = entry_event[head];
     assign busy      = read_valid | update_valid | (|live);
 
 endmodule

@@ -16,9 +16,9 @@ module pr_cfg_master (
 
     input  logic         engine_empty,
     input  logic [7:0]   event_number,
-    input  logic [15:0]  forced_closes,
+    input  logic         stopped,
     output logic         run,
-    output logic [15:0]  close_delay,
+    output logic [6:0]   close_delay,
     output logic [127:0] window_base,
 
     output logic [7:0]   cfg_valid,
@@ -34,7 +34,8 @@ module pr_cfg_master (
     localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
     localparam logic [1:0] RESPONSE_DECERR = 2'b11;
 
-    localparam logic [15:0] CLOSE_DELAY_RESET = 16'd64;
+    localparam logic [6:0] CLOSE_DELAY_RESET = 7'd64;
+    localparam logic [6:0] CLOSE_DELAY_MAX = 7'd96;
 
     // ADDRESS DECODE
 
@@ -61,7 +62,7 @@ module pr_cfg_master (
     logic       select_status;
     logic       select_close_delay;
     logic       select_event;
-    logic       select_forced;
+    logic       select_forced;                  // FORCED_CLOSES, read as 0
     logic       select_window;
     logic [2:0] window_layer;
     logic       top_register;
@@ -157,8 +158,9 @@ module pr_cfg_master (
         end
     end
 
-    logic close_delay_enable;
-    logic close_delay_clock;
+    logic       close_delay_enable;
+    logic       close_delay_clock;
+    logic       close_delay_over;
 
     assign close_delay_enable = !reset_n | (top_write & select_close_delay);
 
@@ -169,11 +171,16 @@ module pr_cfg_master (
         .gated_clk (close_delay_clock)
     );
 
+    // A larger value stores the largest delay the close timers hold.
+    assign close_delay_over = request_wdata[31:7] != 25'd0 || request_wdata[6:0] > CLOSE_DELAY_MAX;
+
     always_ff @(posedge close_delay_clock) begin
         if (!reset_n) begin
             close_delay <= CLOSE_DELAY_RESET;
+        end else if (close_delay_over) begin
+            close_delay <= CLOSE_DELAY_MAX;
         end else begin
-            close_delay <= request_wdata[15:0];
+            close_delay <= request_wdata[6:0];
         end
     end
 
@@ -208,7 +215,7 @@ module pr_cfg_master (
         if (!reset_n) begin
             idle <= 1'b1;
         end else begin
-            idle <= !run & engine_empty;
+            idle <= stopped & engine_empty;
         end
     end
 
@@ -227,13 +234,10 @@ module pr_cfg_master (
             register_data = {31'd0, idle};
         end
         if (select_close_delay) begin
-            register_data = {16'd0, close_delay};
+            register_data = {25'd0, close_delay};
         end
         if (select_event) begin
             register_data = {24'd0, event_number};
-        end
-        if (select_forced) begin
-            register_data = {16'd0, forced_closes};
         end
         if (select_window) begin
             register_data = {16'd0, window_base[16 * window_layer +: 16]};

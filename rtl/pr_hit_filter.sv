@@ -10,15 +10,16 @@ module pr_hit_filter (
 
     input  logic         run,
     input  logic [127:0] window_base,      // layer L in bits 16L+15:16L
-    input  logic [2:0]   event_tag,
+    input  logic [7:0]   event_number,
 
     output logic         event_end,        // accepted end-of-event hit in the input stage
     output logic         filter_valid,
     output logic [2:0]   filter_layer,
     output logic [7:0]   filter_offset,
     output logic         filter_eoe,
-    output logic [2:0]   filter_tag,
-    output logic         filter_empty
+    output logic [7:0]   filter_event,
+    output logic         filter_empty,
+    output logic         stopped          // a cleared run has taken effect
 );
 
     // WEST INPUT
@@ -42,6 +43,27 @@ module pr_hit_filter (
         input_eoe <= hit_eoe;
     end
 
+    // EVENT BOUNDARIES AND RUN
+
+    // The pins are followed whether or not the engine runs, so a change of
+    // run takes effect between events and never splits one.
+    logic at_boundary;
+    logic taking;
+    logic accepting;
+
+    assign accepting = at_boundary ? run : taking;
+    assign stopped = !run & (at_boundary | !taking);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            at_boundary <= 1'b1;
+            taking <= 1'b0;
+        end else if (input_valid) begin
+            at_boundary <= input_eoe;
+            taking <= accepting;
+        end
+    end
+
     // WINDOW FILTER
 
     logic        accepted;
@@ -49,7 +71,7 @@ module pr_hit_filter (
     logic [15:0] difference;
     logic        in_window;
 
-    assign accepted = input_valid & run;
+    assign accepted = input_valid & accepting;
     assign base = window_base[16 * input_layer +: 16];
     assign difference = input_superstrip - base;
     assign in_window = difference[15:8] == 8'd0;
@@ -68,7 +90,7 @@ module pr_hit_filter (
     always_ff @(posedge clk) begin
         filter_layer <= input_layer;
         filter_offset <= difference[7:0];
-        filter_tag <= event_tag;
+        filter_event <= event_number;
     end
 
     assign filter_empty = !filter_valid & !filter_eoe;

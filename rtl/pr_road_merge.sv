@@ -5,29 +5,35 @@ module pr_road_merge (
     input  logic         scan_en,
 
     input  logic [7:0]   bank_road_valid,
-    input  logic [23:0]  bank_road_tag,       // bank b in bits 3b+2:3b
+    input  logic [63:0]  bank_road_event,     // bank b in bits 8b+7:8b
     input  logic [103:0] bank_road_pattern,   // bank b in bits 13b+12:13b
     output logic [7:0]   bank_road_credit,
 
+    // Every bank reports the same event in the same cycle, so the event
+    // numbers of bank 0 stand for all eight.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]   bank_end_valid,
+    input  logic [63:0]  bank_end_event,
+    input  logic [111:0] bank_end_count,      // bank b in bits 14b+13:14b
     input  logic [7:0]   bank_drop_valid,
-    input  logic [23:0]  bank_drop_tag,
-    input  logic [111:0] bank_drop_count,     // bank b in bits 14b+13:14b
+    input  logic [63:0]  bank_drop_event,
+    input  logic [71:0]  bank_drop_count,     // bank b in bits 9b+8:9b
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic         road_valid,
     output logic [31:0]  road_data,
 
-    output logic [7:0]   oldest_unreported,
     output logic         merge_empty
 );
 
     localparam int BANKS = 8;
     localparam int DEPTH = 4;
-    localparam int TAGS = 8;
+    localparam int EVENTS = 128;
 
     // ROAD BUFFERS
 
     // One-hot positions keep the grant-to-request loop short.
-    logic [15:0]      entry [BANKS][DEPTH];      // {tag, pattern}
+    logic [20:0]      entry [BANKS][DEPTH];      // {event, pattern}
     logic [DEPTH-1:0] live [BANKS];
     logic [DEPTH-1:0] write_position [BANKS];
     logic [DEPTH-1:0] head_position [BANKS];
@@ -48,10 +54,10 @@ module pr_road_merge (
                 .gated_clk (entry_clock)
             );
 
-            logic [15:0] stored;
+            logic [20:0] stored;
 
             always_ff @(posedge entry_clock) begin
-                stored <= {bank_road_tag[3 * b +: 3], bank_road_pattern[13 * b +: 13]};
+                stored <= {bank_road_event[8 * b +: 8], bank_road_pattern[13 * b +: 13]};
             end
 
             assign entry[b][i] = stored;
@@ -65,23 +71,23 @@ module pr_road_merge (
 
     logic [BANKS-1:0] request;
     logic [BANKS-1:0] hole;
-    logic [15:0]      selected [BANKS];
+    logic [20:0]      selected [BANKS];
 
     // A head of the event being purged is held back, so it is either sent
     // before the purge cycle or counted as dropped, never both.
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
-            logic [15:0] head;
+            logic [20:0] head;
             logic        head_live;
-            head = 16'd0;
+            head = 21'd0;
             for (int i = 0; i < DEPTH; i++) begin
-                head = head | (entry[b][i] & {16{head_position[b][i]}});
+                head = head | (entry[b][i] & {21{head_position[b][i]}});
             end
             head_live = (live[b] & head_position[b]) != '0;
             empty[b] = !occupied[b][0];
             hole[b] = !empty[b] && !head_live;
             if (empty[b]) begin
-                selected[b] = {bank_road_tag[3 * b +: 3], bank_road_pattern[13 * b +: 13]};
+                selected[b] = {bank_road_event[8 * b +: 8], bank_road_pattern[13 * b +: 13]};
                 request[b] = bank_road_valid[b];
             end else begin
                 selected[b] = head;
@@ -160,83 +166,122 @@ module pr_road_merge (
         end
     end
 
-    // EVENT NUMBER RESTORE
+    // ROAD WORD
 
     logic [31:0] road_word;
 
     always_comb begin
         road_word = 32'd0;
         for (int b = 0; b < BANKS; b++) begin
-            logic [2:0] tag;
-            logic [4:0] upper;
-            tag = selected[b][15:13];
-            if (tag < oldest_unreported[2:0]) begin
-                upper = oldest_unreported[7:3] + 5'd1;
-            end else begin
-                upper = oldest_unreported[7:3];
-            end
             if (grant[b]) begin
-                road_word = road_word | {2'b01, 6'd0, upper, tag, 3'(b), selected[b][12:0]};
+                road_word = road_word | {2'b01, 6'd0, selected[b][20:13], 3'(b), selected[b][12:0]};
             end
         end
     end
 
-    // DROP REPORTS
+    // END REPORTS
 
-    logic [BANKS-1:0] reported [TAGS];
-    logic [13:0]      dropped [TAGS][BANKS];
-
-    for (genvar t = 0; t < TAGS; t++) begin : gen_report_tag
-        for (genvar b = 0; b < BANKS; b++) begin : gen_report_bank
-            logic report_write;
-            logic report_clock;
-
-            assign report_write = bank_drop_valid[b] && bank_drop_tag[3 * b +: 3] == t;
-
-            pr_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (report_write),
-                .scan_en   (scan_en),
-                .gated_clk (report_clock)
-            );
-
-            logic [13:0] stored;
-
-            always_ff @(posedge report_clock) begin
-                stored <= bank_drop_count[14 * b +: 14];
-            end
-
-            assign dropped[t][b] = stored;
-        end
-    end
-
-    logic        report_ready;
-    logic [14:0] pair_sum [BANKS / 2];
-
-    assign report_ready = reported[oldest_unreported[2:0]] == 8'hFF;
-
-    always_comb begin
-        for (int k = 0; k < BANKS / 2; k++) begin
-            pair_sum[k] = {1'b0, dropped[oldest_unreported[2:0]][2 * k]}
-                        + {1'b0, dropped[oldest_unreported[2:0]][2 * k + 1]};
-        end
-    end
+    logic        end_valid;
+    logic [6:0]  end_index;
+    logic [13:0] end_count [BANKS];
+    logic        end_clock;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            for (int t = 0; t < TAGS; t++) begin
-                reported[t] <= 8'd0;
-            end
+            end_valid <= 1'b0;
         end else begin
-            for (int t = 0; t < TAGS; t++) begin
-                for (int b = 0; b < BANKS; b++) begin
-                    if (bank_drop_valid[b] && bank_drop_tag[3 * b +: 3] == 3'(t)) begin
-                        reported[t][b] <= 1'b1;
-                    end else if (report_ready && oldest_unreported[2:0] == 3'(t)) begin
-                        reported[t][b] <= 1'b0;
-                    end
-                end
-            end
+            end_valid <= bank_end_valid[0];
+        end
+        end_index <= bank_end_event[6:0];
+    end
+
+    pr_clock_gate u_end_gate (
+        .clk       (clk),
+        .enable    (bank_end_valid[0]),
+        .scan_en   (scan_en),
+        .gated_clk (end_clock)
+    );
+
+    always_ff @(posedge end_clock) begin
+        for (int b = 0; b < BANKS; b++) begin
+            end_count[b] <= bank_end_count[14 * b +: 14];
+        end
+    end
+
+    logic [16:0] end_sum;
+    logic [15:0] end_total;
+
+    always_comb begin
+        end_sum = 17'd0;
+        for (int b = 0; b < BANKS; b++) begin
+            end_sum = end_sum + {3'b000, end_count[b]};
+        end
+    end
+
+    assign end_total = end_sum[16] ? 16'hFFFF : end_sum[15:0];
+
+    // END REPORT TABLE
+
+    // Indexed by the low seven bits of the event number. An entry is read one
+    // cycle more than the close delay after it is written, at most 97, and
+    // event e + 128 writes it at least 128 cycles after event e.
+    logic [15:0] table_entry [EVENTS];
+
+    for (genvar e = 0; e < EVENTS; e++) begin : gen_table
+        logic table_write;
+        logic table_clock;
+        logic [15:0] stored;
+
+        assign table_write = end_valid && end_index == 7'(e);
+
+        pr_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (table_write),
+            .scan_en   (scan_en),
+            .gated_clk (table_clock)
+        );
+
+        always_ff @(posedge table_clock) begin
+            stored <= end_total;
+        end
+
+        assign table_entry[e] = stored;
+    end
+
+    // CLOSE REPORTS
+
+    logic        report_valid;
+    logic [7:0]  report_event;
+    logic [8:0]  report_count [BANKS];
+    logic        report_clock;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            report_valid <= 1'b0;
+        end else begin
+            report_valid <= bank_drop_valid[0];
+        end
+        report_event <= bank_drop_event[7:0];
+    end
+
+    pr_clock_gate u_report_gate (
+        .clk       (clk),
+        .enable    (bank_drop_valid[0]),
+        .scan_en   (scan_en),
+        .gated_clk (report_clock)
+    );
+
+    always_ff @(posedge report_clock) begin
+        for (int b = 0; b < BANKS; b++) begin
+            report_count[b] <= bank_drop_count[9 * b +: 9];
+        end
+    end
+
+    logic [14:0] pair_sum [BANKS / 2];
+
+    always_comb begin
+        for (int k = 0; k < BANKS / 2; k++) begin
+            pair_sum[k] = {6'd0, report_count[2 * k]} + {6'd0, report_count[2 * k + 1]};
         end
     end
 
@@ -244,34 +289,34 @@ module pr_road_merge (
 
     logic [7:0]  purge_event;
     logic [14:0] purge_pair_sum [BANKS / 2];
+    logic [15:0] purge_full;                    // roads lost at full slot queues
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             purge_active <= 1'b0;
-            oldest_unreported <= 8'd0;
         end else begin
-            purge_active <= report_ready;
-            oldest_unreported <= oldest_unreported + {7'd0, report_ready};
+            purge_active <= report_valid;
         end
     end
 
-    // The tag compare is made a cycle early against the event about to be
+    // The event compare is made a cycle early against the event about to be
     // purged, for stored entries and for the road being written.
     always_ff @(posedge clk) begin
         for (int b = 0; b < BANKS; b++) begin
             for (int i = 0; i < DEPTH; i++) begin
                 if (bank_road_valid[b] && write_position[b][i]) begin
-                    purge_match[b][i] <= bank_road_tag[3 * b +: 3] == oldest_unreported[2:0];
+                    purge_match[b][i] <= bank_road_event[8 * b +: 8] == report_event;
                 end else begin
-                    purge_match[b][i] <= entry[b][i][15:13] == oldest_unreported[2:0];
+                    purge_match[b][i] <= entry[b][i][20:13] == report_event;
                 end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        purge_event <= oldest_unreported;
+        purge_event <= report_event;
         purge_pair_sum <= pair_sum;
+        purge_full <= table_entry[report_event[6:0]];
     end
 
     // PURGED ROAD COUNT
@@ -290,7 +335,7 @@ module pr_road_merge (
 
     logic        count_valid;
     logic [7:0]  count_event;
-    logic [16:0] count_bank_sum;
+    logic [17:0] count_bank_sum;
     logic [2:0]  count_purged [BANKS];
 
     always_ff @(posedge clk) begin
@@ -303,10 +348,11 @@ module pr_road_merge (
 
     always_ff @(posedge clk) begin
         count_event <= purge_event;
-        count_bank_sum <= {2'b00, purge_pair_sum[0]}
-                        + {2'b00, purge_pair_sum[1]}
-                        + {2'b00, purge_pair_sum[2]}
-                        + {2'b00, purge_pair_sum[3]};
+        count_bank_sum <= {3'b000, purge_pair_sum[0]}
+                        + {3'b000, purge_pair_sum[1]}
+                        + {3'b000, purge_pair_sum[2]}
+                        + {3'b000, purge_pair_sum[3]}
+                        + {2'b00, purge_full};
         count_purged <= bank_purged;
     end
 
@@ -327,7 +373,7 @@ module pr_road_merge (
 
     logic        sum_valid;
     logic [7:0]  sum_event;
-    logic [16:0] sum_bank;
+    logic [17:0] sum_bank;
     logic [5:0]  sum_purged;
 
     always_ff @(posedge clk) begin
@@ -344,11 +390,11 @@ module pr_road_merge (
         sum_purged <= purged_total;
     end
 
-    logic [17:0] total;
+    logic [18:0] total;
     logic [7:0]  eoe_event;
     logic [15:0] eoe_dropped;
 
-    assign total = {1'b0, sum_bank} + {12'd0, sum_purged};
+    assign total = {1'b0, sum_bank} + {13'd0, sum_purged};
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -360,7 +406,7 @@ module pr_road_merge (
 
     always_ff @(posedge clk) begin
         eoe_event <= sum_event;
-        eoe_dropped <= total[17:16] != 2'd0 ? 16'hFFFF : total[15:0];
+        eoe_dropped <= total[18:16] != 3'd0 ? 16'hFFFF : total[15:0];
     end
 
     // LANE
@@ -396,7 +442,10 @@ module pr_road_merge (
 
     assign merge_empty = empty == 8'hFF
                       && bank_road_valid == 8'd0
+                      && bank_end_valid == 8'd0
                       && bank_drop_valid == 8'd0
+                      && !end_valid
+                      && !report_valid
                       && !purge_active
                       && !count_valid
                       && !sum_valid

@@ -7,17 +7,17 @@ module pr_spine_hit (
     input  logic [2:0] filter_layer,
     input  logic [7:0] filter_offset,
     input  logic       filter_eoe,
-    input  logic [2:0] filter_tag,
+    input  logic [7:0] filter_event,
     input  logic       close_valid,
-    input  logic [2:0] close_tag,
+    input  logic [7:0] close_event,
 
     output logic       hit_valid,
     output logic [2:0] hit_layer,
     output logic [7:0] hit_offset,
     output logic       hit_eoe,
-    output logic [2:0] hit_tag,
+    output logic [7:0] hit_event,
     output logic       hit_close,
-    output logic [2:0] hit_close_tag,
+    output logic [7:0] hit_close_event,
     output logic       spine_empty
 );
 
@@ -38,8 +38,8 @@ module pr_spine_hit (
     always_ff @(posedge clk) begin
         hit_layer <= filter_layer;
         hit_offset <= filter_offset;
-        hit_tag <= filter_tag;
-        hit_close_tag <= close_tag;
+        hit_event <= filter_event;
+        hit_close_event <= close_event;
     end
 
     // RECENT ACTIVITY

@@ -87,15 +87,19 @@ module pr_engine_tb;
 
   // BENCH STATE
   pr_model model = new();
+  string test_list = "workload";
   string test_name = "workload";
   bit trace = 1'b0;
   int edge_count = 0;
   int failures = 0;
-  int watchdog_edges = 20000;
+  int test_start_edge = 0;
+  int watchdog_edges = 20000;      // from test_start_edge
   bit checking = 1'b0;
   bit predictable = 1'b1;          // each bank drains alone, so dropped counts are predicted
   bit exact_latency = 1'b0;
+  bit exact_close = 1'b0;          // every end-of-event word exactly CLOSE_TO_WORD cycles after its close
   int close_to_word_limit = 40;    // cycles from a close to its end-of-event word, 0 for no limit
+  int reuse_seen = 0;              // roads sent eight or more events after their own event began
   logic [3:0] rst_n_history = 4'b0000;  // bit i is rst_n as sampled i edges ago
 
   // Last handshakes, for the reset tests
@@ -199,7 +203,7 @@ module pr_engine_tb;
     if (!rst_n_history[2] || !rst_n_history[3])
       model.core_reset();
     model.step(edge_count, hit_valid, hit_superstrip, hit_layer, hit_eoe);
-    if (edge_count > watchdog_edges) begin
+    if (edge_count - test_start_edge > watchdog_edges) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_edges));
       $display("BENCH FAIL");
       $finish;
@@ -219,12 +223,17 @@ module pr_engine_tb;
       else $error("road lane order broken at edge %0d: %s", edge_count + 1, message);
       if (message != "")
         fail(message);
-      else if (road_data[31:30] == 2'b10 && close_to_word_limit > 0) begin
+      else if (road_data[31:30] == 2'b10) begin
         closed_event = model.events[model.first_unfinished - 1];
-        if (edge_count + 1 - closed_event.close_edge > close_to_word_limit)
+        if (close_to_word_limit > 0 && edge_count + 1 - closed_event.close_edge > close_to_word_limit)
           fail($sformatf("end-of-event word of event %0d came %0d cycles after its close",
                          closed_event.number, edge_count + 1 - closed_event.close_edge));
-      end
+        if (exact_close && edge_count + 1 != closed_event.close_edge + CLOSE_TO_WORD)
+          fail($sformatf("end-of-event word of event %0d at edge %0d, expected %0d (hit at %0d, delay %0d)",
+                         closed_event.number, edge_count + 1, closed_event.close_edge + CLOSE_TO_WORD,
+                         closed_event.end_edge, closed_event.delay));
+      end else if (8'(model.event_register() - int'(road_data[23:16])) >= 8)
+        reuse_seen++;
     end
     if (trace && checking)
       $display("TRACE %0d %b %h %b %b %b %b %b %b %h %b",
@@ -579,7 +588,7 @@ module pr_engine_tb;
     end
     start_engine();
 
-    // Four one-hit events back to back, below the forced-close limit
+    // Four one-hit events back to back
     for (int l = 0; l < 4; l++)
       void'(queue_hit(16'(offset), l, 1'b1));
     queue_gap(110);
@@ -768,11 +777,8 @@ module pr_engine_tb;
     write_check(ADDR_CLOSE_DELAY, 32'(value));
   endtask
 
-  task automatic test_close();
+  task automatic load_close_words();
     logic [127:0] value;
-
-    watchdog_edges = 12000;
-    set_quorum(5, 1);
     load_for_bank(ONE_ROAD, 'h20, 5, single_field(0, 8'h01, 3));
     load_for_bank(THREE_ROADS, 'h20, 5, single_field(0, 8'h07, 4));
     value = single_field(0, 8'hFF, 5);
@@ -784,9 +790,16 @@ module pr_engine_tb;
     value = single_field(0, 8'hFF, 7);
     value[31:16] = index_field(8'hFF, 7'd7);
     load_for_bank(SIXTEEN_ROADS, 'h20, 5, value);
+  endtask
+
+  task automatic test_close();
+    watchdog_edges = 12000;
+    exact_close = 1'b1;
+    set_quorum(5, 1);
+    load_close_words();
     start_engine();
 
-    // Delay 0: the roads of the last hit are discarded
+    // Delay 0, taken as 1: the roads of the last hit may be discarded
     set_close_delay(0);
     queue_close_hit(ONE_ROAD, 1'b1);
     queue_gap(60);
@@ -821,15 +834,15 @@ module pr_engine_tb;
     queue_close_hit(SIXTEEN_ROADS, 1'b1);
     queue_gap(60);
 
-    // Delay lowered while an event is open: the later event waits for the older close
-    set_close_delay(64);
+    // Delay lowered while an event is open: the later event takes the open event's delay
+    set_close_delay(CLOSE_DELAY_MAX);
     queue_close_hit(ONE_ROAD, 1'b1);
     set_close_delay(2);
     queue_close_hit(THREE_ROADS, 1'b1);
     queue_gap(120);
 
-    // Delays of 1 and 0 given to events behind open ones: they close in order after them
-    set_close_delay(64);
+    // Delays of 1 and 0 written behind open events wait until none is open
+    set_close_delay(CLOSE_DELAY_MAX);
     queue_close_hit(ONE_ROAD, 1'b1);
     void'(queue_hit(16'h0900, 0, 1'b1));
     set_close_delay(1);
@@ -837,24 +850,27 @@ module pr_engine_tb;
     set_close_delay(0);
     void'(queue_hit(16'h0900, 1, 1'b1));
     queue_gap(150);
-    set_close_delay(64);
+    set_close_delay(CLOSE_DELAY_MAX);
     queue_close_hit(ONE_ROAD, 1'b1);
     set_close_delay(1);
     void'(queue_hit(16'h0900, 2, 1'b1));
     queue_gap(150);
 
-    // An event ending with a delay of 1 or 0 on the edge at which the older event closes
+    // A marker on the edge at which the older event closes still finds it
+    // open and takes its delay. One edge later the register is taken.
     for (int delay = 1; delay >= 0; delay--) begin
-      int end_edge;
-      set_close_delay(64);
-      end_edge = queue_hit(16'h0020, ONE_ROAD, 1'b1);
-      set_close_delay(delay);
-      queue_hit_at(end_edge + 64, 16'h0900, 3, 1'b1);
-      queue_gap(100);
+      for (int late = 0; late < 2; late++) begin
+        int end_edge;
+        set_close_delay(CLOSE_DELAY_MAX);
+        end_edge = queue_hit(16'h0020, ONE_ROAD, 1'b1);
+        set_close_delay(delay);
+        queue_hit_at(end_edge + CLOSE_DELAY_MAX + late, 16'h0020, THREE_ROADS, 1'b1);
+        queue_gap(CLOSE_DELAY_MAX + 30);
+      end
     end
 
-    // Forced closes at the reset delay, after four events of one dropped hit
-    set_close_delay(64);
+    // Five and more events open at the reset delay, each closed on time
+    set_close_delay(CLOSE_DELAY_RESET);
     queue_close_hit(SIXTEEN_ROADS, 1'b1);
     for (int e = 0; e < 4; e++)
       void'(queue_hit(16'h0900, e, 1'b1));
@@ -866,8 +882,6 @@ module pr_engine_tb;
 
     stop_engine();
     check_counters();
-    if (model.forced_closes != 2)
-      fail($sformatf("model counted %0d forced closes, expected 2", model.forced_closes));
   endtask
 
   // BURST
@@ -913,34 +927,48 @@ module pr_engine_tb;
     load_for_bank(0, 'h30, 2, wide);
     load_for_bank(1, 'h30, 2, half);
     load_for_bank(2, 'h30, 6, other);
-    for (int b = 0; b < BANKS; b++)
-      load_word(b, 3, 'h30, spread);
-    write_check(ADDR_CLOSE_DELAY, 32'd200);
+    for (int l = 3; l < 6; l++)
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 0; k < SLOTS; k++)
+          spread[16 * k +: 16] = index_field(8'(1 << k), 7'(20 * l - 10 + k));
+        load_word(b, l, 'h30, spread);
+      end
     start_engine();
 
-    hit_edge = queue_hit(16'h0030, 0, 1'b1);
+    // Each burst is longer than the largest close delay, so its event is
+    // ended by a dropped hit once the lane has drained.
+    hit_edge = queue_hit(16'h0030, 0, 1'b0);
     watch_burst(64, hit_edge);
+    void'(queue_hit(16'h0900, 0, 1'b1));
+    wait_hits_sent();
     wait_events_finished();
 
     hit_edge = queue_hit(16'h0030, 0, 1'b0);
-    void'(queue_hit(16'h0030, 1, 1'b1));
+    void'(queue_hit(16'h0030, 1, 1'b0));
     watch_burst(96, hit_edge);
+    void'(queue_hit(16'h0900, 0, 1'b1));
+    wait_hits_sent();
     wait_events_finished();
 
-    hit_edge = queue_hit(16'h0030, 2, 1'b1);
+    hit_edge = queue_hit(16'h0030, 2, 1'b0);
     watch_burst(32, hit_edge);
+    void'(queue_hit(16'h0900, 0, 1'b1));
+    wait_hits_sent();
     wait_events_finished();
 
-    // Every slot of every bank at once, three events running, so each slot
+    // Every slot of every bank at once, three hits in a row, so each slot
     // queue uses more than its first entry. The lane needs about 200 cycles.
-    write_check(ADDR_CLOSE_DELAY, 32'd400);
-    for (int e = 0; e < 3; e++) begin
-      void'(queue_hit(16'h0030, 3, 1'b1));
+    for (int l = 3; l < 6; l++) begin
+      void'(queue_hit(16'h0030, l, 1'b0));
       queue_gap(2);
     end
+    queue_gap(240);
+    void'(queue_hit(16'h0900, 0, 1'b1));
 
     stop_engine();
     check_counters();
+    if (model.roads_dropped != 0)
+      fail($sformatf("burst: %0d roads dropped", model.roads_dropped));
   endtask
 
   // CORE RESET
@@ -1028,7 +1056,7 @@ module pr_engine_tb;
     write_check(addr_index(3, 0, 'h61, 2), 32'h3333_0000);
 
     // Reset in mid-traffic, with a read presented while the core is in reset
-    restart_after_reset(100);
+    restart_after_reset(40);
     queue_reset_traffic(12);
     reset_edge = next_hit_edge - 20;
     release_edge = reset_edge + 6;
@@ -1048,13 +1076,13 @@ module pr_engine_tb;
     write_check(addr_index(3, 0, 'h61, 3), 32'h4444_0000);
 
     // The index survives, and events count again from 0
-    restart_after_reset(100);
+    restart_after_reset(40);
     queue_reset_traffic(3);
     stop_engine();
     check_counters();
 
     // A hit and accesses in the first cycle after the reset ends
-    restart_after_reset(100);
+    restart_after_reset(44);
     queue_reset_traffic(4);
     reset_edge = next_hit_edge - 6;
     release_edge = reset_edge + 5;
@@ -1093,7 +1121,7 @@ module pr_engine_tb;
 
     // The same with one-cycle pulses, on both phases of axi_aclk
     for (int phase = 0; phase < 2; phase++) begin
-      restart_after_reset(80);
+      restart_after_reset(36);
       set_quorum(7, 3);
       queue_reset_traffic(6);
       read_with_reset(read_cycles / 2 - 2 + phase, 1, response, data);
@@ -1128,7 +1156,7 @@ module pr_engine_tb;
     if (slverr_seen == 0)
       fail("no read was caught in flight by a core reset");
 
-    restart_after_reset(64);
+    restart_after_reset(48);
     queue_reset_traffic(3);
     stop_engine();
     check_counters();
@@ -1157,7 +1185,7 @@ module pr_engine_tb;
 
     watchdog_edges = 12000;
     load_reset_words();
-    restart_after_reset(100);
+    restart_after_reset(40);
     queue_reset_traffic(150);
 
     // Length of an undisturbed bank register write
@@ -1219,7 +1247,7 @@ module pr_engine_tb;
         last_aw_edge = 0;
         last_ar_edge = 0;
         fork
-          write_check(ADDR_CLOSE_DELAY, 32'd90, 4'hF, 1'b0, 1'b1);
+          write_check(ADDR_CLOSE_DELAY, 32'd30, 4'hF, 1'b0, 1'b1);
           read_check(ADDR_CTRL, 1'b0, 1'b1);
         join
         if (last_aw_edge < release_edge + 2 || last_ar_edge < release_edge + 2)
@@ -1238,7 +1266,7 @@ module pr_engine_tb;
         last_aw_edge = 0;
         last_ar_edge = 0;
         fork
-          write_check(ADDR_CLOSE_DELAY, 32'd100, 4'hF, 1'b0, 1'b1);
+          write_check(ADDR_CLOSE_DELAY, 32'd44, 4'hF, 1'b0, 1'b1);
           read_check(ADDR_CTRL, 1'b0, 1'b1);
         join
         if (last_aw_edge < release_edge + 2 || last_ar_edge < release_edge + 2)
@@ -1286,6 +1314,8 @@ module pr_engine_tb;
   task automatic test_axi();
     logic [18:0] bad_addresses[8] = '{19'h00014, 19'h0003C, 19'h00060, 19'h00FFC,
                                       19'h01008, 19'h010FC, 19'h01800, 19'h3FFFC};
+    logic [31:0] delay_writes[10] = '{32'd0, 32'd95, 32'd96, 32'd97, 32'd100, 32'd127, 32'h0000_00A0,
+                                      32'h0000_0100, 32'h8000_0010, 32'd1};
     logic [127:0] value;
     logic [1:0] response;
     logic [31:0] data;
@@ -1299,15 +1329,23 @@ module pr_engine_tb;
     write_check(addr_quorum(5), 32'hFFFF_FFFF);
     write_check(ADDR_CTRL, 32'hFFFF_FFFE);
     check_reset_values();
-    write_check(ADDR_CLOSE_DELAY, 32'd64);
+    write_check(ADDR_CLOSE_DELAY, 32'(CLOSE_DELAY_RESET));
     write_check(addr_window_base(3), 32'h0);
     write_check(addr_quorum(5), 32'h7);
+
+    // CLOSE_DELAY compares the whole written word with its largest value
+    foreach (delay_writes[i]) begin
+      write_check(ADDR_CLOSE_DELAY, delay_writes[i]);
+      read_check(ADDR_CLOSE_DELAY);
+    end
+    write_check(ADDR_CLOSE_DELAY, 32'(CLOSE_DELAY_RESET));
 
     // Read-only registers ignore writes
     write_check(ADDR_STATUS, 32'h0);
     write_check(ADDR_EVENT, 32'hFFFF_FFFF);
     write_check(ADDR_FORCED_CLOSES, 32'hFFFF_FFFF);
     write_check(addr_parity_errors(2), 32'hFFFF_FFFF);
+    read_check(ADDR_FORCED_CLOSES);
 
     // Addresses outside the map
     foreach (bad_addresses[i])
@@ -1362,13 +1400,13 @@ module pr_engine_tb;
       read_check(addr_index(4, 0, 1, lane));
 
     // Write and read of one address in the same cycle: the write goes first
-    write_and_read_together(ADDR_CLOSE_DELAY, 32'h0000_1234);
+    write_and_read_together(ADDR_CLOSE_DELAY, 32'h0000_0021);
     write_and_read_together(addr_quorum(3), 32'h0000_0002);
     write_check(addr_index(6, 5, 77, 0), 32'hD000_0000);
     write_check(addr_index(6, 5, 77, 1), 32'hD000_0001);
     write_check(addr_index(6, 5, 77, 2), 32'hD000_0002);
     write_and_read_together(addr_index(6, 5, 77, 3), 32'hD000_0003);
-    write_check(ADDR_CLOSE_DELAY, 32'd64);
+    write_check(ADDR_CLOSE_DELAY, 32'(CLOSE_DELAY_RESET));
     write_check(addr_quorum(3), 32'd7);
 
     // Traffic for the busy periods: bank 0 fires on layer 0 offset 1
@@ -1422,9 +1460,17 @@ module pr_engine_tb;
       end
     join
 
-    // A current event that has not ended does not keep the engine busy
+    // A stop in mid-event waits for the event's last hit, and the engine is
+    // busy until then
     void'(queue_hit(16'h0001, 0, 1'b0));
     void'(queue_hit(16'h0400, 3, 1'b0));
+    wait_hits_sent();
+    write_check(ADDR_CTRL, 32'h0, 4'hF, 1'b0);
+    wait_cycles(40);
+    read_check(ADDR_STATUS, 1'b0);
+    read_check(ADDR_CTRL, 1'b0);
+    read_check(addr_index(1, 2, 20, 1), 1'b0);
+    void'(queue_hit(16'h0400, 1, 1'b1));
     stop_engine();
     read_check(ADDR_STATUS, 1'b1);
     start_engine();
@@ -1536,7 +1582,7 @@ module pr_engine_tb;
       for (int b = 0; b < BANKS; b++)
         load_word(b, l, 'h50, b == 3 ? value : (b == 6 ? single_field(0, 8'h0F, l) : 128'h0));
     end
-    write_check(ADDR_CLOSE_DELAY, 32'd300);
+    write_check(ADDR_CLOSE_DELAY, 32'd48);
     start_engine();
 
     for (int e = 0; e < 3; e++)
@@ -1565,9 +1611,7 @@ module pr_engine_tb;
   // One bank at a time runs at quorum 5, 4 and 3 while the others wait at 8.
   // Every layer names the same bitmap word of a slot (a second one from
   // layers 0 to 3), so the word is hit at every distance. Only quorum 3
-  // overloads the queues, because drops hide a wrong choice of roads. Four
-  // events are either all shorter or all longer than the close delay, so a
-  // timed close never meets a forced one.
+  // overloads the queues, because drops hide a wrong choice of roads.
   task automatic test_random();
     watchdog_edges = 24000;
     predictable = 1'b0;
@@ -1591,7 +1635,7 @@ module pr_engine_tb;
     for (int hot = 0; hot < BANKS; hot++) begin
       int smallest = (hot % 2 == 0) ? 1 : 8;
       int largest = (hot % 2 == 0) ? 20 : 40;
-      set_close_delay((hot % 2 == 0) ? 100 : 30);
+      set_close_delay((hot % 2 == 0) ? CLOSE_DELAY_MAX : 30);
       for (int quorum = 5; quorum >= 3; quorum--) begin
         set_quorum(hot, quorum);
         for (int e = 0; e < 2 * quorum; e++) begin
@@ -1619,19 +1663,456 @@ module pr_engine_tb;
              model.roads_dropped);
   endtask
 
-  // SEQUENCE
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    trace = $test$plusargs("trace");
+  // TAG REUSE
+  // One-hit events in quick succession, each firing two roads in two or
+  // three banks, so roads wait in the top buffers while the low bits of
+  // their event number come round again. Event i uses hit word i mod 13,
+  // so events 8 to 96 apart fire different patterns and a road filed under
+  // the wrong event is seen.
+  localparam int REUSE_WORDS = 13;
 
-    // Both resets act before any output is judged
-    repeat (8) @(negedge clk);
-    checking = 1'b1;
-    repeat (2) @(negedge clk);
-    rst_n = 1'b1;
-    axi_aresetn = 1'b1;
-    repeat (6) @(negedge clk);
+  function automatic void queue_reuse_hit(int word_number);
+    void'(queue_hit(16'('h70 + word_number / LAYERS), word_number % LAYERS, 1'b1));
+  endfunction
 
+  task automatic test_tag_reuse();
+    watchdog_edges = 12000;
+    predictable = 1'b0;
+    exact_close = 1'b1;
+    set_all_quorums(1);
+    for (int j = 0; j < REUSE_WORDS; j++)
+      for (int b = 0; b < BANKS; b++)
+        load_word(b, j % LAYERS, 'h70 + j / LAYERS,
+                  (b + j) % 3 == 0 ? single_field((b + j) % SLOTS, 8'(3 << (j % 7)), 40 + j) : 128'h0);
+    start_engine();
+
+    // An event every cycle at the reset delay
+    for (int e = 0; e < 90; e++)
+      queue_reuse_hit(e % REUSE_WORDS);
+    wait_hits_sent();
+    wait_events_finished();
+
+    // An event every three cycles, about two roads a cycle for the lane
+    for (int e = 0; e < 120; e++) begin
+      queue_reuse_hit((e + 5) % REUSE_WORDS);
+      queue_gap(2);
+    end
+    wait_hits_sent();
+    wait_events_finished();
+
+    // Shorter delay, an event every other cycle
+    set_close_delay(24);
+    for (int e = 0; e < 80; e++) begin
+      queue_reuse_hit((e + 9) % REUSE_WORDS);
+      queue_gap(1);
+    end
+    stop_engine();
+    check_counters();
+
+    if (model.roads_dropped == 0 || model.roads_sent == 0)
+      fail($sformatf("tag reuse: %0d roads sent and %0d dropped, expected both", model.roads_sent,
+                     model.roads_dropped));
+    if (reuse_seen == 0)
+      fail("tag reuse: no road was sent eight or more events after its own event began");
+    $display("tag_reuse: %0d roads sent eight or more events late, largest latency %0d", reuse_seen,
+             model.max_latency);
+  endtask
+
+  // END-OF-EVENT BACKLOG
+  // One-hit events every cycle, each firing one road in the bank numbered
+  // as its layer, so end-of-event words take the lane every cycle once the
+  // first events close.
+  task automatic test_eoe_backlog();
+    watchdog_edges = 12000;
+    predictable = 1'b0;
+    exact_close = 1'b1;
+    set_all_quorums(1);
+    for (int l = 0; l < LAYERS; l++)
+      load_for_bank(l, 'h74, l, single_field((3 * l) % SLOTS, 8'(1 << ((5 * l + 2) % 8)), 60 + l));
+    start_engine();
+
+    for (int e = 0; e < 300; e++)
+      void'(queue_hit(16'h0074, e % LAYERS, 1'b1));
+    wait_hits_sent();
+    wait_events_finished();
+
+    set_close_delay(6);
+    for (int e = 0; e < 200; e++)
+      void'(queue_hit(16'h0074, (e + 3) % LAYERS, 1'b1));
+    stop_engine();
+    check_counters();
+
+    if (model.events.size() - 1 != 500)
+      fail($sformatf("eoe backlog: %0d events, expected 500", model.events.size() - 1));
+    if (model.roads_fired != 500 || model.roads_dropped == 0)
+      fail($sformatf("eoe backlog: %0d roads fired, %0d dropped", model.roads_fired, model.roads_dropped));
+  endtask
+
+  // RUN IN MID-EVENT
+  // Pattern P is bank 2, slot 4, word 33, pattern 5, hit by layers 0 to 3
+  // at offset 0x78. Layer 4 there names nothing.
+  function automatic void queue_p_layers(int first, int last, bit eoe_on_last);
+    for (int l = first; l <= last; l++)
+      void'(queue_hit(16'h0078, l, eoe_on_last && l == last));
+  endfunction
+
+  task automatic test_run_midevent();
+    watchdog_edges = 12000;
+    set_all_quorums(4);
+    for (int l = 0; l < 4; l++)
+      load_for_bank(l, 'h78, 2, single_field(4, 8'h20, 33));
+    load_for_bank(4, 'h78, 2, 128'h0);
+    start_engine();
+
+    // P fires in an ordinary event
+    queue_p_layers(0, 3, 1'b1);
+    wait_hits_sent();
+
+    // Run cleared with layers 0 to 2 of P hit: the event still ends normally
+    queue_p_layers(0, 2, 1'b0);
+    wait_hits_sent();
+    write_check(ADDR_CTRL, 32'h0, 4'hF, 1'b0);
+    wait_cycles(30);
+    read_check(ADDR_EVENT);
+    read_check(ADDR_STATUS, 1'b0);
+    read_check(addr_index(2, 3, 'h78, 0), 1'b0);
+    void'(queue_hit(16'h0078, 4, 1'b0));
+    void'(queue_hit(16'h0900, 5, 1'b1));
+    stop_engine();
+    read_check(ADDR_EVENT);
+
+    // An index load while idle, then an event that starts on layer 3 of P
+    load_for_bank(4, 'h79, 2, 128'h0);
+    start_engine();
+    void'(queue_hit(16'h0078, 3, 1'b0));
+    void'(queue_hit(16'h0079, 4, 1'b0));
+    void'(queue_hit(16'h0900, 6, 1'b1));
+    stop_engine();
+
+    // Run set in mid-event: the rest of that event is ignored, its end-of-event hit too
+    queue_p_layers(0, 1, 1'b0);
+    wait_hits_sent();
+    start_engine();
+    wait_cycles(30);
+    read_check(ADDR_STATUS, 1'b0);
+    read_check(addr_index(2, 3, 'h78, 0), 1'b0);
+    read_check(ADDR_EVENT, 1'b0);
+    queue_p_layers(2, 3, 1'b1);
+    queue_p_layers(0, 3, 1'b1);
+    wait_hits_sent();
+
+    // Cleared and set again within one event: the engine never stops
+    queue_p_layers(0, 1, 1'b0);
+    wait_hits_sent();
+    write_check(ADDR_CTRL, 32'h0, 4'hF, 1'b0);
+    write_check(ADDR_CTRL, 32'h1, 4'hF, 1'b0);
+    queue_p_layers(2, 3, 1'b1);
+    stop_engine();
+
+    // Set and cleared again within one event: the engine never starts
+    queue_p_layers(0, 1, 1'b0);
+    wait_hits_sent();
+    write_check(ADDR_CTRL, 32'h1, 4'hF, 1'b0);
+    write_check(ADDR_CTRL, 32'h0, 4'hF, 1'b0);
+    queue_p_layers(2, 3, 1'b1);
+    queue_p_layers(0, 3, 1'b1);
+    stop_engine();
+    read_check(ADDR_STATUS);
+    check_counters();
+
+    if (model.events.size() - 1 != 5 || model.roads_fired != 3 || model.roads_sent != 3)
+      fail($sformatf("run in mid-event: %0d events, %0d roads fired, %0d sent, expected 5, 3 and 3",
+                     model.events.size() - 1, model.roads_fired, model.roads_sent));
+  endtask
+
+  // LONG DELAY
+  // Events of eight hits back to back at the reset delay, so about eight are
+  // open at once. Layers 0 to 6 at offset 0x7A name nothing; layer 7 at
+  // 0x7A or 0x7B fires eight roads in every bank.
+  function automatic void queue_long_event(int firing);
+    for (int l = 0; l < LAYERS - 1; l++)
+      void'(queue_hit(16'h007A, l, 1'b0));
+    if (firing >= 0)
+      void'(queue_hit(16'('h7A + firing % 2), LAYERS - 1, 1'b1));
+    else
+      void'(queue_hit(16'h0900, LAYERS - 1, 1'b1));
+  endfunction
+
+  task automatic test_long_delay();
+    int stream_edge;
+
+    watchdog_edges = 12000;
+    predictable = 1'b0;
+    exact_close = 1'b1;
+    read_check(ADDR_CLOSE_DELAY);
+
+    set_all_quorums(1);
+    for (int l = 0; l < LAYERS - 1; l++)
+      for (int b = 0; b < BANKS; b++)
+        load_word(b, l, 'h7A, 128'h0);
+    for (int o = 0; o < 2; o++)
+      for (int b = 0; b < BANKS; b++) begin
+        logic [127:0] value = single_field((b + o) % SLOTS, 8'h0F, 80 + o);
+        value[16 * ((b + o + 4) % SLOTS) +: 16] = index_field(8'hF0, 7'(90 + o));
+        load_word(b, LAYERS - 1, 'h7A + o, value);
+      end
+    start_engine();
+
+    // Every fourth event fires
+    for (int e = 0; e < 16; e++)
+      queue_long_event(e % 4 == 0 ? e / 4 : -1);
+    wait_hits_sent();
+    wait_events_finished();
+
+    // A delay written while events are open is taken up once none is open
+    stream_edge = (next_hit_edge > edge_count + 3) ? next_hit_edge : edge_count + 3;
+    for (int e = 0; e < 16; e++)
+      queue_long_event(e % 4 == 0 ? e / 4 : -1);
+    while (edge_count < stream_edge + 40)
+      @(negedge clk);
+    write_check(ADDR_CLOSE_DELAY, 32'd10);
+    wait_hits_sent();
+    wait_events_finished();
+    for (int e = 0; e < 6; e++)
+      queue_long_event(e % 3 == 0 ? e / 3 : -1);
+    wait_hits_sent();
+    wait_events_finished();
+    stop_engine();
+    check_counters();
+    write_check(ADDR_CLOSE_DELAY, 32'd100);
+    read_check(ADDR_CLOSE_DELAY);
+    write_check(ADDR_CLOSE_DELAY, 32'h8000_0010);
+    read_check(ADDR_CLOSE_DELAY);
+
+    if (model.roads_dropped == 0 || model.roads_sent == 0)
+      fail($sformatf("long delay: %0d roads sent and %0d dropped, expected both", model.roads_sent,
+                     model.roads_dropped));
+    for (int e = 0; e < model.events.size() - 1; e++)
+      if (model.events[e].delay != (e < 32 ? CLOSE_DELAY_RESET : 10))
+        fail($sformatf("long delay: event %0d was given a delay of %0d by the model", e, model.events[e].delay));
+  endtask
+
+  // CLOSE AT DELAY 0 AND 1
+  // Words of the close run, plus layer 5 at 0x20, which fires four roads in
+  // every bank.
+  task automatic test_close_zero();
+    int stream_edge;
+    int last;
+
+    watchdog_edges = 12000;
+    exact_close = 1'b1;
+    set_all_quorums(1);
+    load_close_words();
+    for (int b = 0; b < BANKS; b++)
+      load_word(b, 5, 'h20, single_field(b, 8'h0F, 9 + b));
+    start_engine();
+
+    for (int delay = 0; delay < 2; delay++) begin
+      set_close_delay(delay);
+
+      // Events of one hit back to back
+      predictable = 1'b1;
+      for (int e = 0; e < 20; e++)
+        queue_close_hit(e % 3, 1'b1);
+      queue_gap(40);
+
+      // Roads of earlier hits leave, those of the last hit may be discarded
+      for (int gap = 0; gap < 6; gap++) begin
+        queue_close_hit(TEN_ROADS, 1'b0);
+        queue_gap(gap);
+        queue_close_hit(THREE_ROADS, 1'b1);
+        queue_gap(30);
+      end
+      wait_hits_sent();
+      wait_events_finished();
+
+      // Every bank at once
+      predictable = 1'b0;
+      for (int e = 0; e < 30; e++)
+        void'(queue_hit(16'h0020, e % 2 == 0 ? 5 : ONE_ROAD, e % 3 != 1));
+      void'(queue_hit(16'h0900, 0, 1'b1));
+      wait_hits_sent();
+      wait_events_finished();
+    end
+
+    // Delay 0 written while events are open: the open events' delay stays
+    // in use until none is open, and 0 is then taken as 1
+    set_close_delay(CLOSE_DELAY_MAX);
+    predictable = 1'b0;
+    stream_edge = (next_hit_edge > edge_count + 3) ? next_hit_edge : edge_count + 3;
+    for (int e = 0; e < 70; e++)
+      queue_close_hit(e % 2 == 0 ? ONE_ROAD : THREE_ROADS, 1'b1);
+    while (edge_count < stream_edge + 20)
+      @(negedge clk);
+    write_check(ADDR_CLOSE_DELAY, 32'd0);
+    wait_hits_sent();
+    wait_events_finished();
+    for (int e = 0; e < 10; e++)
+      queue_close_hit(e % 2 == 0 ? ONE_ROAD : THREE_ROADS, 1'b1);
+    stop_engine();
+    check_counters();
+
+    last = model.events.size() - 2;
+    for (int e = last - 79; e <= last; e++)
+      if (model.events[e].delay != (e > last - 10 ? 1 : CLOSE_DELAY_MAX))
+        fail($sformatf("close zero: event %0d was given a delay of %0d by the model", e, model.events[e].delay));
+    if (model.roads_dropped == 0)
+      fail("close zero: no road was dropped");
+  endtask
+
+  // AXI RESET WITH AN ACCESS FORWARDED
+  // An access to a bank register is forwarded to the core when axi_aresetn
+  // is low for one axi_aclk cycle, and the next access is presented in the
+  // first cycle after the reset. Register A is QUORUM[7] (read) or
+  // QUORUM[6] (write), register B is QUORUM[1] or CLOSE_DELAY.
+  function automatic void watch_first_answer(bit first_write, logic [18:0] first_address, inout bit answered);
+    if (first_write ? s_axi_bvalid : s_axi_rvalid) begin
+      answered = 1'b1;
+      if (first_write ? s_axi_bresp !== OKAY : (s_axi_rresp !== OKAY || s_axi_rdata !== 32'd3))
+        fail($sformatf("access to %h answered around the AXI reset, but not with OKAY and its data", first_address));
+    end
+  endfunction
+
+  task automatic access_across_axi_reset(int distance, bit first_write, bit second_write, bit second_top,
+                                         output bit answered);
+    logic [18:0] first_address = first_write ? addr_quorum(6) : addr_quorum(7);
+    logic [31:0] first_data = 32'(2 + distance % 5);
+    logic [18:0] second_address = second_top ? ADDR_CLOSE_DELAY : addr_quorum(1);
+    logic [31:0] second_data = second_top ? 32'(20 + distance % 9) : 32'(3 + distance % 4);
+    int handshake_edge = 0;
+    int release_edge;
+
+    answered = 1'b0;
+    axi_after_edge();
+    if (first_write) begin
+      writes_open++;
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = first_address;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = first_data;
+      s_axi_wstrb = 4'hF;
+      s_axi_bready = 1'b1;
+    end else begin
+      reads_open++;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = first_address;
+      s_axi_rready = 1'b1;
+    end
+    while (handshake_edge == 0 && edge_count - test_start_edge < watchdog_edges) begin
+      axi_before_edge();
+      if (first_write ? s_axi_wready : s_axi_arready)
+        handshake_edge = edge_count + 1;
+      axi_after_edge();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+
+    // An answer until the slave is in reset is an ordinary one
+    while (!(edge_count >= handshake_edge + distance - 1 && axi_aclk == 1'b0)) begin
+      @(negedge clk);
+      if (!axi_aclk)
+        watch_first_answer(first_write, first_address, answered);
+    end
+    if (first_write)
+      void'(model.write(first_address, first_data, 4'hF, 1'b0));
+    release_edge = edge_count + 3;
+
+    fork
+      begin
+        axi_aresetn = 1'b0;
+        $display("axi_aresetn sampled low at edge %0d only", edge_count + 1);
+        axi_before_edge();
+        watch_first_answer(first_write, first_address, answered);
+        axi_aresetn = 1'b1;
+        axi_before_edge();
+        watch_first_answer(first_write, first_address, answered);
+        @(negedge clk);
+        if (first_write) begin
+          writes_open--;
+          if (!second_write)
+            s_axi_bready = 1'b0;
+        end else begin
+          reads_open--;
+          if (second_write)
+            s_axi_rready = 1'b0;
+        end
+      end
+
+      // Register B in the first cycle after the reset
+      begin
+        axi_align_before(release_edge);
+        if (second_write) begin
+          write_check(second_address, second_data, 4'hF, 1'b0, 1'b1);
+          read_check(second_address, 1'b0);
+        end else begin
+          read_check(second_address, 1'b0, 1'b1);
+        end
+      end
+    join
+    read_check(first_address, 1'b0);
+  endtask
+
+  task automatic test_axi_reset_forwarded();
+    logic [1:0] response;
+    logic [31:0] data;
+    int read_cycles;
+    int write_cycles;
+    int unanswered = 0;
+    int stale = 0;
+
+    watchdog_edges = 14000;
+    load_reset_words();
+    restart_after_reset(40);
+    set_quorum(7, 3);
+    set_quorum(6, 2);
+    set_quorum(1, 3);
+    queue_reset_traffic(100);
+
+    // Lengths of undisturbed bank register accesses
+    last_ar_edge = 0;
+    axi_read(addr_quorum(7), response, data);
+    read_cycles = edge_count - last_ar_edge;
+    last_w_edge = 0;
+    write_check(addr_quorum(6), 32'd2, 4'hF, 1'b0);
+    write_cycles = edge_count - last_w_edge;
+
+    // Every distance across the access, for each pair of kinds
+    for (int kind = 0; kind < 6; kind++) begin
+      bit first_write = kind % 2;
+      bit second_write = (kind / 2) % 2;
+      bit second_top = kind >= 4;
+      int length = first_write ? write_cycles : read_cycles;
+      for (int distance = 1; distance < length - 2; distance++) begin
+        bit answered;
+        if (!second_write)
+          write_check(second_top ? ADDR_CLOSE_DELAY : addr_quorum(1),
+                      second_top ? 32'(20 + distance % 9) : 32'(3 + distance % 4), 4'hF, 1'b0);
+        access_across_axi_reset(distance, first_write, second_write, second_top, answered);
+        if (!answered)
+          unanswered++;
+      end
+    end
+    if (unanswered == 0)
+      fail("no access was caught in flight by an AXI reset");
+
+    // Nothing answers after the last access
+    repeat (12) begin
+      axi_before_edge();
+      if (s_axi_bvalid || s_axi_rvalid)
+        stale++;
+    end
+    if (stale != 0)
+      fail("a response came out of the AXI port with no access outstanding");
+    write_check(ADDR_CLOSE_DELAY, 32'(CLOSE_DELAY_RESET), 4'hF, 1'b0);
+    stop_engine();
+    check_counters();
+    $display("axi_reset_forwarded: read %0d and write %0d cycles, %0d accesses caught by the reset",
+             read_cycles, write_cycles, unanswered);
+  endtask
+
+  // TESTS
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -1645,20 +2126,66 @@ module pr_engine_tb;
       "window": test_window();
       "overflow": test_overflow();
       "random": test_random();
+      "tag_reuse": test_tag_reuse();
+      "eoe_backlog": test_eoe_backlog();
+      "run_midevent": test_run_midevent();
+      "long_delay": test_long_delay();
+      "axi_reset_forwarded": test_axi_reset_forwarded();
+      "close_zero": test_close_zero();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
+  task automatic finish_test();
     wait_events_finished();
     if (model.unloaded_lookups != 0)
       fail($sformatf("%0d lookups read index words that the test never loaded", model.unloaded_lookups));
-    if (model.ambiguous_closes != 0)
-      fail($sformatf("%0d closes where a forced and a timed close met; the stimulus must avoid them",
-                     model.ambiguous_closes));
+    $display("%s: %0d cycles, %0d events, %0d roads fired, %0d sent, %0d dropped, largest latency %0d",
+             test_name, edge_count - test_start_edge, model.events.size() - 1, model.roads_fired,
+             model.roads_sent, model.roads_dropped, model.max_latency);
+  endtask
+
+  task automatic reset_between_tests();
+    pulse_core_reset(edge_count + 2, 4);
+    wait_cycles(8);
+    model.clear_statistics();
+    test_start_edge = edge_count;
+    watchdog_edges = 20000;
+    predictable = 1'b1;
+    exact_latency = 1'b0;
+    exact_close = 1'b0;
+    close_to_word_limit = 40;
+    reuse_seen = 0;
+  endtask
+
+  // SEQUENCE
+  initial begin
+    void'($value$plusargs("test=%s", test_list));
+    trace = $test$plusargs("trace");
+
+    // Both resets act before any output is judged
+    repeat (8) @(negedge clk);
+    checking = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    repeat (6) @(negedge clk);
+
+    // A run can hold several tests, separated by commas, with a core reset between them
+    for (int start = 0; start <= test_list.len(); ) begin
+      int stop;
+      stop = start;
+      while (stop < test_list.len() && test_list[stop] != ",")
+        stop++;
+      test_name = test_list.substr(start, stop - 1);
+      if (start > 0)
+        reset_between_tests();
+      run_test();
+      finish_test();
+      start = stop + 1;
+    end
 
     checking = 1'b0;
-    $display("%s: %0d cycles, %0d events, %0d roads fired, %0d sent, %0d dropped, largest latency %0d",
-             test_name, edge_count, model.events.size() - 1, model.roads_fired, model.roads_sent,
-             model.roads_dropped, model.max_latency);
     if (failures == 0)
       $display("BENCH PASS");
     else

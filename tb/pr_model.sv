@@ -5,13 +5,15 @@ package pr_model_pkg;
   localparam int SLOTS = 8;
   localparam int LAYERS = 8;
   localparam int INDEX_WORDS = 256;
-  localparam int OPEN_LIMIT = 4;
+  localparam int CLOSE_DELAY_MAX = 96;
+  localparam int CLOSE_DELAY_RESET = 64;
 
   // PIPELINE TIMING
   // Edges after the edge that samples a hit: its roads are in the slot queue
   // after QUEUE_EDGE and can leave the bank merge at QUEUE_EDGE + 1.
   localparam int LATENCY = 13;
   localparam int QUEUE_EDGE = 8;
+  localparam int CLOSE_TO_WORD = 20;
 
   // AXI RESPONSES
   localparam logic [1:0] OKAY = 2'b00;
@@ -23,7 +25,7 @@ package pr_model_pkg;
   localparam logic [18:0] ADDR_STATUS = 19'h00004;
   localparam logic [18:0] ADDR_CLOSE_DELAY = 19'h00008;
   localparam logic [18:0] ADDR_EVENT = 19'h0000C;
-  localparam logic [18:0] ADDR_FORCED_CLOSES = 19'h00010;
+  localparam logic [18:0] ADDR_FORCED_CLOSES = 19'h00010;   // read-only, always 0
 
   function automatic logic [18:0] addr_window_base(int layer);
     return 19'h00040 + 19'(4 * layer);
@@ -109,7 +111,11 @@ package pr_model_pkg;
     int window_base[LAYERS];
     int quorum[BANKS];
     int parity_errors[BANKS];
-    int forced_closes;
+
+    // Input stage
+    bit at_boundary;               // the hit pins are between events
+    bit accepting;                 // run as taken up at the last boundary
+    int delay_in_use;
 
     // Index and load staging
     logic [127:0] index[BANKS][LAYERS][INDEX_WORDS];
@@ -134,7 +140,6 @@ package pr_model_pkg;
     int roads_dropped;
     int max_latency;
     int unloaded_lookups;
-    int ambiguous_closes;
 
     function new();
       for (int b = 0; b < BANKS; b++)
@@ -143,22 +148,27 @@ package pr_model_pkg;
             index[b][l][w] = '0;
             index_loaded[b][l][w] = 0;
           end
+      clear_statistics();
+      core_reset();
+    endfunction
+
+    function void clear_statistics();
       roads_fired = 0;
       roads_sent = 0;
       roads_dropped = 0;
       max_latency = 0;
       unloaded_lookups = 0;
-      ambiguous_closes = 0;
       hits_accepted = 0;
-      core_reset();
     endfunction
 
     // CORE RESET
     // The index survives; everything else returns to its reset value.
     function void core_reset();
       run = 0;
-      close_delay = 64;
-      forced_closes = 0;
+      close_delay = CLOSE_DELAY_RESET;
+      at_boundary = 1;
+      accepting = 0;
+      delay_in_use = CLOSE_DELAY_RESET;
       for (int l = 0; l < LAYERS; l++) window_base[l] = 0;
       for (int b = 0; b < BANKS; b++) begin
         quorum[b] = 7;
@@ -190,11 +200,18 @@ package pr_model_pkg;
 
     // ONE EDGE
     // Called once for every rising edge of clk with the hit inputs sampled there.
+    // The input stage follows event boundaries whether or not the engine runs,
+    // and takes up a change of run only at a boundary.
     function void step(int edge_number, bit valid, logic [15:0] superstrip, logic [2:0] layer, bit eoe);
       drain(edge_number);
 
-      if (valid && run)
-        accept_hit(edge_number, superstrip, layer, eoe);
+      if (at_boundary)
+        accepting = run;
+      if (valid) begin
+        if (accepting)
+          accept_hit(edge_number, superstrip, layer, eoe);
+        at_boundary = eoe;
+      end
 
       issue_close(edge_number);
     endfunction
@@ -210,9 +227,14 @@ package pr_model_pkg;
           lookup(edge_number, b, int'(layer), int'(offset[7:0]));
       end
 
+      // A marker that finds an event open, even one closing on this edge,
+      // takes the delay that the open events have. A delay of 0 is taken as
+      // 1, so a close never shares a broadcast word with its own marker.
       if (eoe) begin
+        if (open_events.size() == 0)
+          delay_in_use = (close_delay == 0) ? 1 : close_delay;
         current.end_edge = edge_number;
-        current.delay = close_delay;
+        current.delay = delay_in_use;
         open_events.push_back(current.number);
         pattern_bits.delete();
         begin
@@ -263,9 +285,8 @@ package pr_model_pkg;
     endfunction
 
     // CLOSES
-    // One close per edge, in event order. A timed close takes the edge
-    // before a forced one, so a fifth open event is never counted as forced
-    // when the oldest event's delay runs out on the same edge.
+    // Every open event has the same delay, so closes come in event order and
+    // at most one is due on an edge.
     function void issue_close(int edge_number);
       pr_event oldest;
 
@@ -273,17 +294,8 @@ package pr_model_pkg;
         return;
 
       oldest = events[open_events[0]];
-      if (edge_number >= oldest.end_edge + oldest.delay) begin
-        if (open_events.size() > OPEN_LIMIT)
-          ambiguous_closes++;
+      if (edge_number >= oldest.end_edge + oldest.delay)
         close_event(edge_number);
-        return;
-      end
-
-      if (open_events.size() > OPEN_LIMIT) begin
-        close_event(edge_number);
-        forced_closes = saturate16(forced_closes + 1);
-      end
     endfunction
 
     function void close_event(int edge_number);
@@ -394,7 +406,14 @@ package pr_model_pkg;
 
         if (!expected.closed || expected.close_edge >= edge_number) begin
           order_broken = 1;
-          return $sformatf("end-of-event word for event %0d before its close", expected.number);
+          return $sformatf("end-of-event word for event %0d before its close (end-of-event hit at edge %0d, delay %0d)",
+                           expected.number, expected.end_edge, expected.delay);
+        end
+
+        if (edge_number < expected.close_edge + CLOSE_TO_WORD) begin
+          order_broken = 1;
+          return $sformatf("end-of-event word for event %0d at edge %0d, %0d cycles after its end-of-event hit, so it was closed before its delay of %0d",
+                           expected.number, edge_number, edge_number - expected.end_edge, expected.delay);
         end
 
         first_unfinished++;
@@ -453,7 +472,7 @@ package pr_model_pkg;
       if (address == ADDR_CTRL)
         run = data[0];
       else if (address == ADDR_CLOSE_DELAY)
-        close_delay = int'(data[15:0]);
+        close_delay = (data > 32'(CLOSE_DELAY_MAX)) ? CLOSE_DELAY_MAX : int'(data);
       else if (address >= 19'h00040 && address <= 19'h0005C)
         window_base[int'(address[4:2])] = int'(data[15:0]);
       else if (address[12] && address[7:0] == 8'h00)
@@ -489,13 +508,11 @@ package pr_model_pkg;
         data = 32'(close_delay);
       else if (address == ADDR_EVENT)
         data = 32'(event_register());
-      else if (address == ADDR_FORCED_CLOSES)
-        data = 32'(forced_closes);
       else if (address >= 19'h00040 && address <= 19'h0005C)
         data = 32'(window_base[int'(address[4:2])]);
       else if (address[12] && address[7:0] == 8'h00)
         data = 32'(quorum[int'(address[10:8])]);
-      else
+      else if (address[12])
         data = 32'(parity_errors[int'(address[10:8])]);
       return OKAY;
     endfunction

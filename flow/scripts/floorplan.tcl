@@ -81,15 +81,16 @@ foreach inst [$block getInsts] {
 # PINS
 
 # Signal pins follow the data flow from west to east along the north edge: reset and scan
-# entry, configuration requests, hits, the clock at the centre, roads and credits, drop
-# reports, configuration answers and scan exit.
+# entry, configuration requests, hits, the clock at the centre, roads and credits, end and
+# drop reports, configuration answers and scan exit.
 set pin_order {
     scan_en scan_in* rst_n
     cfg_valid cfg_write cfg_addr* cfg_wdata*
-    hit_valid hit_eoe hit_layer* hit_offset* hit_tag* hit_close hit_close_tag*
+    hit_valid hit_eoe hit_layer* hit_offset* hit_event* hit_close hit_close_event*
     clk
-    road_credit road_valid road_tag* road_pattern*
-    drop_valid drop_tag* drop_count*
+    road_credit road_valid road_event* road_pattern*
+    end_valid end_event* end_count*
+    drop_valid drop_event* drop_count*
     cfg_ack cfg_error cfg_rdata* cfg_idle
     scan_out*
 }
