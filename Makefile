@@ -188,6 +188,27 @@ check-floorplan: global-place-pr_bank
 clean-pr_bank:
 	rm -rf $(BANK_DIR)
 
+# HAND-OFF VIEWS
+
+# GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of both levels.
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: gds-pr_bank views-pr_bank
+	mkdir -p $(HANDOFF)/pr_bank $(HANDOFF)/pr_engine
+	cp $(BANK_DIR)/6_final.gds $(BANK_DIR)/6_final.v $(BANK_DIR)/6_final.spef $(BANK_DIR)/views/pr_bank.lef \
+	    $(BANK_DIR)/views/pr_bank_slow.lib $(BANK_DIR)/views/pr_bank_typical.lib $(BANK_DIR)/views/pr_bank_fast.lib \
+	    constraints/pr_bank_func.sdc constraints/pr_bank_shift.sdc $(HANDOFF)/pr_bank/
+	cp build/pr_engine/pr_engine.gds build/pr_engine/final.v build/pr_engine/final.spef \
+	    constraints/pr_engine_func.sdc constraints/pr_engine_shift.sdc $(HANDOFF)/pr_engine/
+
+# RELEASE SIGN-OFF
+
+# Rebuilds every level to GDS, then runs the sign-off command and the project's own checks.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # LANDING CHECKS
 
 .PHONY: check

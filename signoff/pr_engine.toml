@@ -1,6 +1,14 @@
 include = "signoff/pr_engine.limits.toml"
 design = "design.json"
 
+# The top holds eight partitions and about 190,000 cells flat, so its tools get longer time-outs.
+patience = 4
+
+# The landing checks time the top against the partition's placed views. The release run
+# passes -D bank_views=build/pr_bank/views for the views of the routed partition.
+[vars]
+bank_views = "build/pr_bank"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
@@ -11,12 +19,14 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "pr_bank"
-lef = "build/pr_bank/pr_bank.lef"
-lib = { slow = "build/pr_bank/pr_bank_slow.lib", typical = "build/pr_bank/pr_bank_typical.lib", fast = "build/pr_bank/pr_bank_fast.lib" }
+lef = "$bank_views/pr_bank.lef"
+gds = "build/pr_bank/6_final.gds"
+lib = { slow = "$bank_views/pr_bank_slow.lib", typical = "$bank_views/pr_bank_typical.lib", fast = "$bank_views/pr_bank_fast.lib" }
 
 [files]
 synth = "build/pr_engine/synth.v"
-odb = "build/pr_engine/placed.odb"
+odb = "build/pr_engine/final.odb"
+gds = "build/pr_engine/pr_engine.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +84,10 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Scan flops and the top's chains are added by the flow after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"

@@ -106,28 +106,33 @@ report-pr_engine: place-pr_engine
 
 # CLOCK TREE AND ROUTING
 
-# The stages after placement read both corners, so the partition's fast view is an input too.
-ENGINE_LATE_SETUP = $(ENGINE_SETUP) flow/scripts/top_stage_setup.tcl $(BANK_VIEWS)/pr_bank_fast.lib
+# The stages after placement read the partition's views with its clock tree: those written
+# after its tree, or the routed ones in a release run. They read both corners, so both views
+# are inputs.
+BANK_LATE_VIEWS ?= $(BANK_VIEWS)
+ENGINE_LATE_SETUP = $(ENGINE_SETUP) flow/scripts/top_stage_setup.tcl \
+	$(BANK_LATE_VIEWS)/pr_bank_slow.lib $(BANK_LATE_VIEWS)/pr_bank_fast.lib
+OPENROAD_ENGINE_LATE = ENGINE_BANK_VIEWS=$(abspath $(BANK_LATE_VIEWS)) $(OPENROAD_ENGINE)
 
 .PHONY: cts-pr_engine
 cts-pr_engine: place-pr_engine
 	$(call engine_stage,cts,$(ENGINE_DIR)/placed.stamp flow/scripts/top_cts.tcl $(ENGINE_LATE_SETUP),\
-	    $(ENGINE_DIR)/cts.odb,$(OPENROAD_ENGINE) flow/scripts/top_cts.tcl)
+	    $(ENGINE_DIR)/cts.odb,$(OPENROAD_ENGINE_LATE) flow/scripts/top_cts.tcl)
 
 .PHONY: global-route-pr_engine
 global-route-pr_engine: cts-pr_engine
 	$(call engine_stage,global_route,$(ENGINE_DIR)/cts.stamp flow/scripts/top_global_route.tcl $(ENGINE_LATE_SETUP),\
-	    $(ENGINE_DIR)/global_route.odb,$(OPENROAD_ENGINE) flow/scripts/top_global_route.tcl)
+	    $(ENGINE_DIR)/global_route.odb,$(OPENROAD_ENGINE_LATE) flow/scripts/top_global_route.tcl)
 
 .PHONY: route-pr_engine
 route-pr_engine: global-route-pr_engine
-	$(call engine_stage,route,$(ENGINE_DIR)/global_route.stamp flow/scripts/top_detail_route.tcl $(ENGINE_SETUP),\
-	    $(ENGINE_DIR)/route.odb,$(OPENROAD_ENGINE) flow/scripts/top_detail_route.tcl)
+	$(call engine_stage,route,$(ENGINE_DIR)/global_route.stamp flow/scripts/top_detail_route.tcl $(ENGINE_LATE_SETUP),\
+	    $(ENGINE_DIR)/route.odb,$(OPENROAD_ENGINE_LATE) flow/scripts/top_detail_route.tcl)
 
 .PHONY: final-pr_engine
 final-pr_engine: route-pr_engine
-	$(call engine_stage,final,$(ENGINE_DIR)/route.stamp flow/scripts/top_final.tcl $(ENGINE_SETUP),\
-	    $(ENGINE_DIR)/final.odb,$(OPENROAD_ENGINE) flow/scripts/top_final.tcl)
+	$(call engine_stage,final,$(ENGINE_DIR)/route.stamp flow/scripts/top_final.tcl $(ENGINE_LATE_SETUP),\
+	    $(ENGINE_DIR)/final.odb,$(OPENROAD_ENGINE_LATE) flow/scripts/top_final.tcl)
 
 # The partition is streamed as an instance of its own GDS once that exists.
 BANK_GDS ?= $(abspath build/pr_bank/6_final.gds)
@@ -141,9 +146,9 @@ gds-pr_engine: final-pr_engine
 .PHONY: final-report-pr_engine
 final-report-pr_engine: gds-pr_engine
 	$(call engine_stage,final_report_func,$(ENGINE_DIR)/final.stamp flow/scripts/top_final_report.tcl $(ENGINE_LATE_SETUP),\
-	    $(ENGINE_DIR)/reports/final_func.txt,$(OPENROAD_ENGINE) flow/scripts/top_final_report.tcl)
+	    $(ENGINE_DIR)/reports/final_func.txt,$(OPENROAD_ENGINE_LATE) flow/scripts/top_final_report.tcl)
 	$(call engine_stage,final_report_shift,$(ENGINE_DIR)/final.stamp flow/scripts/top_final_report.tcl $(ENGINE_LATE_SETUP) constraints/pr_engine_shift.sdc,\
-	    $(ENGINE_DIR)/reports/final_shift.txt,ENGINE_SDC=constraints/pr_engine_shift.sdc $(OPENROAD_ENGINE) flow/scripts/top_final_report.tcl)
+	    $(ENGINE_DIR)/reports/final_shift.txt,ENGINE_SDC=constraints/pr_engine_shift.sdc $(OPENROAD_ENGINE_LATE) flow/scripts/top_final_report.tcl)
 	$(call engine_stage,routed_image,$(ENGINE_DIR)/final.stamp flow/scripts/top_routed_image.py,\
 	    $(ENGINE_DIR)/pr_engine_routed.png,klayout -zz -r flow/scripts/top_routed_image.py)
 

@@ -84,11 +84,13 @@ proc pad_until_balanced {name sinks error_command} {
 
 # PARTITION TRUNK
 # The partitions' clock pins sit at the centre of their pin edges, one south
-# and one north pin in each column. A trunk of BUFx12f repeaters at most
-# 100 um apart runs along the middle of the spine from the earliest clk net
-# there to each column, and a tap buffer drives each pin. Each tap is then
-# delayed until the partition's registers, at the pin's arrival plus the
-# insertion delay of its slow view, meet the mean arrival at the top's registers.
+# and one north pin in each column. A root buffer in the middle of the spine
+# below the clk port starts a trunk of BUFx12f repeaters at most 100 um apart
+# to each column, and a tap buffer drives each pin. The trunk hangs off the
+# port net beside the register tree's own root, so that delay put in front of
+# that root moves every top register alike. Each tap is then delayed until the
+# partition's registers, at the pin's arrival plus the insertion delay of its
+# slow view, meet the mean arrival at the top's registers.
 set spine_low ""
 dict for {span heights} [row_areas] {
   lassign $heights low high
@@ -100,34 +102,15 @@ dict for {span heights} [row_areas] {
 }
 set trunk_y [expr {($spine_low + $spine_high) / 2}]
 
-set source ""
-set queue {}
+set register_roots {}
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend queue [[$inst findITerm Y] getNet]
+  if {[$iterm isInputSignal]} {
+    lappend register_roots $iterm
   }
 }
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  lassign [[clock_driver $net] getAvgXY] found x y
-  if {$y >= $spine_low && $y <= $spine_high} {
-    set source $net
-    set source_x $x
-    break
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend queue [[$inst findITerm Y] getNet]
-    }
-  }
-}
-if {$source eq ""} {
-  error "no clk buffer in the spine to start the partition trunk from"
-}
-puts "partition trunk starts from [$source getName]"
+lassign [[$block findBTerm clk] getFirstPinLocation] found source_x port_y
+set source [clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $clock_net $source_x $trunk_y]
+puts "partition trunk starts below the clk port at x [ord::dbu_to_microns $source_x] um"
 
 set columns {}
 foreach iterm $bank_clock_pins {
@@ -157,8 +140,8 @@ estimate_parasitics -placement
 
 # PARTITION BALANCE
 # A partition whose registers would still come after the top's is met by
-# delaying the top's register tree at its root, behind the trunk's source.
-# The taps that are then early get delay buffers of their own.
+# delaying the top's register tree at its root on the port net. The taps that
+# are then early get delay buffers of their own.
 set bank_insertion [bank_insertion]
 
 proc latest_bank {} {
@@ -173,13 +156,7 @@ proc latest_bank {} {
   return $latest
 }
 
-set register_sinks {}
-foreach iterm [$source getITerms] {
-  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]] && ![string match clock_tap_* [[$iterm getInst] getName]]} {
-    lappend register_sinks $iterm
-  }
-}
-pad_until_balanced clock_register_root $register_sinks {expr {[mean_clock_arrival clk slow] - [latest_bank]}}
+pad_until_balanced clock_register_root $register_roots {expr {[mean_clock_arrival clk slow] - [latest_bank]}}
 
 set mean [mean_clock_arrival clk slow]
 set target [expr {$mean - $bank_insertion}]

@@ -14,3 +14,9 @@ check_supply_pins
 write_db $::env(ENGINE_BUILD)/final.odb
 write_def $::env(ENGINE_BUILD)/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(ENGINE_BUILD)/final.v
+
+# EXTRACTION
+# The partitions are abstracts here, so the SPEF holds the top's own nets.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(ENGINE_BUILD)/final.spef

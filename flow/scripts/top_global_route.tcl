@@ -7,8 +7,17 @@ set_dont_use $::env(ENGINE_DONT_USE)
 
 # LAYERS
 # Signals use M2 to M7 and clocks M4 to M7. The partitions' abstracts block M1
-# to M6, so only M7 crosses them.
+# to M6, so only M7 crosses them. The first detailed route of the top ended
+# with most of its violations on M2 (end-of-line keep-outs and shorts beside
+# the rails), which carried 44% of the wire, so the lower layers keep more of
+# their tracks free and the long spine nets go higher.
 source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M7 0.15
 
 # GLOBAL ROUTE
 file mkdir $::env(ENGINE_BUILD)/reports

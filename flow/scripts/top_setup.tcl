@@ -3,6 +3,16 @@
 set engine_settings [array get ::env ENGINE_*]
 source $::env(ENGINE_VARS)
 array set ::env $engine_settings
+
+# PARTITION VIEWS
+# Synthesis and placement time the partitions by the views they were run with.
+# The stages after placement read the views named by ENGINE_BANK_VIEWS, which
+# carry the partition's clock tree (after its tree, or routed).
+if {[info exists ::env(ENGINE_BANK_VIEWS)]} {
+  set late_view $::env(ENGINE_BANK_VIEWS)/pr_bank_slow.lib
+  set ::env(LIB_FILES) [string map [list $::env(ADDITIONAL_LIBS) $late_view] $::env(LIB_FILES)]
+  set ::env(ADDITIONAL_LIBS) $late_view
+}
 source $::env(PLATFORM_TCL)
 
 # LIBERTY AT THE SLOW CORNER

@@ -1,0 +1,71 @@
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set bank_dir $::env(BANK_DIR)
+source $bank_dir/platform.tcl
+
+# LIBRARIES
+define_corners slow fast
+foreach lib [concat $WC_NLDM_LIB_FILES $ADDITIONAL_LIBS] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $BC_NLDM_LIB_FILES $ADDITIONAL_LIBS] {
+  read_liberty -corner fast $lib
+}
+
+# NETLISTS AND PARASITICS
+# The partition's netlist stands in for each of its eight instances, each with its own
+# copy of the partition's parasitics.
+read_verilog $bank_dir/6_final.v
+if {$level eq "engine"} {
+  read_verilog $::env(TOP_NETLIST)
+  link_design pr_engine
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TOP_SPEF)
+    for {set bank 0} {$bank < 8} {incr bank} {
+      read_spef -corner $corner -path u_bank$bank $bank_dir/6_final.spef
+    }
+  }
+} else {
+  link_design pr_bank
+  foreach corner {slow fast} {
+    read_spef -corner $corner $bank_dir/6_final.spef
+  }
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc constraints/pr_${level}_$mode.sdc
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(EXTRA_SDC)
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Outputs that drive nothing (clock tree dummy loads, spare gates) have no parasitics, and
+# only a driver with loads counts as unannotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^ (\S+/\S+)$} $line -> pin]} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+    if {[llength $loads] > 0} {
+      incr unannotated
+      puts "unannotated: $pin"
+    }
+  }
+}
+puts "UNANNOTATED $mode $unannotated"
+
+# SLACK
+puts "SLACK $mode slow setup [sta::worst_slack -max -scene slow]"
+puts "SLACK $mode slow hold [sta::worst_slack -min -scene slow]"
+puts "SLACK $mode fast hold [sta::worst_slack -min -scene fast]"
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes {slow fast} -format end -group_path_count 5
+puts "FLAT DONE"
