@@ -450,8 +450,8 @@ Rules between the top and a bank:
 * Every bank takes the same broadcast word and has the same pipeline, so all
   eight banks report in the same cycle. The top keeps the sum of the end
   reports of each event in a 128-entry table indexed by ``event[6:0]``. An
-  entry is read D + 1 cycles after it was written, and the next event with
-  the same index writes it no sooner than 128 cycles after.
+  entry is used D cycles after it was written, and the next event with the
+  same index writes it no sooner than 128 cycles after.
 * With the close reports of event e, any road of e still in the top's buffers
   is discarded and counted, and e's end-of-event word is queued with the table
   entry, the close reports and the discarded roads added up.

@@ -279,10 +279,13 @@ as in the first RTL. Values below the pipeline depth are legal and discard
 roads, which are counted. ``FORCED_CLOSES`` stays in the register map and reads
 0.
 
-The limit of 96 comes from the end-report table. Its entry for e is written as
-the marker passes the slot queues and read with the close reports D + 1 cycles
-later. At one event per cycle, the next event with the same index writes the
-entry 128 cycles after e's. A table of 64 entries would hold delays up to 62
+The limit of 96 comes from the end-report table. Its entry for e is written
+two cycles after the marker passes the slot queues and used with the close
+reports D cycles later. Close reports come in event order, so the top reads
+the entry of the next report ahead, in two registered steps (one entry of
+each group of eight, then the group), and takes an entry written in the cycle
+before its use from the last write. At one event per cycle, the next event
+with the same index writes the entry 128 cycles after e's. A table of 64 entries would hold delays up to 62
 only, short of the reset value, which keeps the first RTL's traces. An event
 number is in use from the first hit to the end-of-event word, at most D + 21
 events, below 256.

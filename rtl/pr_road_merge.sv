@@ -220,11 +220,26 @@ module pr_road_merge (
 
     assign end_total = end_sum[16] ? 16'hFFFF : end_sum[15:0];
 
+    // The sum is registered before it fans out to the 128 entries.
+    logic        write_valid;
+    logic [6:0]  write_index;
+    logic [15:0] write_total;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            write_valid <= 1'b0;
+        end else begin
+            write_valid <= end_valid;
+        end
+        write_index <= end_index;
+        write_total <= end_total;
+    end
+
     // END REPORT TABLE
 
-    // Indexed by the low seven bits of the event number. An entry is read one
-    // cycle more than the close delay after it is written, at most 97, and
-    // event e + 128 writes it at least 128 cycles after event e.
+    // Indexed by the low seven bits of the event number. An entry is written
+    // as many cycles before its close report is used as the close delay, at
+    // most 96, and event e + 128 writes it at least 128 cycles after event e.
     logic [15:0] table_entry [EVENTS];
 
     for (genvar e = 0; e < EVENTS; e++) begin : gen_table
@@ -232,7 +247,7 @@ module pr_road_merge (
         logic table_clock;
         logic [15:0] stored;
 
-        assign table_write = end_valid && end_index == 7'(e);
+        assign table_write = write_valid && write_index == 7'(e);
 
         pr_clock_gate u_gate (
             .clk       (clk),
@@ -242,11 +257,46 @@ module pr_road_merge (
         );
 
         always_ff @(posedge table_clock) begin
-            stored <= end_total;
+            stored <= write_total;
         end
 
         assign table_entry[e] = stored;
     end
+
+    // TABLE READ
+
+    // Close reports come in event order, so the entry of the next report is
+    // known ahead and read in two registered steps: one entry of every group
+    // of eight, then the group. An entry written in the cycle before its use
+    // is taken from the last write instead, which happens only at a close
+    // delay of 1.
+    logic [6:0]  report_next;                   // event of the next close report
+    logic [6:0]  fetch_index;
+    logic [15:0] group_entry [EVENTS / 8];
+    logic        last_valid;
+    logic [6:0]  last_index;
+    logic [15:0] last_total;
+    logic [15:0] fetched;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            report_next <= 7'd0;
+            last_valid <= 1'b0;
+        end else begin
+            report_next <= report_next + {6'd0, bank_drop_valid[0]};
+            last_valid <= last_valid | write_valid;
+        end
+        fetch_index <= report_next;
+        for (int g = 0; g < EVENTS / 8; g++) begin
+            group_entry[g] <= table_entry[{4'(g), report_next[2:0]}];
+        end
+        if (write_valid) begin
+            last_index <= write_index;
+            last_total <= write_total;
+        end
+    end
+
+    assign fetched = last_valid && last_index == fetch_index ? last_total : group_entry[fetch_index[6:3]];
 
     // CLOSE REPORTS
 
@@ -316,7 +366,7 @@ module pr_road_merge (
     always_ff @(posedge clk) begin
         purge_event <= report_event;
         purge_pair_sum <= pair_sum;
-        purge_full <= table_entry[report_event[6:0]];
+        purge_full <= fetched;
     end
 
     // PURGED ROAD COUNT
@@ -440,10 +490,10 @@ module pr_road_merge (
 
     // EMPTY STATUS
 
+    // A road or report at a bank's pins always comes with that bank's cfg_idle
+    // low, so the pins are left out here. Their wires across the die made this
+    // term the top's worst path.
     assign merge_empty = empty == 8'hFF
-                      && bank_road_valid == 8'd0
-                      && bank_end_valid == 8'd0
-                      && bank_drop_valid == 8'd0
                       && !end_valid
                       && !report_valid
                       && !purge_active

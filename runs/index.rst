@@ -198,6 +198,72 @@ made for the report only.
      - 25,784
      - not kept
      - :doc:`eco_trial_synth`
+   * - bank T1
+     - pr_bank
+     - global route
+     - +10.5
+     - 0
+     - +23.3 (FF)
+     - 0
+     - not run
+     - not kept
+     - 17,798
+     - :doc:`bank_tree_rework`
+   * - bank E1
+     - pr_bank
+     - placed
+     - -77.2
+     - -1,481
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - not kept
+     - :doc:`rtl_event_rules`
+   * - bank E2
+     - pr_bank
+     - placed
+     - -23.4
+     - -111.0
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - 17,425
+     - :doc:`rtl_event_rules`
+   * - bank E3
+     - pr_bank
+     - placed
+     - +45.7
+     - 0
+     - +11.7
+     - not run
+     - not run
+     - 25,319 (synth)
+     - 17,523
+     - :doc:`rtl_event_rules`
+   * - top 14
+     - pr_engine
+     - placed
+     - -289.7
+     - -82,707
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - 79% util
+     - :doc:`top_second_pass`
+   * - top 15
+     - pr_engine
+     - placed
+     - -26.9
+     - -44.2
+     - +39.8
+     - not run
+     - not run
+     - 15,918
+     - 79% util
+     - :doc:`top_second_pass`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -214,3 +280,6 @@ Records
    top_cts_route
    eco_trial_synth
    loop_slack
+   bank_tree_rework
+   rtl_event_rules
+   top_second_pass

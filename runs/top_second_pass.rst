@@ -1,0 +1,74 @@
+Top placement with the revised event logic
+==========================================
+
+The top was synthesized and placed from the RTL with 8-bit event numbers and
+the 128-entry end-report table (:doc:`rtl_event_rules`), on the partition's
+placed views of run E3, 6 threads, SS, ideal clocks and placement parasitics.
+
+Run 14: the table read in one cycle
+-----------------------------------
+
+The first placement missed by 289.7 ps, with 427 failing endpoints::
+
+    u_road_merge/report_event[0] -> u_road_merge/purge_full[2]     -289.7 ps
+      30 buffers in series (load_slew*) carry the select to the 2,048 table flops
+    u_road_merge/gen_table[*].stored[*]                           down to -102.6 ps
+      the summed end report fans out to 128 entries in the cycle it is added up
+
+The table is read once per close report, in event order, so the entry needed
+next is known before the report arrives. The read now takes two registered
+steps from a counter of the next report's event: one entry from each group of
+eight, then the group. An entry written in the cycle before its use (only at a
+close delay of 1) is taken from a copy of the last write. The summed end report
+is registered before it fans out, one cycle before the write. The end-of-event
+word leaves at the same cycle as before.
+
+After that change the worst path was ``u_bank7/drop_valid`` through the OR of
+24 partition pins in ``merge_empty`` into ``u_cfg_master/idle`` (-92.4 ps,
+TNS -112.3 ps). A road or report at a partition's pins always comes with that
+partition's ``cfg_idle`` low, since ``cfg_idle`` is registered from the same
+pipeline and output registers. The pins were therefore taken out of
+``merge_empty``, which leaves ``idle`` unchanged in every cycle. A mutant that
+dropped one of these pins survived the first RTL's mutant run for the same
+reason.
+
+Run 15: result
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12 (first RTL)
+     - run 15
+   * - worst setup, all groups
+     - -18.5 ps
+     - -26.9 ps (``rst_n`` to ``u_axi_slave/s_axi_bresp[0]``)
+   * - worst setup, clk group
+     - not kept
+     - -11.2 ps (``u_bank3`` configuration read data into ``u_cfg_master``)
+   * - TNS
+     - -278.7 ps
+     - -44.2 ps
+   * - hold (ideal clocks)
+     - +40.6 ps
+     - +39.8 ps
+   * - merge loop
+     - +4.9 ps
+     - +50.6 ps
+   * - partition roads into the arbiter
+     - -0.4 to +44.6 ps
+     - +8.3 to +108.4 ps
+   * - top logic cells
+     - 10,929
+     - 15,918
+   * - SLVT share of the top's cells
+     - 8.0%
+     - 2.0%
+
+The target for this stage was no worse than -44 ps with ideal clocks. The
+``rst_n`` path into the AXI registers is the one that run 12 left as well: the
+core reset's 400 ps input budget, its synchronizer and the fan-out into the
+``axi_aclk`` domain. The top grew by about 5,000 cells, most of them the
+table's 2,048 flops, its clock gates and its read multiplexers. The clock tree
+and routing of this placement were not run in this pass.
