@@ -127,12 +127,10 @@ global-route-pr_bank: cts-pr_bank
 route-pr_bank: global-route-pr_bank
 	$(call stage,5_2_route,$(BANK_DIR)/5_1_global_route.stamp flow/scripts/detail_route.tcl $(BANK_SETTINGS),\
 	    $(BANK_DIR)/5_2_route.odb,$(OPENROAD_BACKEND) flow/scripts/detail_route.tcl)
-	$(call stage,5_3_timing_eco,$(BANK_DIR)/5_2_route.stamp flow/scripts/timing_eco.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
-	    $(BANK_DIR)/5_3_timing_eco.odb,$(OPENROAD_BACKEND) flow/scripts/timing_eco.tcl)
 
 .PHONY: final-pr_bank
 final-pr_bank: route-pr_bank
-	$(call stage,6_final,$(BANK_DIR)/5_3_timing_eco.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
+	$(call stage,6_final,$(BANK_DIR)/5_2_route.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
 	    $(BANK_DIR)/6_final.spef,$(OPENROAD_BACKEND) flow/scripts/final.tcl)
 	$(call stage,6_report_func,$(BANK_DIR)/6_final.stamp flow/scripts/final_report.tcl $(BANK_SETTINGS) $(BANK_SDC),\
 	    $(BANK_DIR)/reports/final_func.txt,MODE=func $(OPENROAD_BACKEND) flow/scripts/final_report.tcl)
@@ -145,6 +143,14 @@ final-pr_bank: route-pr_bank
 gds-pr_bank: final-pr_bank
 	$(call stage,6_gds,$(BANK_DIR)/6_final.stamp flow/scripts/gds.py,\
 	    $(BANK_DIR)/6_final.gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/scripts/gds.py)
+
+# Hold repair on the extracted routed database, with the touched nets routed again. Its
+# incremental detailed route did not converge on the revised partition (315,253 violations at
+# 30% of the first iteration), so it is kept out of the chain to the final database.
+.PHONY: timing-eco-pr_bank
+timing-eco-pr_bank: route-pr_bank
+	$(call stage,5_3_timing_eco,$(BANK_DIR)/5_2_route.stamp flow/scripts/timing_eco.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/5_3_timing_eco.odb,$(OPENROAD_BACKEND) flow/scripts/timing_eco.tcl)
 
 # Views after the tree, which let the top's tree be built before the partition is routed.
 .PHONY: tree-views-pr_bank

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off of the sources at both levels, the first RTL's
-# traces, the partition's flow through global placement with the floorplan
-# check, and the early sign-off checks of both levels.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,9 +29,9 @@ signoff_step() {
 }
 
 # FUNCTION, BOTH LEVELS, BESIDE THE FLOW
-signoff_step bank_function signoff/pr_bank.toml --only lock,design,bench,mutants -j 3 --out build/check/signoff_pr_bank &
+signoff_step bank_function signoff/pr_bank.toml --only lock,design,bench,coverage,mutants -j 3 --out build/check/signoff_pr_bank &
 bank_function=$!
-signoff_step top_function signoff/pr_engine.toml --only lock,design,bench,mutants -j 3 --out build/check/signoff_pr_engine &
+signoff_step top_function signoff/pr_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/check/signoff_pr_engine &
 top_function=$!
 
 # TRACES OF THE FIRST RTL

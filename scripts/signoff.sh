@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Release sign-off: both levels rebuilt to GDS and their views, the sign-off command at each
-# level, and the project's own checks. Only SIGNOFF PASS at both levels with every own
-# check passing is signed off.
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}

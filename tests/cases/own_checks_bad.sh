@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Runs each check of scripts/signoff on its bad input, made here from the partition's build,
-# and passes when every one of them fails.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 BANK_DIR=${BANK_DIR:-build/pr_bank}
