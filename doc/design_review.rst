@@ -211,6 +211,10 @@ rows below keep the cases that held, with the run that covers them.
        case out of the slot's drop counts.
      - ``test=close_zero``
 
+The fixes of S1, S3, S4 and S6 change the architecture (the end-report table,
+the close shift register, the boundary tracking of the input stage). They
+have not yet had a review of their own from people outside the change.
+
 Checked and found to hold
 -------------------------
 

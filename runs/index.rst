@@ -242,6 +242,17 @@ made for the report only.
      - 25,319 (synth)
      - 17,523
      - :doc:`rtl_event_rules`
+   * - bank S2
+     - pr_bank
+     - signed off: FAIL (ir, slack, clocks)
+     - +28.1
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 0
+     - 25,915 (synth)
+     - 32,256 die
+     - :doc:`signoff_bank_second`
    * - top 14
      - pr_engine
      - placed
@@ -264,6 +275,17 @@ made for the report only.
      - 15,918
      - 79% util
      - :doc:`top_second_pass`
+   * - top 16
+     - pr_engine
+     - global route
+     - -77.3
+     - -561.6
+     - +1.2
+     - 0
+     - not run
+     - not kept
+     - not kept
+     - :doc:`top_second_pass`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -283,3 +305,4 @@ Records
    bank_tree_rework
    rtl_event_rules
    top_second_pass
+   signoff_bank_second

@@ -72,3 +72,49 @@ core reset's 400 ps input budget, its synchronizer and the fan-out into the
 ``axi_aclk`` domain. The top grew by about 5,000 cells, most of them the
 table's 2,048 flops, its clock gates and its read multiplexers. The clock tree
 and routing of this placement were not run in this pass.
+
+Run 16: clock tree and global route
+-----------------------------------
+
+The tree stage read the partition's views written after its own tree (slow
+insertion 416.6 ps), 6 threads. The partition trunk now starts from a root
+buffer below the ``clk`` port, beside the register tree's root::
+
+    partition trunk starts below the clk port at x 427.404 um
+    clock_register_root: 8 delay buffers, +13.8 ps from balance
+    top registers: mean clk arrival 818.8 ps; partition insertion 416.6 ps; pin target 402.2 ps
+    clock_tap_u_bank0 .. u_bank7: 1 to 5 delay buffers, -5.0 to +16.7 ps from balance
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+   * - after the tree and its repair
+     - -59.9
+     - -568.9
+     - -9.6 (FF)
+     - not run
+   * - global route, before repair
+     - -100.8
+     - not kept
+     - -53.3
+     - 0
+   * - global route, after repair (538 hold buffers)
+     - -77.3
+     - -561.6
+     - +1.2
+     - 0
+
+The layer adjustments left no overflow (6.8% of the resources used). The
+worst paths after repair cross between ``axi_aclk`` and ``clk`` into
+``u_cfg_master`` (``cfg_valid``, -77.3 ps; the window-base clock gates, -45.1
+ps) and reach ``u_bank3/scan_in[0]`` (-43.0 ps). The top's registers sit at
+819 ps, nearly a cycle, because the register tree waits for the partitions'
+insertion behind a 400 ps trunk, so the 5% derates act on long unshared
+branches between the two clocks. The next tree should shorten the trunk (its
+repeaters on M7 and fewer of them) before the top is detailed-routed. This run
+was not detailed-routed.

@@ -18,3 +18,8 @@ view.load_layout(os.path.join(bank, "6_final.def"), options, True)
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.path.join(bank, "pr_bank_route.png"), 1600, 1400)
+
+# The README's picture is a small copy, written when SMALL_IMAGE names it.
+small = os.environ.get("SMALL_IMAGE")
+if small:
+    view.save_image(small, 400, 350)

@@ -12,55 +12,80 @@ merges the banks' roads onto one 32-bit lane and closes each event a programmed
 delay after its last hit. An AXI4-Lite port loads the index while the engine is
 idle. The design is built in ASAP7, 128 SRAMs in all.
 
-![Placed pr_bank: index SRAMs below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_place.png)
+![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png)
 
-The picture is the placed partition of run R5 (`runs/bank_place.rst`), written
-by `flow/scripts/image.py` with `SMALL_IMAGE=doc/images/pr_bank_place.png`.
+The picture is the routed partition of the sign-off run in
+`runs/signoff_bank_second.rst`, written by `flow/scripts/route_image.py` with
+`SMALL_IMAGE=doc/images/pr_bank_route.png`.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed
-on the designed floorplans at 888.888 ps. The partition is also routed with its
-clock tree and spare gates: +34.5 ps setup at SS on extracted parasitics, no
-router or antenna violation, and scan-path hold misses of up to 16.8 ps. Its first sign-off run
-failed on hold, one clock slew, local IR drop (1.65%) and scan entries of the
-configuration (`runs/bank_cts_route.rst`). The top meets the
-placement target at -18.5 ps (run 12) after its scan chains were reordered.
-No level has a sign-off verdict beyond the early checks and the
-function checks.
+**Status: not signed off.** The RTL is frozen at commit 2be95b3 (see below).
+The partition is built to GDS from it and its sign-off run passed 24 checks,
+DRC, LVS, equivalence and the gate-level bench among them, and failed three:
+one scan link 2.3 ps short of hold at FF, the skew of the port registers
+(58.6 ps against 44.4 ps at SS) and IR drop (1.15% against the partition's
+1%). The run is recorded in `runs/signoff_bank_second.rst` and
+`runs/signoff.csv`, and the misses stand in `signoff/pending`. The top is
+placed (-26.9 ps, ideal clocks) and its clock tree and global route were run
+on the partition's views after its tree; it is not routed. No level has
+`SIGNOFF PASS`.
+
+## RTL freeze
+
+The RTL was frozen at commit 2be95b3, after the event-number, close and
+run-control revision and the top's table read. After it, an RTL change needs a
+reason from a report, a review or a failing test. Both levels then passed the
+bench, coverage and mutants, and the first RTL's workload and event-boundary
+traces are reproduced exactly.
+
+| level | lines | branches | mutants, all | mutants, control |
+|---|---|---|---|---|
+| `pr_bank` | 100% (255) | 97.1% (67 of 69) | 27 of 30 | 19 of 20 |
+| `pr_engine` | 100% (653) | 98.3% (231 of 235) | 26 of 30 | 20 of 20 |
+
+Coverage now runs in `make check` with the bench and mutants.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +50.1 ps placed (ideal clocks), +34.5 ps routed and extracted; top: -18.5 ps placed (ideal clocks, target no worse than -44 ps) | `runs/bank_place.rst` R5, `runs/bank_cts_route.rst` D1, `runs/top_place.rst` run 12 |
-| rate | one hit per cycle | 1.0 hits per cycle (RTL bench, `test=workload`) | signoff bench, commit 71a98da |
-| latency, west to east | at most 13 cycles | 13 cycles (RTL bench, `test=latency`) | signoff bench, commit 71a98da |
-| latency and rate on netlists | as above | not measured yet | |
-| hold | 8 ps uncertainty, SS and FF | partition routed: -16.8 ps at SS and -15.4 ps at FF on scan paths (sign-off run); top not judged | `runs/bank_cts_route.rst` D1 |
-| SLVT share | at most 25% of cells | partition 0.3%, top 8.0% (placed) | `runs/bank_place.rst` R4, `runs/top_place.rst` run 12 |
-| partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 54.4% placed | `runs/bank_place.rst` |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +28.1 ps at sign-off; top: -26.9 ps placed with ideal clocks (target no worse than -44 ps), -77.3 ps at global route | `runs/signoff_bank_second.rst`, `runs/top_second_pass.rst` runs 15 and 16 |
+| rate | one hit per cycle | 1.0 hits per cycle on RTL (`test=workload`); on netlists see below | signoff bench |
+| latency, west to east | at most 13 cycles | 13 cycles on RTL (`test=latency`); on netlists see below | signoff bench |
+| latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's synthesized netlist with eight routed partition netlists (frozen RTL) | `runs/signoff_bank_second.rst` |
+| hold | 8 ps uncertainty, SS and FF | partition: -2.3 ps at FF on one scan link at sign-off; top +1.2 ps at global route | `runs/signoff_bank_second.rst` |
+| SLVT share | at most 25% of cells | partition 7.2% (routed), top's own cells 2.0% (placed) | `runs/signoff_bank_second.rst`, `runs/top_second_pass.rst` |
+| partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 58% routed | `runs/bank_place.rst`, `runs/signoff_bank_second.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 1.65% VDD, 1.46% VSS (fails its 1%); top not run | `runs/bank_cts_route.rst` |
-| partition size | 21,000 cells (estimate) | 23,845 cells at synthesis (`SLOTS` = 8) | `runs/bank_first_synth.rst` |
-| top size | 15,000 cells of its own (estimate) | 10,929 logic cells placed | `runs/top_place.rst` run 12 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 1.15% VDD, 1.14% VSS at sign-off (fails its 1%); top not run | `runs/signoff_bank_second.rst` |
+| partition size | 21,000 cells (estimate) | 25,319 cells at synthesis | `runs/rtl_event_rules.rst` |
+| top size | 15,000 cells of its own (estimate) | 15,918 logic cells placed | `runs/top_second_pass.rst` run 15 |
 | functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
 
 ## What is open
 
-- Clock trees, routing, GDS and the full sign-off run at both levels.
-- Mutants pass at both levels: at the top 26 of 30 over all modules and 19 of
-  20 in control logic, in the partition 27 of 30 and 19 of 20 (bars 26 and
-  14). The survivors are listed in `build/check/signoff_*/mutants/mutants.csv`
-  after `make check`.
-- Coverage joins the checks at RTL freeze.
-- The quorum bit 4 change (requirement 7): 816 spare gates stand in the slot
-  regions (`runs/bank_cts_route.rst`), and the patch is not yet made.
+- The top's clock tree balance, detailed route, GDS and sign-off. The top's
+  registers came out at a mean clk arrival of 819 ps at SS after the tree,
+  because they are delayed to meet the partitions' 417 ps of insertion behind
+  a trunk of about 400 ps.
+- The partition's three sign-off misses (`signoff/pending`). The stage that
+  repairs hold on the routed database (`make timing-eco-pr_bank`) did not
+  converge in its incremental detailed route and is kept out of the chain.
+- Surviving mutants need better tests: in the partition a write-mask layer
+  decode (two mutants), a pipeline reset in `pr_bank.sv` and the bank merge's
+  round-robin update; at the top also a discard count bit in one slot and the
+  lane's last stage in `merge_empty`.
+- Flat timing across both levels (`scripts/signoff/flat_timing.sh engine`)
+  waits for a routed top, and does not yet annotate the partitions' SPEF.
+- The quorum bit 4 change (requirement 7): the spare gates stand in the slot
+  regions, and the patch is not yet made.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` signs a level off. It also needs OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform (synthesis), Yosys with
-`read_slang`, Verilator, KLayout and GNU make.
+`read_slang`, Verilator, Icarus Verilog (the project's own sign-off checks),
+OpenSTA, KLayout and GNU make.
 
 ## Building and testing
 
@@ -68,11 +93,14 @@ OpenROAD-flow-scripts with its ASAP7 platform (synthesis), Yosys with
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: sign-off of the sources at both levels (lock, design, bench, mutants), the first RTL's traces, the partition through global placement with the floorplan check, and the early sign-off checks of both levels |
+| `make check` | the test command: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), the first RTL's traces, the partition through global placement with the floorplan check, and the early sign-off checks of both levels |
 | `make place-pr_bank` | the partition through placement |
 | `make abstract-pr_bank` | the partition's LEF and Liberty views for the top |
 | `make place-pr_engine` | the top through placement, on the partition's views |
 | `tests/cases/record_traces.sh --compare` | the top-port traces against the first RTL's |
+| `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
 
 ## Contents
 
