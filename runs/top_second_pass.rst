@@ -118,3 +118,27 @@ insertion behind a 400 ps trunk, so the 5% derates act on long unshared
 branches between the two clocks. The next tree should shorten the trunk (its
 repeaters on M7 and fewer of them) before the top is detailed-routed. This run
 was not detailed-routed.
+
+Run 16: first iteration of detailed routing
+-------------------------------------------
+
+Detailed routing of run 16 was started (6 threads) to see whether the new
+layer adjustments help it converge. The first iteration ended worse than run
+13's, and the run was stopped there::
+
+    Completing 50% with 3799 violations.
+    Completing 100% with 6139 violations.
+    [INFO DRT-0199]   Number of violations = 9213.
+    Viol/Layer     M2     M3     M4     M5     M6
+    Recheck      1503   1073    382     83     21
+    eolKeepOut   1542    289    637     72     79
+    Metal Spac.   162    575    237    127    336
+    Short         492    287    224     59     57
+
+Run 13 had 6,409 violations at the same point. The global route had no
+overflow in either run, so the guides alone do not explain it: the markers
+must be located (the router writes them only at its end) before the next try.
+The partition pins stand on the M5 track grid (checked on run 13's
+floorplan: every pin centre is a whole number of 48 nm pitches from the grid
+origin), so the track offset suspected in :doc:`top_cts_route` is not the
+cause.
