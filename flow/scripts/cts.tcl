@@ -262,6 +262,140 @@ repair_clock_nets
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
+# PORT REGISTER TRIM
+
+# Sign-off holds the registers at the ports to within 5% of the period of their own mean
+# arrival. Branch levels are about 38 ps apart, so a feed at the nearest level can still be
+# far from its neighbours (58.6 ps of port skew on the frozen-RTL build,
+# runs/signoff_bank_second.rst). Each band feed is therefore trimmed on its registers, not on
+# its leaf buffers: a feed whose registers come late moves one branch up, and delay buffers go
+# in front of a feed until its registers meet the mean of all port registers.
+
+# The registers that a functional port loads or that drive one, through at most five
+# repeaters or gates, as in port_registers.tcl.
+proc port_register_cone {bterm} {
+    set registers {}
+    set nets [list [$bterm getNet]]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set level 0} {$level < 6} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                if {[string match SDFH* [$master getName]]} {
+                    lappend registers $inst
+                    continue
+                }
+                if {[$master isSequential] || [$master isBlock] || (!$input && ![regexp {^(BUF|INV|HB)} [$master getName]])} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set onward [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
+                    if {$onward && [$other getNet] ne "NULL"} {
+                        lappend next [$other getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $registers
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name eq "clk" || [string match scan_* $name] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach inst [port_register_cone $bterm] {
+        if {[lsearch -exact $port_registers $inst] < 0} {
+            lappend port_registers $inst
+        }
+    }
+}
+
+# The band feed above a register, or nothing for a register on the main tree.
+proc band_feed_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [clock_driver $net]] ne ""} {
+        set driver_inst [$driver getInst]
+        if {[string match clock_band_*_buffer [$driver_inst getName]]} {
+            return $driver_inst
+        }
+        set net [clock_input_net $driver_inst]
+    }
+    return ""
+}
+
+estimate_parasitics -placement
+set feed_registers {}
+set port_clock_pins {}
+foreach inst $port_registers {
+    lappend port_clock_pins [$inst getName]/CLK
+    set feed [band_feed_of $inst]
+    if {$feed ne ""} {
+        dict lappend feed_registers [$feed getName] [$inst getName]/CLK
+    }
+}
+set port_target [mean_arrival $port_clock_pins]
+utl::info FLW 64 [format "%d port registers, %d on %d band feeds, mean arrival %.1f ps" \
+    [llength $port_registers] [llength [concat {*}[dict values $feed_registers]]] [dict size $feed_registers] $port_target]
+
+# A feed whose registers are more than this late moves one branch up before it is padded.
+set trim_late 6.0
+set trim_early -8.0
+set trim_pads 0
+dict for {feed pins} $feed_registers {
+    set buffer [$block findInst $feed]
+    set input [$buffer findITerm A]
+    set error [expr {[mean_arrival $pins] - $port_target}]
+    if {$error > $trim_late} {
+        set source_buffer [[clock_driver [$input getNet]] getInst]
+        set upper [clock_input_net $source_buffer]
+        if {$upper ne "" && [clock_driver $upper] ne ""} {
+            $input disconnect
+            $input connect $upper
+            estimate_parasitics -placement
+            set error [expr {[mean_arrival $pins] - $port_target}]
+        }
+    }
+    set count 0
+    while {$error < $trim_early && $count < 8} {
+        lassign [$buffer getLocation] x y
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${feed}_trim_$count]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${feed}_trim_net_$count]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect [$input getNet]
+        $input disconnect
+        [$pad findITerm Y] connect $net
+        $input connect $net
+        estimate_parasitics -placement
+        set error [expr {[mean_arrival $pins] - $port_target}]
+        incr count
+        incr trim_pads
+    }
+    utl::info FLW 65 [format "%s: %d registers, %d delay buffers, %+.1f ps from the port mean" $feed [llength $pins] $count $error]
+}
+detailed_placement
+estimate_parasitics -placement
+set spread_low inf
+set spread_high -inf
+set port_mean [mean_arrival $port_clock_pins]
+foreach pin $port_clock_pins {
+    set offset [expr {[clock_arrival $pin] - $port_mean}]
+    set spread_low [expr {min($spread_low, $offset)}]
+    set spread_high [expr {max($spread_high, $offset)}]
+}
+utl::info FLW 66 [format "port registers after the trim: mean %.1f ps, %+.1f to %+.1f ps, %d delay buffers" \
+    $port_mean $spread_low $spread_high $trim_pads]
+
 # CONSTRAINTS AFTER THE TREE
 
 # The port budgets count from the mean arrival at the registers, which exists only now.
