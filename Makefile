@@ -129,8 +129,8 @@ route-pr_bank: global-route-pr_bank
 	    $(BANK_DIR)/5_2_route.odb,$(OPENROAD_BACKEND) flow/scripts/detail_route.tcl)
 
 .PHONY: final-pr_bank
-final-pr_bank: route-pr_bank
-	$(call stage,6_final,$(BANK_DIR)/5_2_route.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
+final-pr_bank: timing-eco-pr_bank
+	$(call stage,6_final,$(BANK_DIR)/5_3_timing_eco.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
 	    $(BANK_DIR)/6_final.spef,$(OPENROAD_BACKEND) flow/scripts/final.tcl)
 	$(call stage,6_report_func,$(BANK_DIR)/6_final.stamp flow/scripts/final_report.tcl $(BANK_SETTINGS) $(BANK_SDC),\
 	    $(BANK_DIR)/reports/final_func.txt,MODE=func $(OPENROAD_BACKEND) flow/scripts/final_report.tcl)
@@ -144,33 +144,35 @@ gds-pr_bank: final-pr_bank
 	$(call stage,6_gds,$(BANK_DIR)/6_final.stamp flow/scripts/gds.py,\
 	    $(BANK_DIR)/6_final.gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/scripts/gds.py)
 
-# Hold repair on the extracted routed database, with the touched nets routed again. Its
-# incremental detailed route did not converge on the revised partition (315,253 violations at
-# 30% of the first iteration), so it is kept out of the chain to the final database.
+# Hold repair on the extracted routed database, with the touched nets routed again. The
+# parasitics come from a session of its own, because extraction drops the router's patches
+# from the database in memory.
 .PHONY: timing-eco-pr_bank
 timing-eco-pr_bank: route-pr_bank
-	$(call stage,5_3_timing_eco,$(BANK_DIR)/5_2_route.stamp flow/scripts/timing_eco.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
-	    $(BANK_DIR)/5_3_timing_eco.odb,$(OPENROAD_BACKEND) flow/scripts/timing_eco.tcl)
+	$(call stage,5_3_timing_eco,$(BANK_DIR)/5_2_route.stamp flow/scripts/extract.tcl flow/scripts/timing_eco.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	    $(BANK_DIR)/5_3_timing_eco.odb,mkdir -p $(BANK_DIR)/eco && \
+	    EXTRACT_DB=$(BANK_DIR)/5_2_route.odb EXTRACT_SPEF=$(BANK_DIR)/eco/5_2_route.spef $(OPENROAD_BACKEND) flow/scripts/extract.tcl && \
+	    $(OPENROAD_BACKEND) flow/scripts/timing_eco.tcl)
 
 # Views after the tree, which let the top's tree be built before the partition is routed.
 .PHONY: tree-views-pr_bank
 tree-views-pr_bank: cts-pr_bank
-	$(call stage,tree_views_slow,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_slow,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_slow.lib,ABSTRACT_STAGE=4_spares CORNERS=slow $(OPENROAD) flow/scripts/abstract.tcl)
-	$(call stage,tree_views_typical,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_typical,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_typical.lib,ABSTRACT_STAGE=4_spares CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl)
-	$(call stage,tree_views_fast,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_fast,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_fast.lib,ABSTRACT_STAGE=4_spares CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl)
 
 # The top reads these views from $(BANK_DIR)/views once the partition is routed. The placed
 # abstract above stays for the landing checks, which stop at placement.
 .PHONY: views-pr_bank
 views-pr_bank: final-pr_bank
-	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_slow.lib,CORNERS=slow taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
-	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_typical.lib,CORNERS=typical taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
-	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_fast.lib,CORNERS=fast taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
 
 # FLOORPLAN CHECK

@@ -39,3 +39,8 @@ puts -nonewline $file $text
 close $file
 
 write_abstract_lef -bloat_occupied_layers $views/pr_bank.lef
+
+if {[info exists ::clock_tree_built]} {
+    source flow/scripts/port_latency.tcl
+    write_port_latency $views/pr_bank_${corners}_clock.tcl
+}

@@ -9,11 +9,9 @@ set block [ord::get_db_block]
 # EXTRACTION
 
 # Hold is judged on the routed wires, because the global-route estimate read up to 17 ps
-# better than sign-off on the first routed partition.
-file mkdir $::env(BANK_DIR)/eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $::env(BANK_DIR)/eco/5_2_route.spef
+# better than sign-off on the first routed partition. The SPEF comes from a session of its own
+# (extract.tcl): extracting here dropped the router's patches from the database, and the
+# incremental route then found 315,253 violations at 30% of its first iteration.
 foreach corner $corners {
     read_spef -corner $corner $::env(BANK_DIR)/eco/5_2_route.spef
 }
