@@ -129,8 +129,8 @@ route-pr_bank: global-route-pr_bank
 	    $(BANK_DIR)/5_2_route.odb,$(OPENROAD_BACKEND) flow/scripts/detail_route.tcl)
 
 .PHONY: final-pr_bank
-final-pr_bank: timing-eco-pr_bank
-	$(call stage,6_final,$(BANK_DIR)/5_3_timing_eco.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
+final-pr_bank: route-pr_bank
+	$(call stage,6_final,$(BANK_DIR)/5_2_route.stamp flow/scripts/final.tcl $(BANK_SETTINGS),\
 	    $(BANK_DIR)/6_final.spef,$(OPENROAD_BACKEND) flow/scripts/final.tcl)
 	$(call stage,6_report_func,$(BANK_DIR)/6_final.stamp flow/scripts/final_report.tcl $(BANK_SETTINGS) $(BANK_SDC),\
 	    $(BANK_DIR)/reports/final_func.txt,MODE=func $(OPENROAD_BACKEND) flow/scripts/final_report.tcl)
@@ -146,7 +146,9 @@ gds-pr_bank: final-pr_bank
 
 # Hold repair on the extracted routed database, with the touched nets routed again. The
 # parasitics come from a session of its own, because extraction drops the router's patches
-# from the database in memory.
+# from the database in memory. On the build of runs/signoff_bank_third.rst it added 3 hold
+# buffers, and its incremental route then held at 289 M1 and M2 spacing violations over
+# three iterations, so it stays out of the chain to the final database.
 .PHONY: timing-eco-pr_bank
 timing-eco-pr_bank: route-pr_bank
 	$(call stage,5_3_timing_eco,$(BANK_DIR)/5_2_route.stamp flow/scripts/extract.tcl flow/scripts/timing_eco.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\

@@ -1,6 +1,6 @@
 source flow/pr_bank/settings.tcl
 source flow/scripts/libraries.tcl
-read_db $::env(BANK_DIR)/5_3_timing_eco.odb
+read_db $::env(BANK_DIR)/5_2_route.odb
 
 # FILL
 

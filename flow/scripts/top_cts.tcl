@@ -64,14 +64,15 @@ proc clock_buffer {name master input x y} {
 }
 
 # Delay buffers go in front of the sinks of a net, one at a time, until the
-# measured error is no longer below -10 ps.
-proc pad_until_balanced {name sinks error_command} {
+# measured error is no longer below -8 ps. A small buffer keeps the steps fine,
+# since the partitions' taps padded apart become skew between them.
+proc pad_until_balanced {name sinks error_command {master BUFx2_ASAP7_75t_R}} {
   set count 0
-  while {[set error [uplevel 1 $error_command]] < -10.0 && $count < 24} {
+  while {[set error [uplevel 1 $error_command]] < -8.0 && $count < 40} {
     set first [lindex $sinks 0]
     set input [$first getNet]
     lassign [$first getAvgXY] found x y
-    set output [clock_buffer ${name}_delay_$count BUFx4_ASAP7_75t_L $input $x $y]
+    set output [clock_buffer ${name}_delay_$count $master $input $x $y]
     foreach sink $sinks {
       $sink disconnect
       $sink connect $output
@@ -82,15 +83,55 @@ proc pad_until_balanced {name sinks error_command} {
   puts [format "%s: %d delay buffers, %+.1f ps from balance" $name $count $error]
 }
 
+# Legalization spreads a stack of delay buffers and lengthens their wires. The
+# chain is legalized and measured again, and its last buffers come out while
+# the sinks are more than 8 ps late, or more go in while they are early.
+proc settle_pads {name sinks error_command} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst ${name}_delay_$count] ne "NULL"} {
+    incr count
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    move_into_rows
+    detailed_placement
+    estimate_parasitics -placement
+    set error [uplevel 1 $error_command]
+    if {$error > 8.0 && $count > 0} {
+      incr count -1
+      set pad [$block findInst ${name}_delay_$count]
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $input
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+    } elseif {$error < -8.0 && $count < 40} {
+      set first [lindex $sinks 0]
+      lassign [$first getAvgXY] found x y
+      set output [clock_buffer ${name}_delay_$count BUFx2_ASAP7_75t_R [$first getNet] $x $y]
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $output
+      }
+      incr count
+    } else {
+      break
+    }
+  }
+  puts [format "%s: %d delay buffers after legalization, %+.1f ps from balance" $name $count $error]
+}
+
 # PARTITION TRUNK
 # The partitions' clock pins sit at the centre of their pin edges, one south
 # and one north pin in each column. A root buffer in the middle of the spine
-# below the clk port starts a trunk of BUFx12f repeaters at most 100 um apart
-# to each column, and a tap buffer drives each pin. The trunk hangs off the
-# port net beside the register tree's own root, so that delay put in front of
-# that root moves every top register alike. Each tap is then delayed until the
-# partition's registers, at the pin's arrival plus the insertion delay of its
-# slow view, meet the mean arrival at the top's registers.
+# below the clk port starts a trunk of repeaters to each column, and a tap
+# buffer drives each pin. The register tree hangs from the trunk's root buffer
+# (below). Each tap is then delayed until the partition's registers, at the
+# pin's arrival plus the insertion delay of its slow view, meet the mean
+# arrival at the top's registers.
 set spine_low ""
 dict for {span heights} [row_areas] {
   lassign $heights low high
@@ -101,6 +142,8 @@ dict for {span heights} [row_areas] {
   }
 }
 set trunk_y [expr {($spine_low + $spine_high) / 2}]
+set trunk_spacing 100.0
+set trunk_repeater BUFx12f_ASAP7_75t_L
 
 set register_roots {}
 foreach iterm [$clock_net getITerms] {
@@ -117,7 +160,7 @@ foreach iterm $bank_clock_pins {
   lassign [$iterm getAvgXY] found x y
   dict lappend columns $x $iterm
 }
-set spacing [ord::microns_to_dbu 100.0]
+set spacing [ord::microns_to_dbu $trunk_spacing]
 set taps {}
 dict for {column pins} $columns {
   set net $source
@@ -125,7 +168,7 @@ dict for {column pins} $columns {
   set direction [expr {$column < $source_x ? -1 : 1}]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$source_x + $direction * $step * $spacing}]
-    set net [clock_buffer clock_trunk_${column}_$step BUFx12f_ASAP7_75t_L $net $x $trunk_y]
+    set net [clock_buffer clock_trunk_${column}_$step $trunk_repeater $net $x $trunk_y]
   }
   foreach iterm $pins {
     set bank [[$iterm getInst] getName]
@@ -138,10 +181,119 @@ move_into_rows
 detailed_placement
 estimate_parasitics -placement
 
+# REGISTER TREE ON THE TRUNK ROOT
+# The register tree was built from the port net beside the trunk, so a path
+# between a partition and a top register shared no clock buffer, not even the
+# wire from the clk port at the north edge down to the spine (about 200 um and
+# 220 ps at SS), and the 5% derates fell on both whole latencies. Its root now
+# hangs from the trunk's root buffer, which makes that wire and buffer common,
+# and delay put in front of it still moves every top register alike.
+foreach iterm $register_roots {
+  $iterm disconnect
+  $iterm connect $source
+}
+estimate_parasitics -placement
+
+# NEIGHBOUR REGISTERS
+# The top's registers that exchange data with given pins: forward from output
+# pins and backward from input pins, through combinational cells and buffers,
+# to the first registers. The partitions and the AXI registers are balanced
+# against their neighbours, not against the mean of every register, which lay
+# about 40 ps from the spine and merge registers on the partitions' pins.
+proc neighbour_registers {iterms} {
+  set found {}
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  for {set depth 0} {$depth < 40 && [llength $forward] + [llength $backward]} {incr depth} {
+    set next_forward {}
+    set next_backward {}
+    foreach direction {forward backward} nets [list $forward $backward] {
+      foreach net $nets {
+        if {[dict exists $seen $direction,[$net getId]]} {
+          continue
+        }
+        dict set seen $direction,[$net getId] 1
+        foreach iterm [$net getITerms] {
+          if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            if {[string match SDFH* [$master getName]]} {
+              dict set found [$inst getName] 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set onward [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+            set onward_net [$other getNet]
+            if {$onward && $onward_net ne "NULL" && [$onward_net getSigType] eq "SIGNAL"} {
+              if {$direction eq "forward"} {
+                lappend next_forward $onward_net
+              } else {
+                lappend next_backward $onward_net
+              }
+            }
+          }
+        }
+      }
+    }
+    set forward $next_forward
+    set backward $next_backward
+  }
+  return [dict keys $found]
+}
+
+proc mean_arrival {instances {clock clk}} {
+  set total 0.0
+  set count 0
+  foreach name $instances {
+    set arrival [clock_arrival $name/CLK $clock]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no $clock arrival at any of [llength $instances] registers"
+  }
+  return [expr {$total / $count}]
+}
+
+set bank_pins {}
+foreach bank $taps {
+  foreach iterm [[$block findInst $bank] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name ne "clk" && ![string match scan_* $name]} {
+      lappend bank_pins $iterm
+    }
+  }
+}
+set bank_neighbours [neighbour_registers $bank_pins]
+puts "[llength $bank_neighbours] top registers exchange data with the partitions"
+
 # PARTITION BALANCE
-# A partition whose registers would still come after the top's is met by
-# delaying the top's register tree at its root on the port net. The taps that
-# are then early get delay buffers of their own.
+# A partition whose registers would still come after their neighbours in the
+# top is met by delaying the top's register tree at its root. The taps that are
+# then early get delay buffers of their own. A partition's registers are
+# counted at its pin's arrival plus the mean latency of its port registers at
+# SS, which its view's arcs contain.
 set bank_insertion [bank_insertion]
 
 proc latest_bank {} {
@@ -156,11 +308,12 @@ proc latest_bank {} {
   return $latest
 }
 
-pad_until_balanced clock_register_root $register_roots {expr {[mean_clock_arrival clk slow] - [latest_bank]}}
+pad_until_balanced clock_register_root $register_roots {expr {[mean_arrival $bank_neighbours] - [latest_bank]}}
+settle_pads clock_register_root $register_roots {expr {[mean_arrival $bank_neighbours] - [latest_bank]}}
 
-set mean [mean_clock_arrival clk slow]
+set mean [mean_arrival $bank_neighbours]
 set target [expr {$mean - $bank_insertion}]
-puts [format "top registers: mean clk arrival %.1f ps; partition insertion %.1f ps; pin target %.1f ps" $mean $bank_insertion $target]
+puts [format "neighbour registers: mean clk arrival %.1f ps; partition port registers %.1f ps after the pin; pin target %.1f ps" $mean $bank_insertion $target]
 foreach bank $taps {
   set tap_input [[$block findInst clock_tap_$bank] findITerm A]
   pad_until_balanced clock_tap_$bank [list $tap_input] {expr {[clock_arrival $bank/clk] - $target}}
@@ -172,8 +325,7 @@ estimate_parasitics -placement
 # AXI CLOCK
 # axi_aclk is clk divided from the same source, and every crossing between
 # them is timed, so its small tree is delayed at its root until its registers
-# reach the mean arrival of clk.
-set clk_mean [mean_clock_arrival clk slow]
+# meet their neighbours in clk.
 set axi_port_net [[$block findBTerm axi_aclk] getNet]
 set axi_sinks {}
 foreach iterm [$axi_port_net getITerms] {
@@ -181,19 +333,52 @@ foreach iterm [$axi_port_net getITerms] {
     lappend axi_sinks $iterm
   }
 }
-pad_until_balanced axi_aclk_balance $axi_sinks {expr {[mean_clock_arrival axi_aclk slow] - $clk_mean}}
-move_into_rows
-detailed_placement
-estimate_parasitics -placement
+set axi_registers {}
+foreach iterm $axi_sinks {
+  set pending [list [$iterm getInst]]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend axi_registers [$inst getName]
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        foreach load [[$out getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend pending [$load getInst]
+          }
+        }
+      }
+    }
+  }
+}
+set axi_pins {}
+foreach name $axi_registers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+      lappend axi_pins $iterm
+    }
+  }
+}
+set axi_neighbours {}
+foreach name [neighbour_registers $axi_pins] {
+  if {[lsearch -exact $axi_registers $name] < 0} {
+    lappend axi_neighbours $name
+  }
+}
+puts "[llength $axi_registers] axi_aclk registers, [llength $axi_neighbours] clk registers exchange data with them"
+set clk_neighbour_mean [mean_arrival $axi_neighbours]
+pad_until_balanced axi_aclk_balance $axi_sinks {expr {[mean_arrival $axi_registers axi_aclk] - $clk_neighbour_mean}}
+settle_pads axi_aclk_balance $axi_sinks {expr {[mean_arrival $axi_registers axi_aclk] - [mean_arrival $axi_neighbours]}}
 
-set mean [mean_clock_arrival clk slow]
-
+set mean [mean_arrival $bank_neighbours]
 foreach bank $taps {
   set pin_arrival [clock_arrival $bank/clk]
-  puts [format "%s: clk pin %.1f ps, registers %+.1f ps from the top's mean" \
+  puts [format "%s: clk pin %.1f ps, registers %+.1f ps from their neighbours' mean" \
     $bank $pin_arrival [expr {$pin_arrival + $bank_insertion - $mean}]]
 }
-puts [format "axi_aclk registers: %+.1f ps from the mean arrival of clk" [expr {[mean_clock_arrival axi_aclk slow] - $mean}]]
+puts [format "axi_aclk registers: %+.1f ps from their neighbours in clk" [expr {[mean_arrival $axi_registers axi_aclk] - [mean_arrival $axi_neighbours]}]]
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

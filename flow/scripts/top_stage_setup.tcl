@@ -59,16 +59,16 @@ proc move_into_rows {} {
 }
 
 # CLOCK ARRIVALS
-# The latest rising arrival of clk at a pin at SS. The search is brought up to
+# The latest rising arrival of a clock (clk unless named) at a pin at SS. The search is brought up to
 # date first, since the tree is edited between queries.
-proc clock_arrival {pin} {
+proc clock_arrival {pin {clock clk}} {
   sta::worst_slack_cmd max
   set latest ""
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+    if {[regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
       set time [sta::time_sta_ui [$path arrival]]
       if {$latest eq "" || $time > $latest} {
         set latest $time
@@ -79,13 +79,14 @@ proc clock_arrival {pin} {
   return $latest
 }
 
-# The insertion delay that the partition's slow view gives for its clk pin.
+# The mean clk arrival at the partition's port registers at SS, which its
+# views' arcs contain and the top's registers are balanced against. The
+# partition's flow writes it beside each view (port_latency.tcl).
 proc bank_insertion {} {
-  set view [open [lindex $::env(ADDITIONAL_LIBS) 0]]
-  set text [read $view]
-  close $view
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
-    error "the partition's slow view gives no insertion delay on clk"
+  set file "[file rootname [lindex $::env(ADDITIONAL_LIBS) 0]]_clock.tcl"
+  if {![file exists $file]} {
+    error "no port-register latency beside the partition's slow view ($file)"
   }
-  return $insertion
+  source $file
+  return $bank_port_latency
 }
