@@ -64,9 +64,15 @@ proc clock_buffer {name master input x y} {
 }
 
 # Delay buffers go in front of the sinks of a net, one at a time, until the
-# measured error is no longer below -8 ps. A small buffer keeps the steps fine,
-# since the partitions' taps padded apart become skew between them.
-proc pad_until_balanced {name sinks error_command {master BUFx2_ASAP7_75t_R}} {
+# measured error is no longer below -8 ps. They are LVT, as the tree's buffers
+# are: a chain of 19 RVT BUFx2 in run 17 took 570 ps at SS and 280 ps at FF,
+# against 1.4 times from SS to FF for the clk tree, which left axi_aclk 108 ps
+# late at SS and 141 ps early at FF, and hold repair then filled the crossings
+# with buffers.
+set pad_master BUFx4_ASAP7_75t_L
+proc pad_until_balanced {name sinks error_command} {
+  global pad_master
+  set master $pad_master
   set count 0
   while {[set error [uplevel 1 $error_command]] < -8.0 && $count < 40} {
     set first [lindex $sinks 0]
@@ -111,7 +117,7 @@ proc settle_pads {name sinks error_command} {
     } elseif {$error < -8.0 && $count < 40} {
       set first [lindex $sinks 0]
       lassign [$first getAvgXY] found x y
-      set output [clock_buffer ${name}_delay_$count BUFx2_ASAP7_75t_R [$first getNet] $x $y]
+      set output [clock_buffer ${name}_delay_$count $::pad_master [$first getNet] $x $y]
       foreach sink $sinks {
         $sink disconnect
         $sink connect $output
@@ -260,11 +266,11 @@ proc neighbour_registers {iterms} {
   return [dict keys $found]
 }
 
-proc mean_arrival {instances {clock clk}} {
+proc mean_arrival {instances {clock clk} {corner slow}} {
   set total 0.0
   set count 0
   foreach name $instances {
-    set arrival [clock_arrival $name/CLK $clock]
+    set arrival [clock_arrival $name/CLK $clock $corner]
     if {$arrival ne ""} {
       set total [expr {$total + $arrival}]
       incr count
@@ -378,7 +384,12 @@ foreach bank $taps {
   puts [format "%s: clk pin %.1f ps, registers %+.1f ps from their neighbours' mean" \
     $bank $pin_arrival [expr {$pin_arrival + $bank_insertion - $mean}]]
 }
-puts [format "axi_aclk registers: %+.1f ps from their neighbours in clk" [expr {[mean_arrival $axi_registers axi_aclk] - [mean_arrival $axi_neighbours]}]]
+foreach corner {slow fast} {
+  puts [format "axi_aclk registers: %+.1f ps from their neighbours in clk at %s" \
+    [expr {[mean_arrival $axi_registers axi_aclk $corner] - [mean_arrival $axi_neighbours clk $corner]}] $corner]
+  set fast_mean [mean_arrival $bank_neighbours clk $corner]
+  puts [format "partition neighbours: mean clk arrival %.1f ps at %s" $fast_mean $corner]
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -59,16 +59,17 @@ proc move_into_rows {} {
 }
 
 # CLOCK ARRIVALS
-# The latest rising arrival of a clock (clk unless named) at a pin at SS. The search is brought up to
+# The latest rising arrival of a clock (clk unless named) at a pin at a corner (SS unless
+# named). The search is brought up to
 # date first, since the tree is edited between queries.
-proc clock_arrival {pin {clock clk}} {
+proc clock_arrival {pin {clock clk} {corner slow}} {
   sta::worst_slack_cmd max
   set latest ""
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+    if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
       set time [sta::time_sta_ui [$path arrival]]
       if {$latest eq "" || $time > $latest} {
         set latest $time
