@@ -253,6 +253,17 @@ made for the report only.
      - 25,915 (synth)
      - 32,256 die
      - :doc:`signoff_bank_second`
+   * - bank S3
+     - pr_bank
+     - signed off: PASS
+     - +1.6
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 25,915 (synth)
+     - 32,256 die
+     - :doc:`signoff_bank_third`
    * - top 14
      - pr_engine
      - placed
@@ -306,3 +317,5 @@ Records
    rtl_event_rules
    top_second_pass
    signoff_bank_second
+   signoff_bank_third
+   top_third_pass
