@@ -15,7 +15,7 @@ idle. The design is built in ASAP7, 128 SRAMs in all.
 ![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png)
 
 The picture is the routed partition of the sign-off run in
-`runs/signoff_bank_second.rst`, written by `flow/scripts/route_image.py` with
+`runs/signoff_bank_third.rst`, written by `flow/scripts/route_image.py` with
 `SMALL_IMAGE=doc/images/pr_bank_route.png`.
 
 **Status: not signed off.** The RTL is frozen at commit 2be95b3 (see below).
