@@ -60,9 +60,9 @@
       "+test=close,overflow",
       "+test=reset_core,reset_axi",
       "+test=axi,random",
-      "+test=tag_reuse",
-      "+test=eoe_backlog",
-      "+test=run_midevent",
+      "+test=tag_reuse,write_mask",
+      "+test=eoe_backlog,close_slots",
+      "+test=run_midevent,reset_stages",
       "+test=long_delay,close_zero",
       "+test=axi_reset_forwarded"
     ]

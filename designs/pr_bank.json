@@ -44,17 +44,17 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=boundary",
-      "+test=short_events",
-      "+test=close",
-      "+test=burst",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=axi",
-      "+test=window",
-      "+test=overflow",
-      "+test=random"
+      "+test=latency,burst",
+      "+test=short_events,window",
+      "+test=close,overflow",
+      "+test=reset_core,reset_axi",
+      "+test=axi,random",
+      "+test=tag_reuse,write_mask",
+      "+test=eoe_backlog,close_slots",
+      "+test=run_midevent,reset_stages",
+      "+test=long_delay,close_zero",
+      "+test=axi_reset_forwarded"
     ]
   },
   "spec": "doc/spec.rst",

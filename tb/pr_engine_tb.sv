@@ -886,11 +886,28 @@ module pr_engine_tb;
 
   // BURST
   // Checks that a burst leaves on consecutive cycles once its first road is out.
-  task automatic watch_burst(int expected_roads, int hit_edge);
+  // With slot_roads given, the burst is one hit in one bank, which queues all
+  // its roads in their slots at once, and the slots must be served round
+  // robin: a slot is served again only after every other slot that still
+  // holds roads has been served once.
+  task automatic watch_burst(int expected_roads, int hit_edge, int slot_roads[SLOTS] = '{SLOTS{0}});
     int first = 0;
     int last = 0;
     int seen = 0;
     int waited = 0;
+    int left[SLOTS] = slot_roads;
+    bit served[SLOTS];
+    bit served_since[SLOTS][SLOTS];
+    bit order_checked = 1'b0;
+
+    foreach (slot_roads[k]) begin
+      served[k] = 1'b0;
+      if (slot_roads[k] > 0)
+        order_checked = 1'b1;
+      foreach (served_since[k][j])
+        served_since[k][j] = 1'b0;
+    end
+
     while (seen < expected_roads && waited < expected_roads + 200) begin
       @(negedge clk);
       waited++;
@@ -899,6 +916,25 @@ module pr_engine_tb;
           first = edge_count + 1;
         last = edge_count + 1;
         seen++;
+
+        // Round robin
+        if (order_checked) begin
+          int slot = int'(road_data[12:10]);
+          if (left[slot] == 0)
+            fail($sformatf("burst: road from slot %0d, which had no road left", slot));
+          if (served[slot])
+            for (int j = 0; j < SLOTS; j++)
+              if (j != slot && left[j] > 0 && !served_since[slot][j])
+                fail($sformatf("burst: slot %0d served twice while slot %0d waited with %0d roads",
+                               slot, j, left[j]));
+          served[slot] = 1'b1;
+          for (int j = 0; j < SLOTS; j++) begin
+            served_since[slot][j] = 1'b0;
+            served_since[j][slot] = 1'b1;
+          end
+          if (left[slot] > 0)
+            left[slot]--;
+        end
       end
     end
     if (seen != expected_roads)
@@ -938,7 +974,7 @@ module pr_engine_tb;
     // Each burst is longer than the largest close delay, so its event is
     // ended by a dropped hit once the lane has drained.
     hit_edge = queue_hit(16'h0030, 0, 1'b0);
-    watch_burst(64, hit_edge);
+    watch_burst(64, hit_edge, '{8, 8, 8, 8, 8, 8, 8, 8});
     void'(queue_hit(16'h0900, 0, 1'b1));
     wait_hits_sent();
     wait_events_finished();
@@ -951,7 +987,7 @@ module pr_engine_tb;
     wait_events_finished();
 
     hit_edge = queue_hit(16'h0030, 2, 1'b0);
-    watch_burst(32, hit_edge);
+    watch_burst(32, hit_edge, '{8, 8, 8, 8, 0, 0, 0, 0});
     void'(queue_hit(16'h0900, 0, 1'b1));
     wait_hits_sent();
     wait_events_finished();
@@ -2111,6 +2147,154 @@ module pr_engine_tb;
              read_cycles, write_cycles, unanswered);
   endtask
 
+  // MASKED BITMAP WRITES
+  // Every layer at offset 0x90 names word 96 + k of every slot k in every
+  // bank with all eight patterns. Hits come three cycles apart, so each
+  // lookup after the first reads its word back from the bitmap SRAM, and
+  // the bit of every earlier layer must have been written there by the
+  // masked write. At quorum 8 all 512 patterns fire on the last layer only.
+  task automatic queue_mask_event(int order[LAYERS], int repeat_at);
+    foreach (order[i]) begin
+      void'(queue_hit(16'h0090, order[i], 1'b0));
+      queue_gap(2);
+      if (i == repeat_at) begin
+        void'(queue_hit(16'h0090, order[i], 1'b0));
+        queue_gap(3 + i % 3);
+      end
+    end
+    // The lane needs 512 cycles, longer than the largest close delay, so
+    // the event is ended by a dropped hit once it has drained.
+    queue_gap(600);
+    void'(queue_hit(16'h0900, 0, 1'b1));
+    queue_gap(40);
+  endtask
+
+  task automatic test_write_mask();
+    logic [127:0] value;
+    int rising[LAYERS] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int falling[LAYERS] = '{7, 6, 5, 4, 3, 2, 1, 0};
+    int mixed[LAYERS] = '{3, 0, 6, 1, 7, 2, 5, 4};
+
+    watchdog_edges = 16000;
+    predictable = 1'b0;
+    for (int k = 0; k < SLOTS; k++)
+      value[16 * k +: 16] = index_field(8'hFF, 7'(96 + k));
+    for (int l = 0; l < LAYERS; l++)
+      for (int b = 0; b < BANKS; b++)
+        load_word(b, l, 'h90, value);
+    set_all_quorums(8);
+    write_check(ADDR_CLOSE_DELAY, 32'(CLOSE_DELAY_MAX));
+    start_engine();
+
+    queue_mask_event(rising, -1);
+    queue_mask_event(falling, -1);
+    queue_mask_event(mixed, 4);
+    stop_engine();
+    check_counters();
+
+    if (model.roads_fired != 3 * BANKS * SLOTS * 8 || model.roads_sent != model.roads_fired)
+      fail($sformatf("write mask: %0d roads fired and %0d sent, expected %0d", model.roads_fired,
+                     model.roads_sent, 3 * BANKS * SLOTS * 8));
+  endtask
+
+  // CLOSE DISCARDS IN EVERY SLOT
+  // Quorum 1, and every layer at offset 0x98 names a word of its own in every
+  // slot of every bank, so each kept hit fires a road for every pattern of
+  // its fields. Slot k of bank b fires 1 + (b + l + k) % 8 roads on layer l,
+  // so every slot queue is closed with counts from 1 to 32. All eight banks
+  // compete for the lane, so most roads are still queued when their short
+  // close delay runs out, and each discard count must make up the
+  // difference between the roads fired and sent.
+  task automatic queue_close_event(int first_layer, int size);
+    for (int i = 0; i < size; i++)
+      void'(queue_hit(16'h0098, (first_layer + i) % LAYERS, i == size - 1));
+  endtask
+
+  task automatic test_close_slots();
+    int close_delays[4] = '{1, 4, 12, 30};
+
+    watchdog_edges = 20000;
+    predictable = 1'b0;
+    for (int l = 0; l < LAYERS; l++)
+      for (int b = 0; b < BANKS; b++) begin
+        logic [127:0] value;
+        for (int k = 0; k < SLOTS; k++) begin
+          logic [7:0] mask = '0;
+          while (count_ones(mask) < 1 + (b + l + k) % 8)
+            mask |= 8'(1 << random_below(8));
+          value[16 * k +: 16] = index_field(mask, 7'(16 + 8 * l + k));
+        end
+        load_word(b, l, 'h98, value);
+      end
+    set_all_quorums(1);
+    start_engine();
+
+    foreach (close_delays[d]) begin
+      set_close_delay(close_delays[d]);
+
+      // Events of one to four hits, apart and then back to back
+      for (int size = 1; size <= 4; size++) begin
+        queue_close_event(size + d, size);
+        queue_gap(120);
+      end
+      for (int e = 0; e < 8; e++)
+        queue_close_event(e + 2 * d, 1 + (e + d) % 4);
+      queue_gap(300);
+      wait_hits_sent();
+      wait_events_finished();
+    end
+    stop_engine();
+    check_counters();
+
+    if (model.roads_dropped == 0 || model.roads_sent == 0)
+      fail($sformatf("close slots: %0d roads sent and %0d dropped, expected both", model.roads_sent,
+                     model.roads_dropped));
+  endtask
+
+  // RESET AT EVERY STAGE
+  // Pattern Q is bank 3, slot 5, word 20, patterns 0 and 1, on layers 0 to 2
+  // at offset 0xA0, at quorum 3. Layer 1 there also fires pattern 2 of word 21
+  // in slot 6 of bank 4 at quorum 1. An event hits layers 0 and 1, the second
+  // with its end-of-event flag, and the core enters reset when that hit is
+  // at each pipeline stage in turn. Nothing of the event may reach the lane
+  // afterwards. The next event, a lone layer 2 hit, finds Q's word empty and
+  // must not fire it, although the SRAM still holds layers 0 and 1 there.
+  task automatic restart_reset_stages(int close_delay);
+    set_quorum(3, 3);
+    set_quorum(4, 1);
+    write_check(ADDR_CLOSE_DELAY, 32'(close_delay));
+    start_engine();
+  endtask
+
+  task automatic test_reset_stages();
+    watchdog_edges = 16000;
+    for (int l = 0; l < 3; l++)
+      for (int b = 0; b < BANKS; b++)
+        load_word(b, l, 'hA0, b == 3 ? single_field(5, 8'h03, 20)
+                              : (b == 4 && l == 1 ? single_field(6, 8'h04, 21) : 128'h0));
+
+    for (int stage = -2; stage <= LATENCY + 2; stage++) begin
+      int end_edge;
+
+      // A whole event first, so that the SRAM holds layers 0 and 1 of Q
+      restart_reset_stages(stage % 2 == 0 ? 2 : 40);
+      void'(queue_hit(16'h00A0, 0, 1'b0));
+      void'(queue_hit(16'h00A0, 1, 1'b1));
+      queue_gap(30);
+
+      void'(queue_hit(16'h00A0, 0, 1'b0));
+      end_edge = queue_hit(16'h00A0, 1, 1'b1);
+      pulse_core_reset(end_edge + stage - 2, 1 + (stage + 3) % 3);
+      wait_hits_sent();
+      wait_cycles(4);
+
+      restart_reset_stages(40);
+      void'(queue_hit(16'h00A0, 2, 1'b1));
+      stop_engine();
+    end
+    check_counters();
+  endtask
+
   // TESTS
   task automatic run_test();
     case (test_name)
@@ -2132,6 +2316,9 @@ module pr_engine_tb;
       "long_delay": test_long_delay();
       "axi_reset_forwarded": test_axi_reset_forwarded();
       "close_zero": test_close_zero();
+      "write_mask": test_write_mask();
+      "close_slots": test_close_slots();
+      "reset_stages": test_reset_stages();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
