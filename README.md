@@ -39,10 +39,17 @@ traces are reproduced exactly.
 
 | level | lines | branches | mutants, all | mutants, control |
 |---|---|---|---|---|
-| `pr_bank` | 100% (255) | 97.1% (67 of 69) | 27 of 30 | 19 of 20 |
-| `pr_engine` | 100% (653) | 98.3% (231 of 235) | 26 of 30 | 20 of 20 |
+| `pr_bank` | 100% (255) | 97.1% (67 of 69) | 27 of 30 | 20 of 20 |
+| `pr_engine` | 100% (653) | 98.3% (231 of 235) | 27 of 30 | 20 of 20 |
 
-Coverage now runs in `make check` with the bench and mutants.
+Coverage now runs in `make check` with the bench and mutants. The figures
+above come from `signoff run --only bench,mutants` and `--only coverage` at
+each level on the bench with the round-robin check and the `write_mask`,
+`close_slots` and `reset_stages` runs. The partition's bench now takes the
+same twelve runs as the top's. The round-robin check catches the partition's
+mutant of the bank merge's priority update, and `close_slots` the top's
+discard-count mutant. Before them the partition's control figure was 19 of
+20 and the top's overall figure 26 of 30. Coverage did not change.
 
 ## Targets and results
 
@@ -70,10 +77,28 @@ Coverage now runs in `make check` with the bench and mutants.
 - The partition's three sign-off misses (`signoff/pending`). The stage that
   repairs hold on the routed database (`make timing-eco-pr_bank`) did not
   converge in its incremental detailed route and is kept out of the chain.
-- Surviving mutants need better tests: in the partition a write-mask layer
-  decode (two mutants), a pipeline reset in `pr_bank.sv` and the bank merge's
-  round-robin update; at the top also a discard count bit in one slot and the
-  lane's last stage in `merge_empty`.
+- Surviving mutants that no test within the specification can catch. We
+  judged each by reading its change against Interface, and none has been
+  proved equivalent:
+  - Two in a slot's write-mask decode (`pr_bank_slot.sv`, one more of the
+    same kind at the top). They only add bits to a masked bitmap write, and
+    those bits are written with the value the word already holds, because the
+    update data is always the whole word of the current event.
+    `test=write_mask` reads every layer's bit of every slot back from the
+    SRAM and passes with them.
+  - The reset of `index_eoe` in `pr_bank.sv`. A marker that it keeps cannot
+    pass the next stage, which is in reset too, because the top always holds
+    the partition in reset for at least two cycles. Only a one-cycle reset at
+    the partition pin would show it, and the partition never gets one.
+    `test=reset_stages` puts a core reset at every pipeline stage.
+  - `reset_held` stuck at 1 in `pr_engine.sv`. After a reset of two cycles or
+    more the core leaves reset one cycle later. Hits are ignored until
+    `CTRL.run` is written, and Interface lets ready stay low for one extra
+    `axi_aclk` cycle after a core reset, which covers the only change seen at
+    the ports.
+  - The `!road_valid` term of `merge_empty`. Without it, idle rises at the
+    edge that samples the last end-of-event word instead of one cycle later,
+    and Interface allows both.
 - Flat timing across both levels (`scripts/signoff/flat_timing.sh engine`)
   waits for a routed top, and does not yet annotate the partitions' SPEF.
 - The quorum bit 4 change (requirement 7): the spare gates stand in the slot
