@@ -18,16 +18,17 @@ The picture is the routed partition of the sign-off run in
 `runs/signoff_bank_third.rst`, written by `flow/scripts/route_image.py` with
 `SMALL_IMAGE=doc/images/pr_bank_route.png`.
 
-**Status: not signed off.** The RTL is frozen at commit 2be95b3 (see below).
-The partition is built to GDS from it and its sign-off run passed 24 checks,
-DRC, LVS, equivalence and the gate-level bench among them, and failed three:
-one scan link 2.3 ps short of hold at FF, the skew of the port registers
-(58.6 ps against 44.4 ps at SS) and IR drop (1.15% against the partition's
-1%). The run is recorded in `runs/signoff_bank_second.rst` and
-`runs/signoff.csv`, and the misses stand in `signoff/pending`. The top is
-placed (-26.9 ps, ideal clocks) and its clock tree and global route were run
-on the partition's views after its tree; it is not routed. No level has
-`SIGNOFF PASS`.
+**Status: the partition `pr_bank` is signed off; the top `pr_engine` is not.**
+The RTL is frozen at commit 2be95b3 (see below). The partition was built from
+it to GDS and its sign-off run ended in `SIGNOFF PASS` (27 checks passed,
+among them DRC, LVS, equivalence, IR drop, clocks and the gate-level bench):
+setup +1.6 ps at SS, hold +5.5 ps at FF, port-register skew 37.1 ps against
+44.4 ps, IR drop 0.81% against the partition's 1%. The run is recorded in
+`runs/signoff_bank_third.rst` and `runs/signoff.csv`. The top was placed,
+given its clock tree and routed globally on the routed partition's views
+(run 18 in `runs/top_third_pass.rst`: -73.5 ps setup on the core reset to the
+far east partitions, hold met); its detailed route is the open step, and the
+top has no sign-off verdict yet.
 
 ## RTL freeze
 
@@ -55,28 +56,37 @@ discard-count mutant. Before them the partition's control figure was 19 of
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +28.1 ps at sign-off; top: -26.9 ps placed with ideal clocks (target no worse than -44 ps), -77.3 ps at global route | `runs/signoff_bank_second.rst`, `runs/top_second_pass.rst` runs 15 and 16 |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off; top: +0.3 ps placed with ideal clocks, -73.5 ps at global route (run 18) | `runs/signoff_bank_third.rst`, `runs/top_third_pass.rst` |
 | rate | one hit per cycle | 1.0 hits per cycle on RTL (`test=workload`); on netlists see below | signoff bench |
 | latency, west to east | at most 13 cycles | 13 cycles on RTL (`test=latency`); on netlists see below | signoff bench |
-| latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's synthesized netlist with eight routed partition netlists (frozen RTL) | `runs/signoff_bank_second.rst` |
-| hold | 8 ps uncertainty, SS and FF | partition: -2.3 ps at FF on one scan link at sign-off; top +1.2 ps at global route | `runs/signoff_bank_second.rst` |
-| SLVT share | at most 25% of cells | partition 7.2% (routed), top's own cells 2.0% (placed) | `runs/signoff_bank_second.rst`, `runs/top_second_pass.rst` |
-| partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 58% routed | `runs/bank_place.rst`, `runs/signoff_bank_second.rst` |
+| latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's synthesized netlist with eight copies of the signed-off partition's routed netlist | `scripts/signoff/netlist_rate.sh`, run on the build of `runs/signoff_bank_third.rst` |
+| hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top +10.0 ps at global route (run 18) | `runs/signoff_bank_third.rst`, `runs/top_third_pass.rst` |
+| SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 2.0% (placed, run 15) | `runs/signoff_bank_third.rst`, `runs/top_second_pass.rst` |
+| partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 58% routed | `runs/bank_place.rst`, `runs/signoff_bank_third.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 1.15% VDD, 1.14% VSS at sign-off (fails its 1%); top not run | `runs/signoff_bank_second.rst` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.81% at sign-off; top not run | `runs/signoff_bank_third.rst` |
 | partition size | 21,000 cells (estimate) | 25,319 cells at synthesis | `runs/rtl_event_rules.rst` |
 | top size | 15,000 cells of its own (estimate) | 15,918 logic cells placed | `runs/top_second_pass.rst` run 15 |
 | functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
 
 ## What is open
 
-- The top's clock tree balance, detailed route, GDS and sign-off. The top's
-  registers came out at a mean clk arrival of 819 ps at SS after the tree,
-  because they are delayed to meet the partitions' 417 ps of insertion behind
-  a trunk of about 400 ps.
-- The partition's three sign-off misses (`signoff/pending`). The stage that
-  repairs hold on the routed database (`make timing-eco-pr_bank`) did not
-  converge in its incremental detailed route and is kept out of the chain.
+- The top's detailed route, GDS and sign-off (run 18 in
+  `runs/top_third_pass.rst`). Its global route has no overflow and meets hold;
+  setup misses by 73.5 ps on the core reset from the one `core_reset_n`
+  register to the two far east partitions, whose last repeater drives about
+  150 um, and by up to 4 ps on two road outputs and a configuration read.
+  The fix is a wire-length limit in the global-route repair, or a repeater
+  near the east column by ECO on the routed database.
+- The partition's hold repair on the routed database (`make
+  timing-eco-pr_bank`) reads its parasitics from a session of its own now,
+  but its incremental detailed route still held at 289 spacing violations;
+  it is kept out of the chain. The partition passes without it.
+- The top's `rst_n` pin reaches the AXI slave's gates through the
+  `core_resetting` term, over about 200 um of wire down the centre channel
+  that cannot be buffered (no rows there); at placement and after the tree
+  these paths missed by up to 40 ps, and they met at global route in run 18
+  with 2.1 ps to spare.
 - Surviving mutants that no test within the specification can catch. We
   judged each by reading its change against Interface, and none has been
   proved equivalent:
@@ -100,7 +110,13 @@ discard-count mutant. Before them the partition's control figure was 19 of
     edge that samples the last end-of-event word instead of one cycle later,
     and Interface allows both.
 - Flat timing across both levels (`scripts/signoff/flat_timing.sh engine`)
-  waits for a routed top, and does not yet annotate the partitions' SPEF.
+  waits for a routed top. A trial on the top's synthesized netlist with one
+  partition's SPEF read at its instance path (`read_spef -path u_bank0`)
+  annotated all but 1,010 of that partition's drivers; whether those are
+  unloaded outputs, which the script does not count, was not checked.
+- `make check` from a fresh clone with an empty HOME passed 7 of 7 in
+  1,519 s, with a detailed route of the top running on the other cores; the
+  aim is about 20 minutes.
 - The quorum bit 4 change (requirement 7): the spare gates stand in the slot
   regions, and the patch is not yet made.
 
