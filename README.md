@@ -85,8 +85,8 @@ discard-count mutant. Before them the partition's control figure was 19 of
 - The top's `rst_n` pin reaches the AXI slave's gates through the
   `core_resetting` term, over about 200 um of wire down the centre channel
   that cannot be buffered (no rows there); at placement and after the tree
-  these paths missed by up to 40 ps, and they met at global route in run 18
-  with 2.1 ps to spare.
+  these paths missed by up to 40 ps, and the whole axi_aclk group met at
+  global route in run 18, its worst path with 2.1 ps to spare.
 - Surviving mutants that no test within the specification can catch. We
   judged each by reading its change against Interface, and none has been
   proved equivalent:
