@@ -99,3 +99,21 @@ the spine centre to the two partitions of the far east column: the last
 repeater (a BUFx16f) drives about 150 um to both pins, with 210 ps of slew.
 Global-route repair ran ``repair_design`` without a wire-length limit, so it
 left that net as it was. Hold is met at both corners (+10.0 ps).
+
+Run 18: detailed route
+----------------------
+
+The detailed route started from run 18's global route at 7 threads. Its
+violations after each iteration::
+
+    8,274  2,032  1,772  671  431  364  353  361  314  232  146  88
+
+The router's report after its tenth iteration (``-drc_report_iter_step 10``)
+places all 129 of its violations in one box of 5 by 3.4 um in the spine at
+x 411 to 416 um, y 210.3 to 213.7 um, on the nets of ``u_event_close`` and
+``u_axi_slave``: 72 end-of-line keep-outs, 24 shorts, 18 cut spacings and 15
+end-of-line spacings, on M2 to M5. That is the mouth of the centre channel,
+through which every north-edge port reaches the spine. Run 16's stall is
+likely the same spot, but its markers were never written. The next placement
+should keep logic thin at that mouth (a partial placement blockage in the
+spine below the channel).
