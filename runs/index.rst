@@ -297,6 +297,28 @@ made for the report only.
      - not kept
      - not kept
      - :doc:`top_second_pass`
+   * - top 17
+     - pr_engine
+     - global route (tree views)
+     - -66.7
+     - -736.5
+     - -11.0
+     - 0
+     - stopped in its second iteration
+     - not kept
+     - not kept
+     - :doc:`top_third_pass`
+   * - top 18
+     - pr_engine
+     - global route (routed views)
+     - -73.5
+     - -156.0
+     - +10.0
+     - 0
+     - 88 after 12 iterations
+     - not kept
+     - not kept
+     - :doc:`top_third_pass`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
