@@ -72,7 +72,11 @@ discard-count mutant. Before them the partition's control figure was 19 of
 ## What is open
 
 - The top's detailed route, GDS and sign-off (run 18 in
-  `runs/top_third_pass.rst`). Its global route has no overflow and meets hold;
+  `runs/top_third_pass.rst`). Its detailed route was converging at the time
+  of writing (8,274 violations after the first iteration, 88 after the
+  twelfth), with its last violations in one spot at the mouth of the centre
+  channel, where the north-edge ports enter the spine; the next placement
+  should keep logic thin there. Its global route has no overflow and meets hold;
   setup misses by 73.5 ps on the core reset from the one `core_reset_n`
   register to the two far east partitions, whose last repeater drives about
   150 um, and by up to 4 ps on two road outputs and a configuration read.
