@@ -80,7 +80,7 @@ scan-pr_bank: pdn-pr_bank
 
 .PHONY: global-place-pr_bank
 global-place-pr_bank: scan-pr_bank
-	$(call stage,3_global_place,$(BANK_DIR)/2_4_scan.stamp flow/scripts/global_place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,3_global_place,$(BANK_DIR)/2_4_scan.stamp flow/scripts/global_place.tcl flow/scripts/port_registers.tcl flow/scripts/port_cone.tcl flow/scripts/scan_stitch.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/3_global_place.odb,$(OPENROAD) flow/scripts/global_place.tcl)
 
 .PHONY: place-pr_bank
@@ -114,7 +114,7 @@ OPENROAD_BACKEND = CORNERS="slow fast" taskset -c $(BANK_CPUS) $(OPENROAD)
 
 .PHONY: cts-pr_bank
 cts-pr_bank: place-pr_bank
-	$(call stage,4_cts,$(BANK_DIR)/3_place.stamp flow/scripts/cts.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,4_cts,$(BANK_DIR)/3_place.stamp flow/scripts/cts.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/4_cts.odb,$(OPENROAD_BACKEND) flow/scripts/cts.tcl)
 	$(call stage,4_spares,$(BANK_DIR)/4_cts.stamp flow/scripts/spares.tcl $(BANK_SETTINGS),\
 	    $(BANK_DIR)/4_spares.odb,$(OPENROAD_BACKEND) flow/scripts/spares.tcl)
@@ -159,22 +159,22 @@ timing-eco-pr_bank: route-pr_bank
 # Views after the tree, which let the top's tree be built before the partition is routed.
 .PHONY: tree-views-pr_bank
 tree-views-pr_bank: cts-pr_bank
-	$(call stage,tree_views_slow,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_slow,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_slow.lib,ABSTRACT_STAGE=4_spares CORNERS=slow $(OPENROAD) flow/scripts/abstract.tcl)
-	$(call stage,tree_views_typical,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_typical,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_typical.lib,ABSTRACT_STAGE=4_spares CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl)
-	$(call stage,tree_views_fast,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_fast,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_fast.lib,ABSTRACT_STAGE=4_spares CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl)
 
 # The top reads these views from $(BANK_DIR)/views once the partition is routed. The placed
 # abstract above stays for the landing checks, which stop at placement.
 .PHONY: views-pr_bank
 views-pr_bank: final-pr_bank
-	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_slow.lib,CORNERS=slow taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
-	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_typical.lib,CORNERS=typical taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
-	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_fast.lib,CORNERS=fast taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
 
 # FLOORPLAN CHECK

@@ -271,40 +271,7 @@ detailed_placement
 # its leaf buffers: a feed whose registers come late moves one branch up, and delay buffers go
 # in front of a feed until its registers meet the mean of all port registers.
 
-# The registers that a functional port loads or that drive one, through at most five
-# repeaters or gates, as in port_registers.tcl.
-proc port_register_cone {bterm} {
-    set registers {}
-    set nets [list [$bterm getNet]]
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    for {set level 0} {$level < 6} {incr level} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-                    continue
-                }
-                if {[string match SDFH* [$master getName]]} {
-                    lappend registers $inst
-                    continue
-                }
-                if {[$master isSequential] || [$master isBlock] || (!$input && ![regexp {^(BUF|INV|HB)} [$master getName]])} {
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    set onward [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
-                    if {$onward && [$other getNet] ne "NULL"} {
-                        lappend next [$other getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return $registers
-}
+source flow/scripts/port_cone.tcl
 
 set port_registers {}
 foreach bterm [$block getBTerms] {
@@ -312,7 +279,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || $name eq "clk" || [string match scan_* $name] || [$bterm getNet] eq "NULL"} {
         continue
     }
-    foreach inst [port_register_cone $bterm] {
+    foreach inst [lindex [port_register_cone $bterm] 0] {
         if {[lsearch -exact $port_registers $inst] < 0} {
             lappend port_registers $inst
         }

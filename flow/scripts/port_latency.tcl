@@ -7,41 +7,10 @@
 # corner beside the view, for the top's tree. Sourced after the constraints in the session
 # that writes the view.
 
-# The registers that a functional port loads or that drive one, through at most five
-# repeaters or gates in port_registers.tcl; here through any depth, since hold buffers lengthen
-# the way to the registers after the tree.
-proc port_register_cone {bterm} {
-    set registers {}
-    set nets [list [$bterm getNet]]
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    for {set level 0} {$level < 40} {incr level} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-                    continue
-                }
-                if {[string match SDFH* [$master getName]]} {
-                    lappend registers $inst
-                    continue
-                }
-                if {[$master isSequential] || [$master isBlock] || (!$input && ![regexp {^(BUF|INV|HB)} [$master getName]])} {
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    set onward [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
-                    if {$onward && [$other getNet] ne "NULL"} {
-                        lappend next [$other getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return $registers
-}
+# The port registers are found through any depth of logic (port_cone.tcl), since hold
+# buffers lengthen the way to them after the tree.
+source flow/scripts/port_cone.tcl
+
 
 # The latest rising arrival of the propagated clk at a pin.
 proc port_clock_arrival {pin} {
@@ -72,7 +41,7 @@ proc write_port_latency {file} {
         if {[$bterm getSigType] ne "SIGNAL" || $name eq "clk" || [string match scan_* $name] || [$bterm getNet] eq "NULL"} {
             continue
         }
-        foreach inst [port_register_cone $bterm] {
+        foreach inst [lindex [port_register_cone $bterm 40] 0] {
             if {[dict exists $seen [$inst getName]]} {
                 continue
             }

@@ -11,43 +11,7 @@ set row [lindex [$block getRows] 0]
 set row_height [[$row getSite] getHeight]
 set site_width [[$row getSite] getWidth]
 
-# The registers that an input port loads, through the repeaters and reset gates that synthesis
-# and placement put in between, or that drive an output port through repeaters. The cells on
-# the way are returned after the registers.
-proc port_cone {bterm} {
-    set registers {}
-    set passed {}
-    set nets [list [$bterm getNet]]
-    for {set level 0} {$level < 6} {incr level} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                set input [expr {[$bterm getIoType] eq "INPUT"}]
-                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-                    continue
-                }
-                if {[string match SDFH* [$master getName]]} {
-                    lappend registers $inst
-                    continue
-                }
-                if {[$master isSequential] || [$master isBlock] || (!$input && ![regexp {^(BUF|INV|HB)} [$master getName]])} {
-                    continue
-                }
-                lappend passed $inst
-                foreach other [$inst getITerms] {
-                    set onward [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
-                    if {$onward && [$other getNet] ne "NULL"} {
-                        lappend next [$other getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return [list $registers $passed]
-}
+source flow/scripts/port_cone.tcl
 
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -57,7 +21,7 @@ foreach bterm [$block getBTerms] {
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    foreach inst [concat {*}[port_cone $bterm]] {
+    foreach inst [concat {*}[port_register_cone $bterm]] {
         set width [[$inst getMaster] getWidth]
         set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
         set y [expr {[$core yMax] - (1 + $moved % 3) * $row_height}]
