@@ -315,7 +315,7 @@ made for the report only.
      - -156.0
      - +10.0
      - 0
-     - 88 after 12 iterations
+     - 33 after 16 iterations, still running
      - not kept
      - not kept
      - :doc:`top_third_pass`

@@ -106,7 +106,11 @@ Run 18: detailed route
 The detailed route started from run 18's global route at 7 threads. Its
 violations after each iteration::
 
-    8,274  2,032  1,772  671  431  364  353  361  314  232  146  88
+    8,274  2,032  1,772  671  431  364  353  361  314  232  146  88  88  33  33  33
+
+From the seventeenth iteration on the router works only on its stubborn
+tiles, one at a time; it was in those passes, at 33 violations, when this
+record was written, and it had run 3 hours 30 minutes.
 
 The router's report after its tenth iteration (``-drc_report_iter_step 10``)
 places all 129 of its violations in one box of 5 by 3.4 um in the spine at

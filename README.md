@@ -73,8 +73,9 @@ discard-count mutant. Before them the partition's control figure was 19 of
 
 - The top's detailed route, GDS and sign-off (run 18 in
   `runs/top_third_pass.rst`). Its detailed route was converging at the time
-  of writing (8,274 violations after the first iteration, 88 after the
-  twelfth), with its last violations in one spot at the mouth of the centre
+  of writing (8,274 violations after the first iteration, 33 after the
+  sixteenth, then in the router's stubborn-tile passes), with its last
+  violations in one spot at the mouth of the centre
   channel, where the north-edge ports enter the spine; the next placement
   should keep logic thin there. Its global route has no overflow and meets hold;
   setup misses by 73.5 ps on the core reset from the one `core_reset_n`
@@ -119,8 +120,8 @@ discard-count mutant. Before them the partition's control figure was 19 of
   annotated all but 1,010 of that partition's drivers; whether those are
   unloaded outputs, which the script does not count, was not checked.
 - `make check` from a fresh clone with an empty HOME passed 7 of 7 in
-  1,519 s, with a detailed route of the top running on the other cores; the
-  aim is about 20 minutes.
+  1,540 s on commit 4343b11, with a detailed route of the top running on the
+  other cores; the aim is about 20 minutes.
 - The quorum bit 4 change (requirement 7): the spare gates stand in the slot
   regions, and the patch is not yet made.
 
