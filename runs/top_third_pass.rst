@@ -110,7 +110,7 @@ violations after each iteration::
 
 From the seventeenth iteration on the router works only on its stubborn
 tiles, one at a time; it was in those passes, at 33 violations, when this
-record was written, and it had run 3 hours 30 minutes.
+record was written, after 2 hours 55 minutes.
 
 The router's report after its tenth iteration (``-drc_report_iter_step 10``)
 places all 129 of its violations in one box of 5 by 3.4 um in the spine at
