@@ -121,3 +121,24 @@ through which every north-edge port reaches the spine. Run 16's stall is
 likely the same spot, but its markers were never written. The next placement
 should keep logic thin at that mouth (a partial placement blockage in the
 spine below the channel).
+
+Run 19: a soft blockage at the channel mouth (placement)
+--------------------------------------------------------
+
+``flow/scripts/top_place.tcl`` now puts a soft placement blockage over the
+spine's north half for 10 um on each side of the centre channel (x 404 to
+434 um, y 198 to 223 um), so that the global placer keeps cells away from the
+spot where run 18's detailed route ended. Run 19 placed the same netlist with
+it, and the top's placement report (``top_report.tcl``) was run on both::
+
+    figure                                  run 18        run 19
+    cells in x 404-434, y 198-223 um        1,822 (40%)   632 (13%)
+    cells in x 408-420, y 206-218 um        587 (53%)     28 (3%)
+    worst setup, ideal clocks               -21.6 ps      -11.4 ps
+    TNS                                     -41.3 ps      -28.1 ps
+    merge loop                              +30.6 ps      +23.5 ps
+    u_bank0 road pins                       +1.3 ps       +2.7 ps
+
+The percentages are cell area over the box's area. The worst path is in both
+runs ``rst_n`` into the AXI slave's response registers. Whether the blockage
+lets the detailed route finish was not tested in this record.
