@@ -319,6 +319,17 @@ made for the report only.
      - not kept
      - not kept
      - :doc:`top_third_pass`
+   * - top 19
+     - pr_engine
+     - placed (channel-mouth blockage)
+     - -11.4
+     - -28.1
+     - +39.6
+     - not run
+     - not run
+     - 15,962
+     - 79% util
+     - :doc:`top_third_pass`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.

@@ -76,8 +76,10 @@ discard-count mutant. Before them the partition's control figure was 19 of
   of writing (8,274 violations after the first iteration, 33 after the
   sixteenth, then in the router's stubborn-tile passes), with its last
   violations in one spot at the mouth of the centre
-  channel, where the north-edge ports enter the spine; the next placement
-  should keep logic thin there. Its global route has no overflow and meets hold;
+  channel, where the north-edge ports enter the spine. The placement now
+  keeps cells away from that spot with a soft blockage (run 19: placed at
+  -11.4 ps with ideal clocks, against -21.6 ps for run 18); its effect on
+  routing is not yet measured. Its global route has no overflow and meets hold;
   setup misses by 73.5 ps on the core reset from the one `core_reset_n`
   register to the two far east partitions, whose last repeater drives about
   150 um, and by up to 4 ps on two road outputs and a configuration read.
