@@ -315,17 +315,17 @@ made for the report only.
      - -156.0
      - +10.0
      - 0
-     - 33 after 16 iterations, still running
+     - 5 after 35 iterations, still running
      - not kept
      - not kept
      - :doc:`top_third_pass`
    * - top 19
      - pr_engine
-     - placed (channel-mouth blockage)
-     - -11.4
-     - -28.1
-     - +39.6
-     - not run
+     - global route (channel-mouth blockage)
+     - -27.7
+     - -136.5
+     - +9.1
+     - 0
      - not run
      - 15,962
      - 79% util

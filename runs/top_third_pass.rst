@@ -142,3 +142,20 @@ it, and the top's placement report (``top_report.tcl``) was run on both::
 The percentages are cell area over the box's area. The worst path is in both
 runs ``rst_n`` into the AXI slave's response registers. Whether the blockage
 lets the detailed route finish was not tested in this record.
+
+Run 19 then went through the tree and global route on the routed partition
+views, as run 18 did::
+
+    figure                                  run 18        run 19
+    after the tree: setup, hold             -40.6, -37.3  -50.5, -18.7 ps
+    global route: overflow                  0             0
+    global route after repair: setup        -73.5 ps      -27.7 ps
+    TNS                                     -156.0 ps     -136.5 ps
+    hold                                    +10.0 ps      +9.1 ps
+
+In run 19 the core reset to the far east partitions is no longer among the
+worst paths. The worst are the AXI slave's two clock-gate enables (-27.7 and
+-26.0 ps, from ``rst_n``) and the configuration master's ``cfg_valid[0]``
+(-22.0 ps) and window gate enables (down to -17.7 ps), both AXI-to-clk
+crossings. Run 19 was not detailed-routed. Run 18's detailed route was at 5
+violations in its 36th iteration when this was written.

@@ -78,8 +78,9 @@ discard-count mutant. Before them the partition's control figure was 19 of
   violations in one spot at the mouth of the centre
   channel, where the north-edge ports enter the spine. The placement now
   keeps cells away from that spot with a soft blockage (run 19: placed at
-  -11.4 ps with ideal clocks, against -21.6 ps for run 18); its effect on
-  routing is not yet measured. Its global route has no overflow and meets hold;
+  -11.4 ps with ideal clocks, against -21.6 ps for run 18, and -27.7 ps at
+  global route, against -73.5 ps); run 19 was not detailed-routed, so the
+  blockage's effect on the detailed route is not measured. Its global route has no overflow and meets hold;
   setup misses by 73.5 ps on the core reset from the one `core_reset_n`
   register to the two far east partitions, whose last repeater drives about
   150 um, and by up to 4 ps on two road outputs and a configuration read.
