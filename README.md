@@ -71,21 +71,20 @@ discard-count mutant. Before them the partition's control figure was 19 of
 
 ## What is open
 
-- The top's detailed route, GDS and sign-off (run 18 in
-  `runs/top_third_pass.rst`). Its detailed route was converging at the time
-  of writing (8,274 violations after the first iteration, 33 after the
-  sixteenth, then in the router's stubborn-tile passes), with its last
-  violations in one spot at the mouth of the centre
-  channel, where the north-edge ports enter the spine. The placement now
-  keeps cells away from that spot with a soft blockage (run 19: placed at
-  -11.4 ps with ideal clocks, against -21.6 ps for run 18, and -27.7 ps at
-  global route, against -73.5 ps); run 19 was not detailed-routed, so the
-  blockage's effect on the detailed route is not measured. Its global route has no overflow and meets hold;
-  setup misses by 73.5 ps on the core reset from the one `core_reset_n`
-  register to the two far east partitions, whose last repeater drives about
-  150 um, and by up to 4 ps on two road outputs and a configuration read.
-  The fix is a wire-length limit in the global-route repair, or a repeater
-  near the east column by ECO on the routed database.
+- The top's detailed route, GDS and sign-off (`runs/top_third_pass.rst`).
+  Run 18's detailed route was still running at the time of writing: 8,274
+  violations after the first iteration, 33 after the sixteenth, 5 in the
+  router's stubborn-tile passes. Its last violations stood in one spot at
+  the mouth of the centre channel, where the north-edge ports enter the
+  spine. Run 18's global route had no overflow and met hold; setup missed by
+  73.5 ps on the core reset from the one `core_reset_n` register to the two
+  far east partitions, whose last repeater drives about 150 um.
+- The placement now keeps cells away from the channel mouth with a soft
+  blockage. Run 19 placed at -11.4 ps with ideal clocks (run 18: -21.6 ps)
+  and reached -27.7 ps at global route (run 18: -73.5 ps), hold +9.1 ps,
+  overflow 0; its worst paths are AXI-to-clk crossings and `rst_n` into the
+  AXI slave's clock gates. Run 19 was not detailed-routed, so the blockage's
+  effect on the detailed route is not measured.
 - The partition's hold repair on the routed database (`make
   timing-eco-pr_bank`) reads its parasitics from a session of its own now,
   but its incremental detailed route still held at 289 spacing violations;
