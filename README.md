@@ -26,9 +26,10 @@ setup +1.6 ps at SS, hold +5.5 ps at FF, port-register skew 37.1 ps against
 44.4 ps, IR drop 0.81% against the partition's 1%. The run is recorded in
 `runs/signoff_bank_third.rst` and `runs/signoff.csv`. The top was placed,
 given its clock tree and routed globally on the routed partition's views
-(run 18 in `runs/top_third_pass.rst`: -73.5 ps setup on the core reset to the
-far east partitions, hold met); its detailed route is the open step, and the
-top has no sign-off verdict yet.
+(runs 18 and 19 in `runs/top_third_pass.rst`: -73.5 ps and, with cells kept
+away from the centre channel's mouth, -27.7 ps setup at global route, hold
+met); its detailed route is the open step, and the top has no sign-off
+verdict yet.
 
 ## RTL freeze
 
