@@ -15,6 +15,10 @@ export VERILOG_FILES = rtl/pr_engine.sv \
                        rtl/pr_cfg_master.sv \
                        rtl/pr_clock_gate.sv
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers under their own names, as the RTL names them. With memory
+# inference, Yosys widened arrays such as end_count from 8 words of 14 bits to 2 of 56, and the
+# register names no longer met the RTL's.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SDC_FILE = constraints/pr_engine_func.sdc
 
 # HARDENED PARTITION

@@ -29,9 +29,13 @@ foreach iterm $bank_clock_pins {
 }
 
 # REGISTER TREES
+# Clusters of at most 10 sinks within 20 um, as in the partition. With 20 and
+# 40 um, run 24 had leaf nets such as clknet_leaf_25_clk_regs spread over
+# 174 um of the spine, and 45 clock pins at up to 118 ps of slew at TT
+# against 60 ps.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -sink_clustering_size 10 -sink_clustering_max_diameter 20
 
 move_into_rows
 detailed_placement
@@ -399,6 +403,7 @@ report_worst_slack -min
 # step from placement parasitics to the routed extraction.
 set setup_margin 10
 set hold_margin 10
+estimate_parasitics -placement
 repair_design -max_wire_length 150
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30

@@ -125,7 +125,9 @@ global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/repor
 estimate_parasitics -global_routing
 
 set setup_margin 5
-set hold_margin 10
+# Run 24 met hold by +9.8 ps here and missed it by 9.5 ps at SS after the
+# detailed route (clk into axi_aclk at the AXI read data), so the margin is 25 ps.
+set hold_margin 25
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 

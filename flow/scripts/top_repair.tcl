@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 
 # The resizer puts port buffers at the north pins and repeaters along wires
 # over the channels and partitions, where there are no rows. Each such cell is
-# moved to the nearest point of the row areas (the spine and the end zones) at
-# once, so that later repairs see its real wires.
+# moved to the nearest point of the row areas (the spine, the end zones and the
+# north half of the centre channel) at once, so that later repairs see its real
+# wires.
 set row_areas {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -22,8 +23,11 @@ foreach row [$block getRows] {
   }
 }
 
-proc move_into_rows {} {
+proc move_into_rows {{areas ""}} {
   global block row_areas
+  if {$areas eq ""} {
+    set areas $row_areas
+  }
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
@@ -33,7 +37,7 @@ proc move_into_rows {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best_length -1
-    dict for {span heights} $row_areas {
+    dict for {span heights} $areas {
       set area_x [expr {min(max($x, [lindex $span 0]), [lindex $span 1])}]
       set area_y [expr {min(max($y, [lindex $heights 0]), [lindex $heights 1])}]
       set length [expr {abs($area_x - $x) + abs($area_y - $y)}]
@@ -63,6 +67,17 @@ estimate_parasitics -placement
 # and most sit inside the arbiter's logic cones. Repair starts without them.
 # There is no clock tree yet, so removing every buffer is safe here.
 remove_buffers
+
+# The channel's rows are for the north ports' buffers and repeaters. The global
+# placer ignores blockages, and in a first trial of run 25 the move into rows
+# took 156 of its registers (the reset synchronizers and AXI registers among
+# them) up the channel to the pins, 100 to 170 um from the spine, and setup
+# after the tree fell to -100 ps on u_bank0/rst_n. The placer's cells go to the
+# spine and the end zones first, and the port buffers after them.
+set wide_areas [dict filter $row_areas script {span heights} {
+  expr {[lindex $span 1] - [lindex $span 0] > [ord::microns_to_dbu 10.0]}
+}]
+move_into_rows $wide_areas
 buffer_ports -inputs -outputs
 set port_buffers {}
 foreach bterm [$block getBTerms] {

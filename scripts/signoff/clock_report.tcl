@@ -23,10 +23,32 @@ read_db $db
 set block [ord::get_db_block]
 
 # UTILIZATION
-utl::teeStringBegin
-report_design_area
-if {![regexp {(\d+(\.\d+)?)% utilization} [utl::teeStringEnd] -> utilization]} {
-  fail "report_design_area gave no utilization"
+# At the top the partitions fill most of the core, and report_design_area counts them as
+# placed cells (80% on run 19). There the figure is the top's own cells, fillers left out,
+# over its rows.
+if {$level eq "engine"} {
+  set cell_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set row_area 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  if {$row_area == 0} {
+    fail "no rows in $db"
+  }
+  set utilization [format %.1f [expr {100.0 * $cell_area / $row_area}]]
+} else {
+  utl::teeStringBegin
+  report_design_area
+  if {![regexp {(\d+(\.\d+)?)% utilization} [utl::teeStringEnd] -> utilization]} {
+    fail "report_design_area gave no utilization"
+  }
 }
 if {$utilization > $utilization_limit} {
   lappend problems "utilization $utilization% above $utilization_limit%"
