@@ -19,10 +19,13 @@ read_verilog $bank_dir/6_final.v
 if {$level eq "engine"} {
   read_verilog $::env(TOP_NETLIST)
   link_design pr_engine
+  # Each read_spef with -corner alone starts new parasitics for that corner and drops the
+  # files read before it. The partitions are therefore added by -name to the set that the
+  # top's read made, which takes the corner's name.
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(TOP_SPEF)
     for {set bank 0} {$bank < 8} {incr bank} {
-      read_spef -corner $corner -path u_bank$bank $bank_dir/6_final.spef
+      read_spef -name $corner -corner $corner -path u_bank$bank $bank_dir/6_final.spef
     }
   }
 } else {
@@ -42,24 +45,59 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # Outputs that drive nothing (clock tree dummy loads, spare gates) have no parasitics, and
-# only a driver with loads counts as unannotated.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+# only a driver with loads counts as unannotated. A report line or pin name that cannot be
+# read counts as unannotated too.
 set unannotated 0
-foreach line [split $annotation "\n"] {
-  if {[regexp {^ (\S+/\S+)$} $line -> pin]} {
-    set net [get_nets -quiet -of_objects [get_pins $pin]]
-    if {$net eq ""} {
+foreach corner {slow fast} {
+  sta::set_cmd_scene $corner
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set reported 0
+  set drivers 0
+  foreach line [split $annotation "\n"] {
+    if {$line eq "" || [regexp {^  \S+$} $line]} {
       continue
     }
-    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
-    if {[llength $loads] > 0} {
+    if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers\.$} $line -> count]} {
+      incr reported $count
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
       incr unannotated
-      puts "unannotated: $pin"
+      puts "unreadable $corner: $line"
+      continue
+    }
+    incr drivers
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+      set pin [sta::get_port_pin [get_ports $name]]
+    }
+    if {[llength $pin] != 1} {
+      incr unannotated
+      puts "unreadable $corner: $name"
+      continue
+    }
+    set loaded 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_load] && ![$other is_hierarchical]} {
+        set loaded 1
+      }
+    }
+    $connected finish
+    if {$loaded} {
+      incr unannotated
+      puts "unannotated $corner: $name"
     }
   }
+  if {$drivers != $reported} {
+    incr unannotated
+    puts "unreadable $corner: $reported drivers reported, $drivers read"
+  }
 }
+sta::set_cmd_scene slow
 puts "UNANNOTATED $mode $unannotated"
 
 # SLACK
