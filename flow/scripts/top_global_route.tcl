@@ -126,8 +126,10 @@ estimate_parasitics -global_routing
 
 set setup_margin 5
 # Run 24 met hold by +9.8 ps here and missed it by 9.5 ps at SS after the
-# detailed route (clk into axi_aclk at the AXI read data), so the margin is 25 ps.
-set hold_margin 25
+# detailed route (clk into axi_aclk at the AXI read data). A margin of 25 ps
+# in run 25 took in 4,502 endpoints, most of them scan inputs, and the repair
+# had not ended after 30 minutes, so the margin stays at 10 ps.
+set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
