@@ -385,6 +385,17 @@ made for the report only.
      - not kept
      - 79% util
      - :doc:`top_fourth_pass`
+   * - top 25
+     - pr_engine
+     - routed, ECO, GDS; sign-off without the RTL-level checks (channel port-buffer rows, M7 at 5.4 um, via cut pitch, smaller clock clusters)
+     - -15.7 (sign-off)
+     - -47.6 (sign-off)
+     - -3.3 (sign-off, SS)
+     - 0
+     - 0 after 12 iterations
+     - 24,274 logic
+     - 80% util
+     - :doc:`top_fifth_pass`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -408,3 +419,4 @@ Records
    signoff_bank_third
    top_third_pass
    top_fourth_pass
+   top_fifth_pass

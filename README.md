@@ -27,22 +27,23 @@ port-register skew 37.1 ps against 44.4 ps, IR drop 0.81% against the
 partition's 1%. The run is recorded in `runs/signoff_bank_third.rst` and
 `runs/signoff.csv`.
 
-The top's detailed route now finishes: run 19 routed clean in 1 hour 14
-minutes, after run 18 had not ended in 4.5 hours (`runs/top_fourth_pass.rst`).
-Its first whole sign-off run (19 passed, 11 failed) failed on setup
-(-52.4 ps, the `rst_n` pin into the AXI slave's clock gates), the north-edge
-input slews, clock slew at TT, the top's IR drop (3.44% against 2%), V6
-spacing in the top grid's via stacks, register matching in the RTL
-comparison, and four configuration faults that are mended and passed on a
-second run; bench, gate-level simulation, LVS, routing, grid, power, hold,
-parasitics, corners, SDC, constraints and mutants passed. The open items are
-listed below and in `signoff/pending`.
+The last top build, run 25 (`runs/top_fifth_pass.rst`), put the north-edge
+port buffers in rows in the centre channel, halved the pitch of the top's M7
+straps, gave the top's via stacks a cut pitch, made smaller clock clusters and
+kept register arrays as registers in synthesis. Its sign-off run, without the
+RTL-level checks (bench, coverage, mutants), passed IR drop (1.96% and
+1.81% against 2%), DRC (the 48,789 V6 spacing markers of run 19 are gone),
+routing, the RTL comparison, equivalence, gate-level simulation, LVS, grid,
+placement, power and the corner, parasitics, constraint and exception
+checks. It left setup (-15.7 ps at SS on `rst_n` into an AXI clock gate),
+hold (-3.3 ps at SS on four scan inputs), 29 scan-enable slews (331.6 ps
+against 320 ps) and one clock pin's slew at TT (196 ps against 60 ps). The
+open items are listed below and in `signoff/pending`.
 
-The last run, 24, takes the north-edge nets out of M3 in the centre channel.
-Sign-off's timing checks on it (`--only slack,electrical,clocks`) met setup
-(+13.0 ps at SS) and missed hold by 9.5 ps at SS on ten clk-to-axi_aclk
-endpoints and by 2.2 ps at FF on one hit input; the input slews (486 ps) and
-the clock slew at TT remain.
+Our flat timing of the routed top reads setup -40.5 ps into the partitions'
+inputs, where the timing on the partition views is met. The views carry
+neither the 5% derates nor the transition at each input, so sign-off's
+top-level timing on them is optimistic on those paths; see below.
 
 ## RTL freeze
 
@@ -70,82 +71,67 @@ discard-count mutant. Before them the partition's control figure was 19 of
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off; top: +13.0 ps at sign-off's timing check on run 24's route (-52.4 ps on run 19's) | `runs/signoff_bank_third.rst`, `runs/top_fourth_pass.rst` |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off; top: -15.7 ps at sign-off on run 25's route (+13.0 ps on run 24's); flat timing of run 25 -40.5 ps | `runs/signoff_bank_third.rst`, `runs/top_fifth_pass.rst` |
 | rate | one hit per cycle | 1.0 hits per cycle on RTL (`test=workload`); on netlists see below | signoff bench |
 | latency, west to east | at most 13 cycles | 13 cycles on RTL (`test=latency`); on netlists see below | signoff bench |
 | latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's synthesized netlist with eight copies of the signed-off partition's routed netlist | `scripts/signoff/netlist_rate.sh`, run on the build of `runs/signoff_bank_third.rst` |
-| hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top: -9.5 ps at SS and -2.2 ps at FF at sign-off's timing check on run 24's route (met on run 19's) | `runs/signoff_bank_third.rst`, `runs/top_fourth_pass.rst` |
-| SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 2.1% and the whole design 7.7% (run 19, routed) | `runs/signoff_bank_third.rst`, `scripts/signoff/slvt_share.py engine` on run 19 |
+| hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top: -3.3 ps at SS, met at FF, at sign-off on run 25's route; flat timing of run 25 -21.7 ps at FF | `runs/signoff_bank_third.rst`, `runs/top_fifth_pass.rst` |
+| SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 4.0% and the whole design 7.8% (run 25, routed) | `runs/signoff_bank_third.rst`, `scripts/signoff/slvt_share.py engine` on run 25 |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 58% routed | `runs/bank_place.rst`, `runs/signoff_bank_third.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.81% at sign-off; top 3.44% (VDD) and 3.45% (VSS) at sign-off on run 19's route | `runs/signoff_bank_third.rst`, `runs/top_fourth_pass.rst` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.81% at sign-off; top 1.96% (VDD) and 1.81% (VSS) at sign-off on run 25's route (3.44% and 3.45% on run 19's) | `runs/signoff_bank_third.rst`, `runs/top_fifth_pass.rst` |
 | partition size | 21,000 cells (estimate) | 25,319 cells at synthesis | `runs/rtl_event_rules.rst` |
 | top size | 15,000 cells of its own (estimate) | 15,918 logic cells placed | `runs/top_second_pass.rst` run 15 |
 | functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
 
 ## What is open
 
-The top's sign-off items, from the run on run 19's routed database
-(`runs/top_fourth_pass.rst`), with what was done about each:
+The top's sign-off items, from the run on run 25's routed database
+(`runs/top_fifth_pass.rst`), with what was done about each:
 
-- Setup at SS: met on run 24 (+13.0 ps at sign-off). On run 19 it was
-  -52.4 ps, 22 endpoints: `rst_n` into the AXI slave's clock
-  gates and response registers through `core_resetting`. In the project's
-  own timing after the ECO, run 23 read -16.7 ps and run 24, whose north
-  nets leave M3 for M5, +19.1 ps (hold -11.5 ps at FF there). The pin's 400 ps
-  budget, 170 um of centre channel without rows, and clock gates that take
-  axi_aclk about 150 ps before their registers leave no room. Run 22 moves
-  the reset gate to its loads, widens the `rst_n` wire and keeps M3 out of
-  the channel, and the routed ECO swaps the two gates and the path's cells to
-  SLVT. The RTL takes the raw pin into the axi_aclk domain, where the
+- Setup at SS: -15.7 ps on 5 endpoints, `rst_n` into the enable of
+  `u_axi_slave/u_read_data_gate`. Our own extraction reads +4.7 ps on the
+  same path, and run 24 met setup (+13.0 ps). The pin's 400 ps budget and
+  clock gates that take axi_aclk about 150 ps before their registers leave
+  little room. The RTL takes the raw pin into the axi_aclk domain, where the
   Specification (Clocks, resets and modes) says that `rst_n` is registered
   twice before it fans out. Using the first register stage there instead
   would end this path; it is an RTL change after the freeze and was not made.
-- Hold on run 24 at sign-off: -9.5 ps at SS on 10 endpoints
-  (`u_cfg_master/response_data[25]` into `u_axi_slave/s_axi_rdata[25]`, clk
-  to axi_aclk) and -2.2 ps at FF on `hit_superstrip[4]`. The ECO's
-  threshold swaps could not cover them, and its hold-buffer step has not
-  been seen to finish.
-- Slew, 51 pins over 320 ps on run 19, 60 on run 24: the north-edge input nets between their pins
-  and their first buffer in the spine, and the scan enable of a cloned clock
-  gate. Since run 22 the scan-enable nets are repaired with `scan_en`
-  released. Runs 22 and 23 kept M3 to a tenth of its tracks in the centre
-  channel, but the M3 runs moved to the free strips just inside the
-  partitions' edges, and run 23 still read 587 ps. Run 24 widened the
-  region by 5 um over each partition and put them on M5, and still reads
-  486 ps: 175 um beside neighbours at the minimum spacing is too much for
-  the port's BUFx4. A row area for port buffers at the north end of the
-  channel, next to the pins, is the fix; it is a floorplan change.
-- IR drop at the top, 3.44% (VDD) and 3.45% (VSS) against 2%, at the north
-  halves of the partitions. The top's grid has M7 straps only, 0.544 um at a
-  10.8 um pitch. Not changed yet.
-- DRC: 48,789 V6 spacing markers in the top grid's via stacks from M2 to
-  M7 in the spine. The top's `add_pdn_connect` has no `-cut_pitch`, as the
-  partition's M6 to M7 connection has. Needs a new top build.
-- Clock slew at TT, 118.5 ps against 60 ps on 46 of 4,238 clock pins, worst
-  at `u_cfg_master/response_data[22]`. Not traced yet.
-- RTL comparison (`rtl`): 728 of 4,113 registers differ and 700 are
-  unmatched, nearly all in `u_road_merge`. Synthesis turns register arrays
-  such as `end_count` (eight words of 14 bits) into wider words (two of 56),
-  so the final netlist's register names no longer meet the RTL's. Equivalence
-  with the synthesized netlist passes. A synthesis that keeps register names
-  is the fix; it needs a new top build.
-- Mended in the configuration after that run: the road word's zero bits
-  (Interface, Road lane) are allowed as constant outputs, clk and axi_aclk
-  are declared related, the partition's LEF is the one the top is built
-  with, and the partitions' scan inputs are held at 0 in the equivalence
-  checks. That last point is a weakness: scan stitching feeds them from the
+- Hold: -3.3 ps at SS on four scan inputs in `u_road_merge`, met at FF.
+  A global-route margin of 25 ps took in 4,502 endpoints and its repair did
+  not end in 30 minutes, so the margin stayed at 10 ps. The ECO's hold-buffer
+  step has not been seen to finish.
+- Slew: 29 scan-enable pins of AXI and configuration registers, up to
+  331.6 ps against 320 ps. The north-edge input nets (up to 665 ps on run 19
+  and 486 ps on run 24) are under the limit since their port buffers stand in
+  the centre channel's rows.
+- Clock slew at TT: 196 ps against 60 ps on one of 4,238 clock pins,
+  `u_road_merge/end_index[5]`, a register on an upper level of the tree (a
+  BUFx8 that drives ten leaf buffers over 200 um). Run 24 had 45 pins up to
+  118 ps on leaf nets 174 um wide; the smaller clusters of run 25 mended
+  those.
+- Partition views: the flat timing of run 25 reads -40.5 ps into the
+  partitions' inputs (`cfg_wdata`, `cfg_addr`, `rst_n`), where the timing on
+  the views is met. OpenSTA writes a view with a sharp edge at each input and
+  without the derates, so the view's setup and hold values miss up to 73 ps
+  of input transition and about 30 ps of derate on these paths. The views
+  must be written with the derates folded in and at a bound on the input
+  transition that the top's repair then keeps; that needs new views and a
+  top build from the tree. The flat hold of -21.7 ps at FF on
+  `hit_superstrip[8]` into `u_hit_filter`, where sign-off's hold at FF is
+  met, was not traced.
+- Sign-off record: `runs/signoff.csv` has no row for the top; it is written
+  by a whole run with `--record`, which run 25 did not have, because the
+  RTL-level checks were left out for time.
+- The project's own checks on run 25: `scan_shift` passed (17 chains,
+  35,230 flops), `xprop` passed, `slvt_share` passed, `clock_report` passed
+  (the top's own cells fill 8.1% of its rows; the check used to count the
+  partitions and read 80%). `flat_timing engine` fails as above. It had left
+  275,397 nets without parasitics on run 19, because each `read_spef` of a
+  partition replaced the parasitics read before it.
+- The partitions' scan inputs are held at 0 in the equivalence checks
+  (`[[inserted]]`). This is a weakness: scan stitching feeds them from the
   top's flops, and only `scan_shift` shows that the chains are whole.
-- The project's own checks on run 19 (`build/pr_engine`): `scan_shift`
-  passed (17 chains, 35,230 flops, every chain exact), `xprop` passed,
-  `slvt_share` passed (2.1% of the top's own cells, 7.7% of all).
-  `clock_report` failed on utilization, 80% against 70%, because it counts
-  the eight partitions as placed cells; the top's own cells fill about 4% of
-  its row area. Its clk arrivals at SS run from 302 to 697 ps (mean 653 ps);
-  the early registers were not traced.
-  `flat_timing engine` failed on run 19: the partitions' SPEFs, read at
-  their instance paths, left 275,397 loaded nets without parasitics, so its
-  slacks are not figures of the design. The cause was not traced.
 - The partition's hold repair on the routed database (`make
   timing-eco-pr_bank`) still does not converge in its incremental detailed
   route; the partition passes without it. The top's ECO puts delay buffers in
