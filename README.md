@@ -81,7 +81,7 @@ discard-count mutant. Before them the partition's control figure was 19 of
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.81% at sign-off; top 1.96% (VDD) and 1.81% (VSS) at sign-off on run 25's route (3.44% and 3.45% on run 19's) | `runs/signoff_bank_third.rst`, `runs/top_fifth_pass.rst` |
 | partition size | 21,000 cells (estimate) | 25,319 cells at synthesis | `runs/rtl_event_rules.rst` |
-| top size | 15,000 cells of its own (estimate) | 15,918 logic cells placed | `runs/top_second_pass.rst` run 15 |
+| top size | 15,000 cells of its own (estimate) | 14,755 cells at synthesis, 24,274 logic cells routed with the tree and hold buffers (run 25) | sign-off `size` check and final report of run 25, `runs/top_fifth_pass.rst` |
 | functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
 
 ## What is open
@@ -132,6 +132,11 @@ The top's sign-off items, from the run on run 25's routed database
 - The partitions' scan inputs are held at 0 in the equivalence checks
   (`[[inserted]]`). This is a weakness: scan stitching feeds them from the
   top's flops, and only `scan_shift` shows that the chains are whole.
+- The top's final report in shift mode stops at `check_setup` with about
+  3,300 unconstrained endpoints (`s_axi_rdata` and scan inputs among them),
+  on runs 24 and 25, while sign-off's `constrained` check passes in both
+  modes. The cause was not traced. The stage after it, the routed picture,
+  was made by hand for run 25.
 - The partition's hold repair on the routed database (`make
   timing-eco-pr_bank`) still does not converge in its incremental detailed
   route; the partition passes without it. The top's ECO puts delay buffers in
@@ -160,8 +165,8 @@ The top's sign-off items, from the run on run 25's routed database
     edge that samples the last end-of-event word instead of one cycle later,
     and Interface allows both.
 - `make check` (`.ci/run`) from a fresh clone with an empty HOME passed 7 of
-  7 in 28.5 minutes on commit 0fc4d8d, on 8 cores beside a detailed route of
-  the top and a sign-off run; the aim is about 20 minutes.
+  7 in about 27 minutes on commit bdba303, with the machine otherwise idle;
+  the aim is about 20 minutes.
 - The quorum bit 4 change (requirement 7): the spare gates stand in the slot
   regions, and the patch is not yet made.
 
@@ -185,7 +190,7 @@ OpenSTA, KLayout and GNU make.
 | `make place-pr_engine` | the top through placement, on the partition's views |
 | `tests/cases/record_traces.sh --compare` | the top-port traces against the first RTL's |
 | `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views |
-| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes about 75 minutes at 8 threads and up to 20 GB in its last iterations. `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
+| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1 to 1.75 hours at 14 threads (run 25: 1 hour 43 minutes, 17.7 GB at its peak). `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
 | `make timing-eco-pr_bank` | hold repair on the routed partition; outside the chain, because its incremental route does not converge |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
