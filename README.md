@@ -165,7 +165,7 @@ The top's sign-off items, from the run on run 25's routed database
     edge that samples the last end-of-event word instead of one cycle later,
     and Interface allows both.
 - `make check` (`.ci/run`) from a fresh clone with an empty HOME passed 7 of
-  7 in about 27 minutes on commit bdba303, with the machine otherwise idle;
+  7 in about 24 minutes on commit bdba303, with the machine otherwise idle;
   the aim is about 20 minutes.
 - The quorum bit 4 change (requirement 7): the spare gates stand in the slot
   regions, and the patch is not yet made.
