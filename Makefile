@@ -170,11 +170,11 @@ tree-views-pr_bank: cts-pr_bank
 # abstract above stays for the landing checks, which stop at placement.
 .PHONY: views-pr_bank
 views-pr_bank: final-pr_bank
-	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_slow.lib,CORNERS=slow taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
-	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_typical.lib,CORNERS=typical taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
-	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_fast.lib,CORNERS=fast taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
 
 # FLOORPLAN CHECK

@@ -22,6 +22,7 @@ regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text "" text
 set file [open $view w]
 puts -nonewline $file $text
 close $file
+source flow/scripts/view_fold.tcl
 
 write_abstract_lef -bloat_occupied_layers $views/pr_bank.lef
 
