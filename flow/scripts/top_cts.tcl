@@ -37,11 +37,62 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -sink_clustering_size 10 -sink_clustering_max_diameter 20
 
+# REGISTERS ON UPPER TREE LEVELS
+# Run 25's tree left one register, u_road_merge/end_index[5], on a level-3 net
+# (a BUFx8 driving ten leaf buffers over 200 um), and sign-off read 196 ps of
+# clock slew at TT at its pin against 60 ps. Such a register moves to the leaf
+# net of the nearest leaf buffer on its net, one buffer deeper like the others.
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend registers $iterm
+    } elseif {[string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {![llength $registers] || ![llength $buffers]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach buffer $buffers {
+      lassign [[$buffer findITerm A] getAvgXY] found bx by
+      set length [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $length < $best_length} {
+        set best $buffer
+        set best_length $length
+      }
+    }
+    set leaf [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    utl::info FLW 92 "[[$iterm getInst] getName] moved from [$net getName] to [$leaf getName], [format %.1f [ord::dbu_to_microns $best_length]] um away"
+    incr moved_registers
+  }
+}
+puts "registers moved from upper tree levels to leaf nets: $moved_registers"
+
 move_into_rows
 detailed_placement
 
 set ::clock_tree_built 1
 read_project_sdc
+add_flow_margins
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -397,6 +448,41 @@ foreach corner {slow fast} {
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# CORE RESET REGISTER
+# core_reset_n drives the eight partitions' rst_n pins, which lie up to the
+# ends of the spine. Run 26's first global route missed u_bank0/rst_n by
+# 55 ps with the register on a leaf 66 ps later than the top's mean. It gets a
+# clock buffer of its own, fed from the first tree level that reaches it at
+# least 85 ps before its leaf, so that it launches about 60 ps early. Its other
+# loads are the top's synchronous resets, whose setup only gains; hold is
+# repaired below.
+set reset_register [$block findInst {core_reset_n$_DFF_P_}]
+if {$reset_register eq "NULL"} {
+  error "no core reset register core_reset_n"
+}
+set reset_clock [$reset_register findITerm CLK]
+set leaf_arrival [clock_arrival [$reset_register getName]/CLK]
+set source_net [$reset_clock getNet]
+while {1} {
+  set driver [clock_driver $source_net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set driver_inst [$driver getInst]
+  set source_net [[$driver_inst findITerm A] getNet]
+  if {[clock_arrival [$driver_inst getName]/A] <= $leaf_arrival - 85.0} {
+    break
+  }
+}
+lassign [$reset_clock getAvgXY] found x y
+$reset_clock disconnect
+$reset_clock connect [clock_buffer core_reset_clock BUFx4_ASAP7_75t_L $source_net $x $y]
+move_into_rows
+detailed_placement
+estimate_parasitics -placement
+puts [format "core_reset_n: clk arrival %.1f ps from %s, was %.1f ps on its leaf" \
+  [clock_arrival [$reset_register getName]/CLK] [$source_net getName] $leaf_arrival]
 
 # TIMING REPAIR
 # Setup is repaired at SS and hold at both corners. The margins cover the

@@ -3,6 +3,7 @@ read_db $::env(ENGINE_BUILD)/route.odb
 source [file join [file dirname [info script]] top_net_names.tcl]
 set ::clock_tree_built 1
 read_project_sdc
+add_flow_margins
 set block [ord::get_db_block]
 
 # ROUTED TIMING ECO
@@ -225,11 +226,15 @@ setup_rounds
 # HOLD
 # Endpoints below the hold margin at FF get the cells of their worst paths one
 # step slower, where every setup path through the cell keeps 5 ps at SS.
-for {set round 0} {$round < 4} {incr round} {
-  lassign [swap_round min fast $hold_margin {SL L R} max slow 5.0 hold] failing changed
-  utl::info FLW 81 "hold round $round: $failing endpoints below $hold_margin ps, $changed cells made slower"
-  if {$changed == 0} {
-    break
+# Hold is mended at both corners: run 25 ended with four scan inputs at -3.3 ps
+# at SS, which the rounds at FF alone did not see.
+foreach corner {fast slow} {
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [swap_round min $corner $hold_margin {SL L R} max slow 5.0 hold] failing changed
+    utl::info FLW 81 "hold round $round at $corner: $failing endpoints below $hold_margin ps, $changed cells made slower"
+    if {$changed == 0} {
+      break
+    }
   }
 }
 

@@ -5,6 +5,22 @@ read_project_sdc
 set block [ord::get_db_block]
 set mode [expr {[string match *shift* $::env(ENGINE_SDC)] ? "shift" : "func"}]
 
+# SHIFT MODE CLOCK GATES
+# With scan_en held at 1 on the clock gates' SE pins, OpenSTA passes no rising
+# edge through an ICG, so the registers behind one launch nothing and run 25's
+# shift report stopped with 3,153 scan inputs unconstrained. The enable is
+# held at the scan flops' SE pins instead and left free at the gates, whose
+# clock passes either way.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  if {[llength $enables] == 0} {
+    error "no scan flop enable found for the shift mode"
+  }
+  set_case_analysis 1 $enables
+  puts "shift mode: scan_en held at the SE pins of [llength $enables] scan flops"
+}
+
 # EXTRACTION
 set spef $::env(ENGINE_BUILD)/final.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -12,7 +28,37 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-check_constrained
+
+# With the enable free at the clock gates, their SE pins are gating checks on
+# a static input and have no constraint, and scan_en has no input delay. They
+# are the only items let through in the shift mode; any other stops the report.
+if {$mode eq "shift"} {
+  utl::teeStringBegin
+  set constrained [check_setup -verbose]
+  set messages [utl::teeStringEnd]
+  if {!$constrained} {
+    set section ""
+    foreach line [split $messages "\n"] {
+      if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} {
+        continue
+      }
+      if {[regexp {^\s+(\S+)$} $line -> name]} {
+        if {[regexp {^input ports? missing set_input_delay$} $section] && $name eq "scan_en"} {
+          continue
+        }
+        if {$section eq "unconstrained endpoints" && ($name eq "scan_en" || [regexp {u_icg/SE$} $name])} {
+          continue
+        }
+        error "check_setup in the shift mode: $section: $name"
+      }
+      if {[string trim $line] ne ""} {
+        error "check_setup in the shift mode: unparsed line '$line'"
+      }
+    }
+  }
+} else {
+  check_constrained
+}
 
 proc worst_slack {corner side args} {
   set slacks [lmap path [find_timing_paths -path_delay $side -scenes $corner {*}$args] {get_property $path slack}]

@@ -3,6 +3,7 @@ read_db $::env(ENGINE_BUILD)/cts.odb
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_project_sdc
+add_flow_margins
 set_dont_use $::env(ENGINE_DONT_USE)
 
 # LAYERS
@@ -117,7 +118,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED WIRES
-repair_design
+# The electrical repairs keep the margin of the scan enable's pass below, so
+# that it finds little left to buffer after the timing repair.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 move_into_rows
 detailed_placement
@@ -139,14 +142,26 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 # slew of 952 ps, which the shift mode times. The enable is released for a
 # last electrical repair. (Run 20 released it for the first repair too; the
 # extra buffers moved the logic and setup fell from -27.7 to -56.4 ps.)
+# Run 25 still ended with 29 scan enable pins at up to 331.6 ps at SS against
+# 320 ps after the detailed route, so this pass keeps a margin of 10%.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 move_into_rows
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_repair_timing.rpt
+
+# In run 26's first global route the scan enable's pass also buffered 67 other
+# nets, among them partition inputs, and left setup at -27.0 ps on
+# u_bank7/hit_offset[2]. A last setup repair follows it.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+global_route -start_incremental
+move_into_rows
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_last_setup.rpt
 check_placement -verbose
 
 # SUPPLIES OF NEW CELLS

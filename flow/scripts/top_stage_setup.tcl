@@ -91,3 +91,16 @@ proc bank_insertion {} {
   source $file
   return $bank_port_latency
 }
+
+# FLOW MARGIN ON THE CORE RESET INTO THE AXI CLOCK
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival). With both corners loaded, as here, that register is the
+# one nearest the mean at SS and FF together; sign-off loads one corner at a
+# time and takes the one nearest the SS mean. In run 25 that put rst_n's
+# budget 20.3 ps later at sign-off than here, and its paths into the AXI
+# slave's clock gates, met here by +4.7 ps, missed by 15.7 ps. The stages
+# after the tree repair the clk to axi_aclk paths with 20 ps more
+# uncertainty than the constraints give. The final reports do not use it.
+proc add_flow_margins {} {
+  set_clock_uncertainty -setup 45 -from [get_clocks clk] -to [get_clocks axi_aclk]
+}

@@ -73,6 +73,15 @@ foreach transition $fold_transitions {
 }
 set_input_transition 0 $inputs
 
+# PIN LIMITS
+# The partition's budgets assume a top buffer next to every pin: a BUFx4 at
+# each input and one load within about 15 um (4 fF) at each output. In run 26's
+# first global route the top drove u_bank1/road_valid with ten loads (26 fF,
+# 480 ps from clk) and u_bank0/rst_n through 300 um of wire. The limits below
+# make the top's electrical repair keep close to the budgets.
+set max_input_transition 80
+set max_output_load 8
+
 # Each scalar becomes a table over the pin's transition. OpenSTA writes the hold arc first.
 set template "  lu_table_template(fold_transition) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join $fold_transitions {, }]\");\n  \}\n"
 if {![regsub {\n(  lu_table_template)} $text "\n$template\\1" text]} {
@@ -95,12 +104,16 @@ foreach pin $fold_pins {
         }
         append arcs "      \}\n      "
     }
-    if {[regsub $pattern $text "\\1[string map {& \\& \\ \\\\} [string trimright $arcs]]" text] != 1} {
+    if {[regsub $pattern $text "\\1max_transition : $max_input_transition;\n      [string map {& \\& \\ \\\\} [string trimright $arcs]]" text] != 1} {
         utl::error FLW 98 "the arcs of $pin in $view are not in the form written by write_timing_model"
     }
     incr changed
 }
+set outputs [regsub -all {(\n *pin\("[^"]+"\) \{\n( *)direction : output;\n)} $text "\\1\\2max_capacitance : $max_output_load;\n" text]
+if {$outputs == 0} {
+    utl::error FLW 94 "no output pin in $view"
+}
 set file [open $view w]
 puts -nonewline $file $text
 close $file
-utl::info FLW 99 "setup and hold of $changed inputs folded over transitions of [join $fold_transitions {, }] ps"
+utl::info FLW 99 "setup and hold of $changed inputs folded over transitions of [join $fold_transitions {, }] ps, at most $max_input_transition ps at each; at most $max_output_load fF on each of $outputs outputs"
