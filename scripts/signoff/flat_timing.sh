@@ -23,22 +23,24 @@ if [ "$level" = engine ]; then
     [ -s "$TOP_NETLIST" ] || fail "no top netlist ($TOP_NETLIST)"
 fi
 
-# ONE SESSION PER MODE
+# ONE SESSION PER MODE AND CORNER
 for mode in func shift; do
-    MODE=$mode timeout 5400 sta -no_splash -exit scripts/signoff/flat_timing.tcl > "$work/$mode.log" 2>&1 \
-        || fail "sta stopped in $mode mode, see $work/$mode.log"
-    grep -q '^FLAT DONE' "$work/$mode.log" || fail "sta did not finish $mode mode, see $work/$mode.log"
+    for corner in slow fast; do
+        MODE=$mode CORNER=$corner timeout 5400 sta -no_splash -exit scripts/signoff/flat_timing.tcl > "$work/${mode}_$corner.log" 2>&1 \
+            || fail "sta stopped in $mode mode at $corner, see $work/${mode}_$corner.log"
+        grep -q '^FLAT DONE' "$work/${mode}_$corner.log" || fail "sta did not finish $mode mode at $corner, see $work/${mode}_$corner.log"
+    done
 done
 
 # VERDICT
 # Six slacks are expected: setup at slow, hold at slow and fast, in each mode.
-cat "$work/func.log" "$work/shift.log" | awk -v level="$level" -v seconds=$((SECONDS - start)) '
+cat "$work/func_slow.log" "$work/func_fast.log" "$work/shift_slow.log" "$work/shift_fast.log" | awk -v level="$level" -v seconds=$((SECONDS - start)) '
     /^SLACK / { count++
                 if ($5 !~ /^-?[0-9.]+(e[-+]?[0-9]+)?$/) { bad = bad " " $2 "/" $3 "/" $4 " unreadable"; next }
                 value = $5 + 0
                 if ($4 == "setup" && (setup == "" || value < setup)) { setup = value; setup_at = $2 " " $3 }
                 if ($4 == "hold" && (hold == "" || value < hold)) { hold = value; hold_at = $2 " " $3 } }
-    /^UNANNOTATED / && $3 > 0 { bad = bad " " $3 " loaded nets without parasitics in " $2 " mode;" }
+    /^UNANNOTATED / && $4 > 0 { bad = bad " " $4 " loaded nets without parasitics in " $2 " mode at " $3 ";" }
     END {
         if (count != 6) bad = bad " " count " of 6 slacks reported;"
         if (setup != "" && setup < 0) bad = bad " setup below 0;"

@@ -4,12 +4,13 @@ set bank_dir $::env(BANK_DIR)
 source $bank_dir/platform.tcl
 
 # LIBRARIES
-define_corners slow fast
-foreach lib [concat $WC_NLDM_LIB_FILES $ADDITIONAL_LIBS] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $BC_NLDM_LIB_FILES $ADDITIONAL_LIBS] {
-  read_liberty -corner fast $lib
+# One corner a session, as sign-off times it: with both loaded, the port
+# budgets' reference register is the one nearest the mean at both corners.
+set corner $::env(CORNER)
+define_corners $corner
+set libraries [concat [expr {$corner eq "slow" ? $WC_NLDM_LIB_FILES : $BC_NLDM_LIB_FILES}] $ADDITIONAL_LIBS]
+foreach lib $libraries {
+  read_liberty -corner $corner $lib
 }
 
 # NETLISTS AND PARASITICS
@@ -22,22 +23,53 @@ if {$level eq "engine"} {
   # Each read_spef with -corner alone starts new parasitics for that corner and drops the
   # files read before it. The partitions are therefore added by -name to the set that the
   # top's read made, which takes the corner's name.
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(TOP_SPEF)
-    for {set bank 0} {$bank < 8} {incr bank} {
-      read_spef -name $corner -corner $corner -path u_bank$bank $bank_dir/6_final.spef
-    }
+  read_spef -corner $corner $::env(TOP_SPEF)
+  for {set bank 0} {$bank < 8} {incr bank} {
+    read_spef -name $corner -corner $corner -path u_bank$bank $bank_dir/6_final.spef
   }
 } else {
   link_design pr_bank
-  foreach corner {slow fast} {
-    read_spef -corner $corner $bank_dir/6_final.spef
-  }
+  read_spef -corner $corner $bank_dir/6_final.spef
 }
 
 # CONSTRAINTS
+# The top's port budgets count from the mean clock arrival at its own
+# registers, with the partitions as blocks. Flat, the partitions' registers
+# would join that mean, so they are left out of the register list while the
+# constraints are read.
 set ::clock_tree_built 1
+if {$level eq "engine"} {
+  rename ::sta::all_registers ::sta::flat_all_registers
+  proc ::sta::all_registers {args} {
+    set kept {}
+    foreach object [::sta::flat_all_registers {*}$args] {
+      if {![string match {u_bank[0-7]/*} [get_full_name $object]]} {
+        lappend kept $object
+      }
+    }
+    return $kept
+  }
+}
 read_sdc constraints/pr_${level}_$mode.sdc
+if {$level eq "engine"} {
+  rename ::sta::all_registers {}
+  rename ::sta::flat_all_registers ::sta::all_registers
+}
+# With scan_en held at 1 on the clock gates' SE pins, OpenSTA passes no rising
+# edge through an ICG and the registers behind one launch nothing. In the
+# shift mode the enable is held at the scan flops' SE pins instead.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  if {[llength $enables] == 0} {
+    error "no scan flop enable found for the shift mode"
+  }
+  set_case_analysis 1 $enables
+  puts "shift mode: scan_en held at [llength $enables] scan flops"
+}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts "port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+}
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   read_sdc $::env(EXTRA_SDC)
 }
@@ -48,62 +80,59 @@ set_propagated_clock [all_clocks]
 # only a driver with loads counts as unannotated. A report line or pin name that cannot be
 # read counts as unannotated too.
 set unannotated 0
-foreach corner {slow fast} {
-  sta::set_cmd_scene $corner
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set reported 0
-  set drivers 0
-  foreach line [split $annotation "\n"] {
-    if {$line eq "" || [regexp {^  \S+$} $line]} {
-      continue
-    }
-    if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers\.$} $line -> count]} {
-      incr reported $count
-      continue
-    }
-    if {![regexp {^ (\S+)$} $line -> name]} {
-      incr unannotated
-      puts "unreadable $corner: $line"
-      continue
-    }
-    incr drivers
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
-      set pin [sta::get_port_pin [get_ports $name]]
-    }
-    if {[llength $pin] != 1} {
-      incr unannotated
-      puts "unreadable $corner: $name"
-      continue
-    }
-    set loaded 0
-    set connected [$pin connected_pin_iterator]
-    while {[$connected has_next]} {
-      set other [$connected next]
-      if {[$other is_load] && ![$other is_hierarchical]} {
-        set loaded 1
-      }
-    }
-    $connected finish
-    if {$loaded} {
-      incr unannotated
-      puts "unannotated $corner: $name"
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set reported 0
+set drivers 0
+foreach line [split $annotation "\n"] {
+  if {$line eq "" || [regexp {^  \S+$} $line]} {
+    continue
+  }
+  if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers\.$} $line -> count]} {
+    incr reported $count
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    incr unannotated
+    puts "unreadable $corner: $line"
+    continue
+  }
+  incr drivers
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
+  if {[llength $pin] != 1} {
+    incr unannotated
+    puts "unreadable $corner: $name"
+    continue
+  }
+  set loaded 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_load] && ![$other is_hierarchical]} {
+      set loaded 1
     }
   }
-  if {$drivers != $reported} {
+  $connected finish
+  if {$loaded} {
     incr unannotated
-    puts "unreadable $corner: $reported drivers reported, $drivers read"
+    puts "unannotated $corner: $name"
   }
 }
-sta::set_cmd_scene slow
-puts "UNANNOTATED $mode $unannotated"
+if {$drivers != $reported} {
+  incr unannotated
+  puts "unreadable $corner: $reported drivers reported, $drivers read"
+}
+puts "UNANNOTATED $mode $corner $unannotated"
 
 # SLACK
-puts "SLACK $mode slow setup [sta::worst_slack -max -scene slow]"
-puts "SLACK $mode slow hold [sta::worst_slack -min -scene slow]"
-puts "SLACK $mode fast hold [sta::worst_slack -min -scene fast]"
-report_checks -path_delay max -scenes slow -format end -group_path_count 5
-report_checks -path_delay min -scenes {slow fast} -format end -group_path_count 5
+if {$corner eq "slow"} {
+  puts "SLACK $mode slow setup [sta::worst_slack -max]"
+  report_checks -path_delay max -format end -group_path_count 5
+}
+puts "SLACK $mode $corner hold [sta::worst_slack -min]"
+report_checks -path_delay min -format end -group_path_count 5
 puts "FLAT DONE"
