@@ -396,6 +396,17 @@ made for the report only.
      - 24,274 logic
      - 80% util
      - :doc:`top_fifth_pass`
+   * - top 26
+     - pr_engine
+     - routed, ECO, GDS; whole sign-off run (folded partition views with pin limits, core reset launched early, slow-input buffers)
+     - +1.4 (sign-off)
+     - 0 (sign-off)
+     - +2.8 (sign-off)
+     - 0
+     - 0 after 42 iterations
+     - 25,504 logic
+     - 80% util
+     - :doc:`top_sixth_pass`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -420,3 +431,4 @@ Records
    top_third_pass
    top_fourth_pass
    top_fifth_pass
+   top_sixth_pass

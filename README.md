@@ -19,31 +19,26 @@ The picture is the routed partition of the sign-off run in
 `SMALL_IMAGE=doc/images/pr_bank_route.png`.
 
 **Status: the partition `pr_bank` is signed off; the top `pr_engine` is
-routed to GDS but not signed off.** The RTL is frozen at commit 2be95b3 (see
-below). The partition was built from it to GDS and its sign-off run ended in
-`SIGNOFF PASS` (27 checks passed, among them DRC, LVS, equivalence, IR drop,
-clocks and the gate-level bench): setup +1.6 ps at SS, hold +5.5 ps at FF,
-port-register skew 37.1 ps against 44.4 ps, IR drop 0.81% against the
-partition's 1%. The run is recorded in `runs/signoff_bank_third.rst` and
-`runs/signoff.csv`.
+routed to GDS and not signed off, with one item open.** The RTL is frozen at
+commit 2be95b3 (see below). The partition was built from it to GDS and its
+sign-off run ended in `SIGNOFF PASS` (27 checks passed, among them DRC, LVS,
+equivalence, IR drop, clocks and the gate-level bench): setup +1.6 ps at SS,
+hold +5.5 ps at FF, port-register skew 37.1 ps against 44.4 ps, IR drop
+0.81% against the partition's 1%. The run is recorded in
+`runs/signoff_bank_third.rst` and `runs/signoff.csv`.
 
-The last top build, run 25 (`runs/top_fifth_pass.rst`), put the north-edge
-port buffers in rows in the centre channel, halved the pitch of the top's M7
-straps, gave the top's via stacks a cut pitch, made smaller clock clusters and
-kept register arrays as registers in synthesis. Its sign-off run, without the
-RTL-level checks (bench, coverage, mutants), passed IR drop (1.96% and
-1.81% against 2%), DRC (the 48,789 V6 spacing markers of run 19 are gone),
-routing, the RTL comparison, equivalence, gate-level simulation, LVS, grid,
-placement, power and the corner, parasitics, constraint and exception
-checks. It left setup (-15.7 ps at SS on `rst_n` into an AXI clock gate),
-hold (-3.3 ps at SS on four scan inputs), 29 scan-enable slews (331.6 ps
-against 320 ps) and one clock pin's slew at TT (196 ps against 60 ps). The
-open items are listed below and in `signoff/pending`.
-
-Our flat timing of the routed top reads setup -40.5 ps into the partitions'
-inputs, where the timing on the partition views is met. The views carry
-neither the 5% derates nor the transition at each input, so sign-off's
-top-level timing on them is optimistic on those paths; see below.
+The last top build, run 26 (`runs/top_sixth_pass.rst`), reads new views of
+the partition, whose setup and hold values carry the derates and the
+transition at each input, and whose pins carry the partition budget's limits
+on input transition and output load. On it sign-off's timing met setup
+(+1.4 ps at SS) and hold (+2.8 ps), the clock checks and every slew limit.
+The one open item is the load on one partition output,
+`u_bank5/cfg_rdata[16]`: 9.1 to 9.2 fF against the view's own limit of 8 fF,
+which is twice the 4 fF load of the partition's budget.
+The whole sign-off run with `--record` ended in `SIGNOFF OPEN` with 28
+checks passed, among them DRC, LVS, IR drop (1.96% and 1.81% against 2%),
+equivalence, the RTL comparison, the bench, coverage, mutants and the
+gate-level bench.
 
 ## RTL freeze
 
@@ -71,72 +66,60 @@ discard-count mutant. Before them the partition's control figure was 19 of
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off; top: -15.7 ps at sign-off on run 25's route (+13.0 ps on run 24's); flat timing of run 25 -40.5 ps | `runs/signoff_bank_third.rst`, `runs/top_fifth_pass.rst` |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off; top: +1.4 ps at sign-off on run 26's route (-15.7 ps on run 25's); flat timing of run 26 +2.0 ps | `runs/signoff_bank_third.rst`, `runs/top_sixth_pass.rst` |
 | rate | one hit per cycle | 1.0 hits per cycle on RTL (`test=workload`); on netlists see below | signoff bench |
 | latency, west to east | at most 13 cycles | 13 cycles on RTL (`test=latency`); on netlists see below | signoff bench |
 | latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's synthesized netlist with eight copies of the signed-off partition's routed netlist | `scripts/signoff/netlist_rate.sh`, run on the build of `runs/signoff_bank_third.rst` |
-| hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top: -3.3 ps at SS, met at FF, at sign-off on run 25's route; flat timing of run 25 -21.7 ps at FF | `runs/signoff_bank_third.rst`, `runs/top_fifth_pass.rst` |
-| SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 4.0% and the whole design 7.8% (run 25, routed) | `runs/signoff_bank_third.rst`, `scripts/signoff/slvt_share.py engine` on run 25 |
+| hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top: +2.8 ps at sign-off on run 26's route; flat timing of run 26 -4.8 ps at FF | `runs/signoff_bank_third.rst`, `runs/top_sixth_pass.rst` |
+| SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 3.4% and the whole design 7.8% (run 26, routed) | `runs/signoff_bank_third.rst`, `scripts/signoff/slvt_share.py engine` on run 26 |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 58% routed | `runs/bank_place.rst`, `runs/signoff_bank_third.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.81% at sign-off; top 1.96% (VDD) and 1.81% (VSS) at sign-off on run 25's route (3.44% and 3.45% on run 19's) | `runs/signoff_bank_third.rst`, `runs/top_fifth_pass.rst` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.81% at sign-off; top 1.96% (VDD) and 1.81% (VSS) at sign-off on run 26's route (3.44% and 3.45% on run 19's) | `runs/signoff_bank_third.rst`, `runs/top_sixth_pass.rst` |
 | partition size | 21,000 cells (estimate) | 25,319 cells at synthesis | `runs/rtl_event_rules.rst` |
-| top size | 15,000 cells of its own (estimate) | 14,755 cells at synthesis, 24,274 logic cells routed with the tree and hold buffers (run 25) | sign-off `size` check and final report of run 25, `runs/top_fifth_pass.rst` |
+| top size | 15,000 cells of its own (estimate) | 14,755 cells at synthesis, 25,504 logic cells routed with the tree and hold buffers (run 26) | sign-off `size` check and final report of run 26, `runs/top_sixth_pass.rst` |
 | functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
 
 ## What is open
 
-The top's sign-off items, from the run on run 25's routed database
-(`runs/top_fifth_pass.rst`), with what was done about each:
+The top's sign-off items, from the run on run 26's routed database
+(`runs/top_sixth_pass.rst`), with what was done about each:
 
-- Setup at SS: -15.7 ps on 5 endpoints, `rst_n` into the enable of
-  `u_axi_slave/u_read_data_gate`. Our own extraction reads +4.7 ps on the
-  same path, and run 24 met setup (+13.0 ps). The pin's 400 ps budget and
-  clock gates that take axi_aclk about 150 ps before their registers leave
-  little room. The RTL takes the raw pin into the axi_aclk domain, where the
-  Specification (Clocks, resets and modes) says that `rst_n` is registered
-  twice before it fans out. Using the first register stage there instead
-  would end this path; it is an RTL change after the freeze and was not made.
-- Hold: -3.3 ps at SS on four scan inputs in `u_road_merge`, met at FF.
-  A global-route margin of 25 ps took in 4,502 endpoints and its repair did
-  not end in 30 minutes, so the margin stayed at 10 ps. The ECO's hold-buffer
-  step has not been seen to finish.
-- Slew: 29 scan-enable pins of AXI and configuration registers, up to
-  331.6 ps against 320 ps. The north-edge input nets (up to 665 ps on run 19
-  and 486 ps on run 24) are under the limit since their port buffers stand in
-  the centre channel's rows.
-- Clock slew at TT: 196 ps against 60 ps on one of 4,238 clock pins,
-  `u_road_merge/end_index[5]`, a register on an upper level of the tree (a
-  BUFx8 that drives ten leaf buffers over 200 um). Run 24 had 45 pins up to
-  118 ps on leaf nets 174 um wide; the smaller clusters of run 25 mended
-  those.
-- Partition views: the flat timing of run 25 reads -40.5 ps into the
-  partitions' inputs (`cfg_wdata`, `cfg_addr`, `rst_n`), where the timing on
-  the views is met. OpenSTA writes a view with a sharp edge at each input and
-  without the derates, so the view's setup and hold values miss up to 73 ps
-  of input transition and about 30 ps of derate on these paths. The views
-  must be written with the derates folded in and at a bound on the input
-  transition that the top's repair then keeps; that needs new views and a
-  top build from the tree. The flat hold of -21.7 ps at FF on
-  `hit_superstrip[8]` into `u_hit_filter`, where sign-off's hold at FF is
-  met, was not traced.
-- Sign-off record: `runs/signoff.csv` has no row for the top; it is written
-  by a whole run with `--record`, which run 25 did not have, because the
-  RTL-level checks were left out for time.
-- The project's own checks on run 25: `scan_shift` passed (17 chains,
-  35,230 flops), `xprop` passed, `slvt_share` passed, `clock_report` passed
-  (the top's own cells fill 8.1% of its rows; the check used to count the
-  partitions and read 80%). `flat_timing engine` fails as above. It had left
-  275,397 nets without parasitics on run 19, because each `read_spef` of a
-  partition replaced the parasitics read before it.
+- Capacitance: `u_bank5/cfg_rdata[16]` drives 9.1 to 9.2 fF against the
+  8 fF limit that the partition's views give each output. Its one load, an
+  AO22x1 of the configuration read mux, stands 33 um from the pin, where the
+  partition's budget assumes a load within 15 um. Global route estimated the
+  net under the 10% margin of its repairs. The timing at the real load is in
+  the view's table and is met. A buffer at the pin needs a routed ECO, which
+  this flow does not yet finish at the top (see below), or a new build with a
+  wider margin.
+- Run 25's misses are mended on run 26: setup at the AXI clock gates (a
+  20 ps flow margin for the reference register that sign-off picks at SS),
+  hold at SS (swaps at both corners), the scan-enable slews (a 10% repair
+  margin), and the clock slew at `u_road_merge/end_index[5]` (the register
+  moved to a leaf net).
+- Partition views: the routed views carry the derates and the input
+  transition (`flow/scripts/view_fold.tcl`). The placed and post-tree
+  abstracts, which the top's placement reads, are still written without the
+  fold. Flat timing of run 26 meets setup (+2.0 ps at SS, against
+  -40.5 ps on run 25).
+- Hold in flat timing at FF: -4.8 ps on `u_bank2/road_pattern[2]` into
+  `u_road_merge`, where the top's timing on the views reads +5.9 ps on the
+  same path. The 10.7 ps between the two was not traced. The views'
+  clock-to-output arcs do take the top's derates (checked on
+  `u_bank1/road_valid`: 462.98 ps in the table, 486.13 ps in the path).
+- The project's own checks on run 26: `scan_shift` (17 chains, 35,230
+  flops), `xprop`, `slvt_share` (the top's own cells 3.4%, the whole design
+  7.8%) and `clock_report` (8.3% of the top's rows) pass. `flat_timing
+  engine` fails on the hold above. The flat check now times one corner a
+  session and counts the top's port budgets from the top's own registers, as
+  sign-off does; on run 25's route it then read the hold at SS that sign-off
+  read (-3.3 ps).
+- The locked limits plan 42,000 cells for the partition and 30,000 for the
+  top, twice the requirements' estimates (21,000 and 15,000), so the size
+  check allows up to three times the estimates. The limits were not changed.
 - The partitions' scan inputs are held at 0 in the equivalence checks
   (`[[inserted]]`). This is a weakness: scan stitching feeds them from the
   top's flops, and only `scan_shift` shows that the chains are whole.
-- The top's final report in shift mode stops at `check_setup` with about
-  3,300 unconstrained endpoints (`s_axi_rdata` and scan inputs among them),
-  on runs 24 and 25, while sign-off's `constrained` check passes in both
-  modes. The cause was not traced. The stage after it, the routed picture,
-  was made by hand for run 25.
 - The partition's hold repair on the routed database (`make
   timing-eco-pr_bank`) still does not converge in its incremental detailed
   route; the partition passes without it. The top's ECO puts delay buffers in
