@@ -162,6 +162,46 @@ global_route -start_incremental
 move_into_rows
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_last_setup.rpt
+
+# PARTITION INPUT SLEW
+# The views hold each partition input to the transition they were timed at.
+# Repair left two long wires over that limit in run 26's first attempt
+# (hit_offset[2] into u_bank7 and u_bank3, 129 and 113 ps against 80 ps), so
+# every pin above 90% of it gets a buffer of its own next to it.
+set file [open $::env(ENGINE_BANK_VIEWS)/pr_bank_slow.lib]
+set view [read $file]
+close $file
+set limited [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*max_transition : ([0-9.]+);} $view]
+if {[llength $limited] == 0} {
+  error "no input transition limit in the partition's slow view"
+}
+set pin_limit [lindex $limited 2]
+set limited_pins [lmap {match name limit} $limited {set name}]
+estimate_parasitics -global_routing
+set slow_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pr_bank" *] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ni $limited_pins} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] ne "NULL" && [get_property $pin slew_max] > 0.9 * $pin_limit} {
+    lappend slow_pins [list $pin $iterm]
+  }
+}
+global_route -start_incremental
+set count 0
+foreach entry $slow_pins {
+  lassign $entry pin iterm
+  lassign [$iterm getAvgXY] found x y
+  utl::info FLW 93 "[get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps against $pin_limit ps, buffered"
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name pin_slew_$count -net_name pin_slew_net_$count
+  incr count
+}
+move_into_rows
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_slew.rpt
+puts "partition inputs buffered for slew: $count"
 check_placement -verbose
 
 # SUPPLIES OF NEW CELLS
