@@ -170,11 +170,11 @@ tree-views-pr_bank: cts-pr_bank
 # abstract above stays for the landing checks, which stop at placement.
 .PHONY: views-pr_bank
 views-pr_bank: final-pr_bank
-	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_slow,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_slow.lib,CORNERS=slow taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
-	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_typical,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_typical.lib,CORNERS=typical taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
-	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,views_fast,$(BANK_DIR)/6_final.stamp flow/scripts/final_abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/views/pr_bank_fast.lib,CORNERS=fast taskset -c $(BANK_CPUS) $(OPENROAD) flow/scripts/final_abstract.tcl)
 
 # FLOORPLAN CHECK
@@ -208,6 +208,7 @@ handoff: gds-pr_bank views-pr_bank
 	mkdir -p $(HANDOFF)/pr_bank $(HANDOFF)/pr_engine
 	cp $(BANK_DIR)/6_final.gds $(BANK_DIR)/6_final.v $(BANK_DIR)/6_final.spef $(BANK_DIR)/views/pr_bank.lef \
 	    $(BANK_DIR)/views/pr_bank_slow.lib $(BANK_DIR)/views/pr_bank_typical.lib $(BANK_DIR)/views/pr_bank_fast.lib \
+	    $(BANK_DIR)/views/pr_bank_slow_min.lib $(BANK_DIR)/views/pr_bank_typical_min.lib $(BANK_DIR)/views/pr_bank_fast_min.lib \
 	    constraints/pr_bank_func.sdc constraints/pr_bank_shift.sdc $(HANDOFF)/pr_bank/
 	cp build/pr_engine/pr_engine.gds build/pr_engine/final.v build/pr_engine/final.spef \
 	    constraints/pr_engine_func.sdc constraints/pr_engine_shift.sdc $(HANDOFF)/pr_engine/

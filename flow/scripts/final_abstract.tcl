@@ -28,3 +28,7 @@ write_abstract_lef -bloat_occupied_layers $views/pr_bank.lef
 
 source flow/scripts/port_latency.tcl
 write_port_latency $views/pr_bank_${corners}_clock.tcl
+
+# The earliest clk-to-output arcs, in a view of their own (flow/scripts/view_min.tcl). It
+# takes the derates away, so it comes last.
+source flow/scripts/view_min.tcl
