@@ -111,7 +111,8 @@ report-pr_engine: place-pr_engine
 # are inputs.
 BANK_LATE_VIEWS ?= $(BANK_VIEWS)
 ENGINE_LATE_SETUP = $(ENGINE_SETUP) flow/scripts/top_stage_setup.tcl \
-	$(BANK_LATE_VIEWS)/pr_bank_slow.lib $(BANK_LATE_VIEWS)/pr_bank_fast.lib $(BANK_LATE_VIEWS)/pr_bank_slow_clock.tcl
+	$(BANK_LATE_VIEWS)/pr_bank_slow.lib $(BANK_LATE_VIEWS)/pr_bank_fast.lib $(BANK_LATE_VIEWS)/pr_bank_slow_clock.tcl \
+	$(wildcard $(BANK_LATE_VIEWS)/pr_bank_slow_min.lib $(BANK_LATE_VIEWS)/pr_bank_fast_min.lib)
 OPENROAD_ENGINE_LATE = ENGINE_BANK_VIEWS=$(abspath $(BANK_LATE_VIEWS)) $(OPENROAD_ENGINE)
 
 .PHONY: cts-pr_engine

@@ -127,6 +127,71 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
+# PARTITION OUTPUT LOAD
+# The views hold each partition output to 8 fF. Run 26 met every output at
+# global route within the 10% margin of its repairs, yet u_bank5/cfg_rdata[16]
+# read 9.1 fF after detailed routing, with its one load 33 um from the pin. Each
+# output whose net the estimate puts above 60% of the limit, or with a load
+# more than 25 um from the pin, gets a buffer of its own next to the pin, which
+# then drives the net.
+set file [open $::env(ENGINE_BANK_VIEWS)/pr_bank_slow.lib]
+set view [read $file]
+close $file
+set limited [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*max_capacitance : ([0-9.]+);} $view]
+if {[llength $limited] == 0} {
+  error "no output load limit in the partition's slow view"
+}
+set load_limit [lindex $limited 2]
+set limited_outputs [lmap {match name limit} $limited {set name}]
+set far_load 25.0
+set heavy_pins {}
+set output_count 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pr_bank" *] -filter "direction == output"] {
+  if {[get_property $pin lib_pin_name] ni $limited_outputs} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  incr output_count
+  utl::redirectStringBegin
+  report_net -scene slow -digits 3 [$net getName]
+  set report [utl::redirectStringEnd]
+  if {![regexp {Total capacitance: ([0-9.]+)} $report match load]} {
+    error "no total capacitance in report_net for [$net getName]"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set farthest 0.0
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  foreach other $loads {
+    lassign [[sta::sta_to_db_pin $other] getAvgXY] found ox oy
+    set farthest [expr {max($farthest, [ord::dbu_to_microns [expr {abs($ox - $x) + abs($oy - $y)}]])}]
+  }
+  if {[llength $loads] > 0 && ($load > 0.6 * $load_limit || $farthest > $far_load)} {
+    lappend heavy_pins [list $pin $iterm $load $farthest $loads]
+  }
+}
+if {$output_count == 0} {
+  error "no partition output with a load limit"
+}
+global_route -start_incremental
+set count 0
+foreach entry $heavy_pins {
+  lassign $entry pin iterm load farthest loads
+  lassign [$iterm getAvgXY] found x y
+  utl::info FLW 105 "[get_full_name $pin]: [format %.2f $load] fF against $load_limit fF, farthest load [format %.1f $farthest] um, buffered"
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name pin_load_$count -net_name pin_load_net_$count
+  incr count
+}
+puts "partition outputs buffered for load: $count of $output_count"
+move_into_rows
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_load.rpt
+estimate_parasitics -global_routing
+
 set setup_margin 5
 # Run 24 met hold by +9.8 ps here and missed it by 9.5 ps at SS after the
 # detailed route (clk into axi_aclk at the AXI read data). A margin of 25 ps
@@ -188,6 +253,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pr_bank" *] -f
     lappend slow_pins [list $pin $iterm]
   }
 }
+
 global_route -start_incremental
 set count 0
 foreach entry $slow_pins {

@@ -7,8 +7,33 @@ set fast_libraries [concat $::env(BC_NLDM_LIB_FILES) [string map {_slow.lib _fas
 foreach lib $fast_libraries {
   read_liberty $lib
 }
-define_scene slow -mode default -liberty $::env(LIB_FILES)
-define_scene fast -mode default -liberty $fast_libraries
+# The partition's routed views come with a second view a corner whose
+# clk-to-output arcs are the earliest paths out (flow/scripts/view_min.tcl).
+# Each scene reads it as its minimum library, so that hold sees the early path
+# and setup the late one. The placed and post-tree views have none.
+set min_views {}
+foreach corner {slow fast} {
+  set late [expr {$corner eq "slow" ? $::env(ADDITIONAL_LIBS) : [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]}]
+  set early [file rootname $late]_min.lib
+  if {[file exists $early]} {
+    read_liberty $early
+    lappend min_views $corner $late $early
+  }
+}
+if {[llength $min_views] == 0} {
+  define_scene slow -mode default -liberty $::env(LIB_FILES)
+  define_scene fast -mode default -liberty $fast_libraries
+} elseif {[llength $min_views] == 6} {
+  set libraries(slow) $::env(LIB_FILES)
+  set libraries(fast) $fast_libraries
+  foreach {corner late early} $min_views {
+    define_scene $corner -mode default -liberty_max $libraries($corner) \
+      -liberty_min [string map [list $late $early] $libraries($corner)]
+  }
+  puts "partition views with earliest clk-to-output arcs: [join [lmap {c l e} $min_views {set e}] {, }]"
+} else {
+  error "an earliest clk-to-output view for one corner only: $min_views"
+}
 
 # ROW AREAS
 # Only the spine and the two end zones have rows. A cell that a repair or the
