@@ -131,13 +131,20 @@ route-pr_engine: global-route-pr_engine
 	    $(ENGINE_DIR)/route.odb,$(OPENROAD_ENGINE_LATE) flow/scripts/top_detail_route.tcl)
 
 # The last setup and hold misses are mended on the routed database by threshold-voltage swaps,
-# which keep every wire. The parasitics come from an extraction session of its own.
+# which keep every wire. The parasitics come from an extraction session of its own. Two rounds
+# then time the shift mode, list the cells on its hold paths below the margin, and slow them
+# where the functional setup allows.
 .PHONY: eco-pr_engine
 eco-pr_engine: route-pr_engine
-	$(call engine_stage,eco,$(ENGINE_DIR)/route.stamp flow/scripts/top_net_names.tcl flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl $(ENGINE_LATE_SETUP),\
+	$(call engine_stage,eco,$(ENGINE_DIR)/route.stamp flow/scripts/top_net_names.tcl flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl \
+	        flow/scripts/top_eco_procs.tcl flow/scripts/top_shift_probe.tcl flow/scripts/top_eco_shift.tcl constraints/pr_engine_shift.sdc $(ENGINE_LATE_SETUP),\
 	    $(ENGINE_DIR)/eco.odb,mkdir -p $(ENGINE_DIR)/eco && \
 	    EXTRACT_DB=$(ENGINE_BUILD)/route.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/route.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
-	    $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco.tcl)
+	    $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco.tcl && \
+	    for round in 1 2; do \
+	        ENGINE_SDC=constraints/pr_engine_shift.sdc $(OPENROAD_ENGINE_LATE) flow/scripts/top_shift_probe.tcl && \
+	        $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_shift.tcl || exit 1; \
+	    done)
 
 .PHONY: final-pr_engine
 final-pr_engine: eco-pr_engine

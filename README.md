@@ -172,10 +172,10 @@ OpenSTA, KLayout and GNU make.
 | `make abstract-pr_bank` | the partition's LEF and Liberty views for the top |
 | `make place-pr_engine` | the top through placement, on the partition's views |
 | `tests/cases/record_traces.sh --compare` | the top-port traces against the first RTL's |
-| `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views, one corner a session, with setup and hold timed over the input transition with the derates (`flow/scripts/view_fold.tcl`) |
+| `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views, one corner a session, with setup and hold timed over the input transition with the derates (`flow/scripts/view_fold.tcl`), and beside each a view with the earliest clock-to-output arcs, `pr_bank_CORNER_min.lib`, for hold (`flow/scripts/view_min.tcl`) |
 | `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 14 threads (run 26: 1 hour 28 minutes, 21.4 GB at its peak). `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
 | `make timing-eco-pr_bank` | hold repair on the routed partition; outside the chain, because its incremental route does not converge |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13 ps at FF and 23 ps at SS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
 
 ## Contents
