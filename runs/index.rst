@@ -407,6 +407,17 @@ made for the report only.
      - 25,504 logic
      - 80% util
      - :doc:`top_sixth_pass`
+   * - top 27
+     - pr_engine
+     - both levels rebuilt from an empty build folder; routed, ECO, GDS; whole sign-off run (earliest clk-to-output views for hold, buffers at heavily loaded partition outputs, shift-mode hold swaps)
+     - +0.16 (sign-off)
+     - 0 (sign-off)
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 after 13 iterations
+     - 25,619 logic
+     - 80% util
+     - :doc:`top_seventh_pass`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -432,3 +443,4 @@ Records
    top_fourth_pass
    top_fifth_pass
    top_sixth_pass
+   top_seventh_pass

@@ -19,7 +19,9 @@ The picture is the routed partition of the sign-off run in
 `SMALL_IMAGE=doc/images/pr_bank_route.png`.
 
 **Status: the partition `pr_bank` is signed off; the top `pr_engine` is
-routed to GDS and not signed off, with one item open.** The RTL is frozen at
+routed to GDS and not signed off. On the last build, run 27, every check of
+the top's sign-off run passed except `levels`, which needs the partition's own
+run in the same build folder (see below).** The RTL is frozen at
 commit 2be95b3 (see below). The partition was built from it to GDS and its
 sign-off run ended in `SIGNOFF PASS` (27 checks passed, among them DRC, LVS,
 equivalence, IR drop, clocks and the gate-level bench): setup +1.6 ps at SS,
@@ -27,18 +29,21 @@ hold +5.5 ps at FF, port-register skew 37.1 ps against 44.4 ps, IR drop
 0.81% against the partition's 1%. The run is recorded in
 `runs/signoff_bank_third.rst` and `runs/signoff.csv`.
 
-The last top build, run 26 (`runs/top_sixth_pass.rst`), reads new views of
-the partition, whose setup and hold values carry the derates and the
-transition at each input, and whose pins carry the partition budget's limits
-on input transition and output load. On it sign-off's timing met setup
-(+1.4 ps at SS) and hold (+2.8 ps), the clock checks and every slew limit.
-The one open item is the load on one partition output,
-`u_bank5/cfg_rdata[16]`: 9.1 to 9.2 fF against the view's own limit of 8 fF,
-which is twice the 4 fF load of the partition's budget.
-The whole sign-off run with `--record` ended in `SIGNOFF OPEN` with 28
-checks passed, among them DRC, LVS, IR drop (1.96% and 1.81% against 2%),
-equivalence, the RTL comparison, the bench, coverage, mutants and the
-gate-level bench.
+The last build, run 27 (`runs/top_seventh_pass.rst`), rebuilt both levels
+from an empty build folder. The partition's rebuild repeated the signed-off
+one: its sign-off run passed again with all 18 recorded figures equal. The
+top reads a second partition view a corner with the earliest clock-to-output
+arcs for hold, buffers every heavily loaded partition output at global
+route, and mends shift-mode hold in its routed ECO. Its first whole sign-off
+run on run 27 passed 28 checks: setup +0.16 ps at SS, hold +5.1 ps, no slew
+or capacitance miss, clocks, DRC, LVS, equivalence, the RTL comparison, the
+bench, coverage, mutants and the gate-level bench. It failed `levels`,
+because the partition's own run was not yet in the new build folder, and for
+the same reason its power and IR figures left the partitions out. The
+partition's run was then made, and a second whole run of the top started
+after it; its verdict is in `runs/top_seventh_pass.rst` where it finished.
+Flat timing across both levels passes on run 27 (setup +1.2 ps, hold
++3.6 ps).
 
 ## RTL freeze
 
@@ -66,54 +71,56 @@ discard-count mutant. Before them the partition's control figure was 19 of
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off; top: +1.4 ps at sign-off on run 26's route (-15.7 ps on run 25's); flat timing of run 26 +2.0 ps | `runs/signoff_bank_third.rst`, `runs/top_sixth_pass.rst` |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off (again on run 27's rebuild); top: +0.16 ps at sign-off on run 27's route (+1.4 ps on run 26's); flat timing of run 27 +1.2 ps | `runs/signoff_bank_third.rst`, `runs/top_seventh_pass.rst` |
 | rate | one hit per cycle | 1.0 hits per cycle on RTL (`test=workload`); on netlists see below | signoff bench |
 | latency, west to east | at most 13 cycles | 13 cycles on RTL (`test=latency`); on netlists see below | signoff bench |
 | latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's synthesized netlist with eight copies of the signed-off partition's routed netlist | `scripts/signoff/netlist_rate.sh`, run on the build of `runs/signoff_bank_third.rst` |
-| hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top: +2.8 ps at sign-off on run 26's route; flat timing of run 26 -4.8 ps at FF | `runs/signoff_bank_third.rst`, `runs/top_sixth_pass.rst` |
-| SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 3.4% and the whole design 7.8% (run 26, routed) | `runs/signoff_bank_third.rst`, `scripts/signoff/slvt_share.py engine` on run 26 |
+| hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top: +5.1 ps at sign-off on run 27's route (on the partition views' latest arcs, see below); flat timing of run 27 +5.1 ps at FF in the functional mode, +3.6 ps in shift mode | `runs/signoff_bank_third.rst`, `runs/top_seventh_pass.rst` |
+| SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 3.3% and the whole design 7.8% (run 27, routed) | `runs/signoff_bank_third.rst`, `scripts/signoff/slvt_share.py engine` on run 27 |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 58% routed | `runs/bank_place.rst`, `runs/signoff_bank_third.rst` |
 | top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.81% at sign-off; top 1.96% (VDD) and 1.81% (VSS) at sign-off on run 26's route (3.44% and 3.45% on run 19's) | `runs/signoff_bank_third.rst`, `runs/top_sixth_pass.rst` |
 | partition size | 21,000 cells (estimate) | 25,319 cells at synthesis | `runs/rtl_event_rules.rst` |
-| top size | 15,000 cells of its own (estimate) | 14,755 cells at synthesis, 25,504 logic cells routed with the tree and hold buffers (run 26) | sign-off `size` check and final report of run 26, `runs/top_sixth_pass.rst` |
+| top size | 15,000 cells of its own (estimate) | 14,755 cells at synthesis, 25,619 logic cells routed with the tree and hold buffers (run 27) | sign-off `size` check and final report of run 27, `runs/top_seventh_pass.rst` |
 | functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
 
 ## What is open
 
-The top's sign-off items, from the run on run 26's routed database
-(`runs/top_sixth_pass.rst`), with what was done about each:
+The top's sign-off items on run 27's routed database
+(`runs/top_seventh_pass.rst`), with what was done about each:
 
-- Capacitance: `u_bank5/cfg_rdata[16]` drives 9.1 to 9.2 fF against the
-  8 fF limit that the partition's views give each output. Its one load, an
-  AO22x1 of the configuration read mux, stands 33 um from the pin, where the
-  partition's budget assumes a load within 15 um. Global route estimated the
-  net under the 10% margin of its repairs. The timing at the real load is in
-  the view's table and is met. A buffer at the pin needs a routed ECO, which
-  this flow does not yet finish at the top (see below), or a new build with a
-  wider margin.
-- Run 25's misses are mended on run 26: setup at the AXI clock gates (a
-  20 ps flow margin for the reference register that sign-off picks at SS),
-  hold at SS (swaps at both corners), the scan-enable slews (a 10% repair
-  margin), and the clock slew at `u_road_merge/end_index[5]` (the register
-  moved to a leaf net).
-- Partition views: the routed views carry the derates and the input
-  transition (`flow/scripts/view_fold.tcl`). The placed and post-tree
-  abstracts, which the top's placement reads, are still written without the
-  fold. Flat timing of run 26 meets setup (+2.0 ps at SS, against
-  -40.5 ps on run 25).
-- Hold in flat timing at FF: -4.8 ps on `u_bank2/road_pattern[2]` into
-  `u_road_merge`, where the top's timing on the views reads +5.9 ps on the
-  same path. The 10.7 ps between the two was not traced. The views'
-  clock-to-output arcs do take the top's derates (checked on
-  `u_bank1/road_valid`: 462.98 ps in the table, 486.13 ps in the path).
-- The project's own checks on run 26: `scan_shift` (17 chains, 35,230
-  flops), `xprop`, `slvt_share` (the top's own cells 3.4%, the whole design
-  7.8%) and `clock_report` (8.3% of the top's rows) pass. `flat_timing
-  engine` fails on the hold above. The flat check now times one corner a
-  session and counts the top's port budgets from the top's own registers, as
-  sign-off does; on run 25's route it then read the hold at SS that sign-off
-  read (-3.3 ps).
+- `levels`: the first whole run failed it because the build folder was new
+  and held no run of the partition's own. That run was made on the rebuilt
+  GDS (`SIGNOFF PASS`, every recorded figure equal), and the top's whole run
+  was started again after it. Until that second run says `SIGNOFF PASS`, the
+  top is not signed off, and its power and IR figures are run 26's.
+- Run 26's capacitance miss is mended: global route buffers every partition
+  output above 60% of the views' 8 fF or with a load more than 25 um away
+  (141 of 816 in run 27); the heaviest output now reads 6.3 fF at sign-off.
+- Partition views: `write_timing_model` writes each clock-to-output arc from
+  the latest path to the pin, so a top that times hold on it alone is
+  optimistic, by up to 13 ps at FF and 23 ps at SS on this partition. The
+  views now come with `pr_bank_CORNER_min.lib` (`flow/scripts/view_min.tcl`),
+  which the top's flow reads as each corner's minimum library. Sign-off's
+  top-level run reads one library a corner, the latest; its hold on the
+  partition outputs is therefore still optimistic, and flat timing is the
+  check that covers them. The placed and post-tree abstracts, which the
+  top's placement reads, are still written without the fold and the min
+  views.
+- Flat timing of run 27 passes (setup +1.2 ps at SS, hold +5.1 ps at FF in
+  the functional mode and +3.6 ps in shift mode) and agrees with the top's
+  own report on the views to 0.1 ps; run 26's -4.8 ps came from the latest
+  clock-to-output arcs above.
+- Setup at sign-off is +0.16 ps, on `u_cfg_master/cfg_wdata[23]` into
+  `u_bank0/cfg_wdata[23]`: met, with almost nothing to spare.
+- The project's own checks on run 27: `scan_shift` (17 chains, 35,230
+  flops), `xprop`, `slvt_share` (the top's own cells 3.3%, the whole design
+  7.8%), `clock_report` (8.3% of the top's rows) and `flat_timing engine`
+  pass.
+- OpenSTA's `write_timing_model` wrote no clock-to-output arc for an output
+  that also has a path from an input, on a small test design. The partition
+  has no such output (its views hold no combinational arc), and
+  `view_min.tcl` stops when a view has no clock-to-output arc.
 - The locked limits plan 42,000 cells for the partition and 30,000 for the
   top, twice the requirements' estimates (21,000 and 15,000), so the size
   check allows up to three times the estimates. The limits were not changed.
@@ -149,7 +156,9 @@ The top's sign-off items, from the run on run 26's routed database
     and Interface allows both.
 - `make check` (`.ci/run`) from a fresh clone with an empty HOME passed 7 of
   7 in about 25 minutes on commit c93801d, with the machine otherwise idle;
-  the aim is about 20 minutes.
+  the aim is about 20 minutes. It was not run again on run 27's commits,
+  which change the partition's views and the top's stages after placement,
+  none of which CI builds.
 - The quorum bit 4 change (requirement 7): the spare gates stand in the slot
   regions, and the patch is not yet made.
 
@@ -173,7 +182,7 @@ OpenSTA, KLayout and GNU make.
 | `make place-pr_engine` | the top through placement, on the partition's views |
 | `tests/cases/record_traces.sh --compare` | the top-port traces against the first RTL's |
 | `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views, one corner a session, with setup and hold timed over the input transition with the derates (`flow/scripts/view_fold.tcl`), and beside each a view with the earliest clock-to-output arcs, `pr_bank_CORNER_min.lib`, for hold (`flow/scripts/view_min.tcl`) |
-| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 14 threads (run 26: 1 hour 28 minutes, 21.4 GB at its peak). `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
+| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 14 threads (run 27: 1 hour 28 minutes, 16.3 GB at its peak). `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
 | `make timing-eco-pr_bank` | hold repair on the routed partition; outside the chain, because its incremental route does not converge |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13 ps at FF and 23 ps at SS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
