@@ -409,7 +409,7 @@ made for the report only.
      - :doc:`top_sixth_pass`
    * - top 27
      - pr_engine
-     - both levels rebuilt from an empty build folder; routed, ECO, GDS; whole sign-off run (earliest clk-to-output views for hold, buffers at heavily loaded partition outputs, shift-mode hold swaps)
+     - both levels rebuilt from an empty build folder; routed, ECO, GDS; SIGNOFF PASS (earliest clk-to-output views for hold, buffers at heavily loaded partition outputs, shift-mode hold swaps)
      - +0.16 (sign-off)
      - 0 (sign-off)
      - +5.1 (sign-off, FF)

@@ -182,3 +182,17 @@ signoff/pr_bank.toml -j 14``, about 10 minutes)::
 Its ``record`` check compared all 18 figures with those of
 :doc:`signoff_bank_third` and found them equal, which shows the rebuild
 repeated the signed-off partition.
+
+The second whole run of the top, after the partition's run (``-j 14``,
+``--record``, ``-D bank_views=build/pr_bank/views``, 73 minutes)::
+
+    SIGNOFF PASS pr_engine: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+    PASS  levels   build/signoff/pr_bank/report.json says PASS
+    PASS  ir       VDD 1.96% (13.7 mV at u_bank6), VSS 1.81% (at most 2)
+    PASS  power    1,013 mW on test=workload at TT
+    figures: setup +0.16 ps, hold +5.13 ps, 397,207 um of wire
+
+Its 16 figures are in ``runs/signoff.csv``. The timing, electrical and
+layout items equal those of the first run.
