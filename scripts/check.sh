@@ -34,9 +34,9 @@ bank_function=$!
 signoff_step top_function signoff/pr_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/check/signoff_pr_engine &
 top_function=$!
 
-# TRACES OF THE FIRST RTL
-tests/cases/record_traces.sh --compare > "$log/traces.log" 2>&1
-record traces $?
+# TRACES OF THE FIRST RTL, BESIDE THE FLOW
+tests/cases/record_traces.sh --compare > "$log/traces.log" 2>&1 &
+traces=$!
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 make THREADS=6 check-floorplan > "$log/bank_flow.log" 2>&1
@@ -52,6 +52,8 @@ record top_synth $?
 signoff_step top_early signoff/pr_engine.toml --early build/pr_engine/synth.v --out build/check/early_pr_engine
 record top_early $?
 
+wait $traces
+record traces $?
 wait $bank_function
 record bank_function $?
 wait $top_function

@@ -21,7 +21,7 @@ record() {
 }
 
 # BUILD
-make THREADS="$threads" gds-pr_bank views-pr_bank > "$log/build_pr_bank.log" 2>&1
+make THREADS="$threads" abstract-pr_bank gds-pr_bank views-pr_bank > "$log/build_pr_bank.log" 2>&1
 record build_pr_bank $?
 make -f flow/pr_engine/stages.mk THREADS="$threads" BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views final-report-pr_engine \
     > "$log/build_pr_engine.log" 2>&1
