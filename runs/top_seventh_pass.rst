@@ -141,6 +141,13 @@ every chain exact, 702 s), ``xprop engine`` (6 control outputs known in all
 top's own cells 3.3%, the whole design 7.8%) and ``clock_report engine``
 (8.3% of the top's rows) passed.
 
+``netlist_rate.sh`` was then run on run 27's routed top netlist with the
+routed partition netlist in each of the eight instances (before, it had the
+top's synthesized netlist)::
+
+    PASS netlist_rate: latency 13 cycles (limit 13), rate 1.000 hits per cycle
+    (limit 1.0), build 957 s, total 961 s
+
 Sign-off runs
 -------------
 

@@ -73,7 +73,7 @@ discard-count mutant. Before them the partition's control figure was 19 of
 | core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off (again on run 27's rebuild); top: +0.16 ps at sign-off on run 27's route (+1.4 ps on run 26's); flat timing of run 27 +1.2 ps | `runs/signoff_bank_third.rst`, `runs/top_seventh_pass.rst` |
 | rate | one hit per cycle | 1.0 hits per cycle on RTL (`test=workload`); on netlists see below | signoff bench |
 | latency, west to east | at most 13 cycles | 13 cycles on RTL (`test=latency`); on netlists see below | signoff bench |
-| latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's synthesized netlist with eight copies of the signed-off partition's routed netlist | `scripts/signoff/netlist_rate.sh`, run on the build of `runs/signoff_bank_third.rst` |
+| latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's routed netlist with eight copies of the partition's routed netlist (run 27) | `scripts/signoff/netlist_rate.sh` on run 27, `runs/top_seventh_pass.rst` |
 | hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top: +5.1 ps at sign-off on run 27's route (on the partition views' latest arcs, see below); flat timing of run 27 +5.1 ps at FF in the functional mode, +3.6 ps in shift mode | `runs/signoff_bank_third.rst`, `runs/top_seventh_pass.rst` |
 | SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 3.3% and the whole design 7.8% (run 27, routed) | `runs/signoff_bank_third.rst`, `scripts/signoff/slvt_share.py engine` on run 27 |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 58% routed | `runs/bank_place.rst`, `runs/signoff_bank_third.rst` |
@@ -154,10 +154,14 @@ The top's sign-off items on run 27's routed database
     edge that samples the last end-of-event word instead of one cycle later,
     and Interface allows both.
 - `make check` (`.ci/run`) from a fresh clone with an empty HOME passed 7 of
-  7 in about 25 minutes on commit c93801d, with the machine otherwise idle;
-  the aim is about 20 minutes. It was not run again on run 27's commits,
-  which change the partition's views and the top's stages after placement,
-  none of which CI builds.
+  7 in 17 minutes on commit b0b74d2, with the machine otherwise idle. The
+  first RTL's trace comparison now runs beside the partition flow; before,
+  it ran ahead of it, and the check took 24 minutes (with another Verilator
+  build on four cores beside it).
+- `make signoff` has not been run from a clean checkout in one piece. Its
+  stages were run one by one for run 27, and reading the script then showed
+  that it never built the partition's placed abstract, which the top's
+  synthesis reads. It now does; the whole chain takes about six hours.
 - The quorum bit 4 change (requirement 7): the spare gates stand in the slot
   regions, and the patch is not yet made.
 
