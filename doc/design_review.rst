@@ -120,8 +120,11 @@ Findings
      - minor
      - The ECO rule is fixed in Specification. The trial synthesis found 10
        to 12 gates per pattern, so each slot keeps about 100 spare gates and a
-       local density under 65%. Open until the ECO is made.
-     - the trial synthesis in runs/eco_trial_synth.rst
+       local density under 65%. Open until the ECO is made. The routed
+       netlist keeps every pattern's fire net but only some of the compare
+       bits that the patch needs, so the patch does not fit as built.
+     - the trial synthesis in runs/eco_trial_synth.rst, and
+       runs/eco_rectification.rst
    * - R12
      - The centre channel carries no logic, so the AXI, scan and reset ports
        cannot be registered at their pins on the north edge. Their registers

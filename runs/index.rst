@@ -444,3 +444,4 @@ Records
    top_fifth_pass
    top_sixth_pass
    top_seventh_pass
+   eco_rectification

@@ -162,8 +162,15 @@ The top's sign-off items on run 27's routed database
   stages were run one by one for run 27, and reading the script then showed
   that it never built the partition's placed abstract, which the top's
   synthesis reads. It now does; the whole chain takes about six hours.
-- The quorum bit 4 change (requirement 7): the spare gates stand in the slot
-  regions, and the patch is not yet made.
+- The quorum bit 4 change (requirement 7) is not made. The spare gates stand
+  in the slot regions. A simulation of the routed partition netlist
+  (`eco/fire_nets.py`, `runs/eco_rectification.rst`) found every pattern's
+  fire net, where the patch goes in, but only some of the compare bits that
+  its "greater than" term needs: 45 of the 64 patterns lack one. With the
+  present spare mix and netlist the patch needs well over the 150 added cells
+  that the requirement allows. Keeping the compare bits through synthesis and
+  matching the spare mix to the patch's gates would both change the base,
+  which would then be built and signed off again.
 
 ## Tools
 
@@ -201,6 +208,6 @@ OpenSTA, KLayout and GNU make.
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the project's OpenROAD stages |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `eco/` | the quorum bit 4 change as a patch on the RTL |
+| `eco/` | the quorum bit 4 change as a patch on the RTL, the search for its nets in the routed partition (`fire_nets.py`) and the check of its gate form (`patch_form.py`) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and the records of runs that decided something |
