@@ -445,3 +445,4 @@ Records
    top_sixth_pass
    top_seventh_pass
    eco_rectification
+   clean_rebuild

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
-threads=${THREADS:-8}
 mkdir -p build/release
 log=build/release
 passed=0
@@ -21,12 +20,19 @@ record() {
 }
 
 # BUILD
-make THREADS="$threads" abstract-pr_bank gds-pr_bank views-pr_bank > "$log/build_pr_bank.log" 2>&1
+# The thread counts are those of the signed-off build, since the router's result depends on them.
+make THREADS=8 abstract-pr_bank > "$log/build_pr_bank.log" 2>&1
+make -f flow/pr_engine/stages.mk THREADS=7 ENGINE_CPUS=8-14 BANK_VIEWS=build/pr_bank report-pr_engine \
+    > "$log/place_pr_engine.log" 2>&1 &
+place=$!
+make THREADS=8 abstract-pr_bank gds-pr_bank views-pr_bank >> "$log/build_pr_bank.log" 2>&1
 record build_pr_bank $?
-make -f flow/pr_engine/stages.mk THREADS="$threads" BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views final-report-pr_engine \
-    > "$log/build_pr_engine.log" 2>&1
+wait $place
+record place_pr_engine $?
+make -f flow/pr_engine/stages.mk THREADS=14 ENGINE_CPUS=0-13 BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views \
+    final-report-pr_engine > "$log/build_pr_engine.log" 2>&1
 record build_pr_engine $?
-make THREADS="$threads" handoff > "$log/handoff.log" 2>&1
+make THREADS=8 handoff > "$log/handoff.log" 2>&1
 record handoff $?
 
 # SIGN-OFF COMMAND

@@ -158,10 +158,15 @@ The top's sign-off items on run 27's routed database
   first RTL's trace comparison now runs beside the partition flow; before,
   it ran ahead of it, and the check took 24 minutes (with another Verilator
   build on four cores beside it).
-- `make signoff` has not been run from a clean checkout in one piece. Its
-  stages were run one by one for run 27, and reading the script then showed
+- `make signoff` has not been run in one piece. Reading the script showed
   that it never built the partition's placed abstract, which the top's
-  synthesis reads. It now does; the whole chain takes about six hours.
+  synthesis reads; it now does. Its build steps were then run from a fresh
+  clone at run 27's thread counts (`runs/clean_rebuild.rst`): both levels
+  came out identical to run 27, GDS apart from its dates, in 2 hours 12
+  minutes, and the sign-off runs of both levels in the clone ended in
+  `SIGNOFF PASS` with every recorded figure equal. The script now runs those steps at those thread counts, since a
+  router's result depends on its thread count; the script in this form has
+  not been run.
 - The quorum bit 4 change (requirement 7) is not made. The spare gates stand
   in the slot regions. A simulation of the routed partition netlist
   (`eco/fire_nets.py`, `runs/eco_rectification.rst`) found every pattern's
@@ -195,7 +200,7 @@ OpenSTA, KLayout and GNU make.
 | `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 14 threads (run 27: 1 hour 28 minutes, 16.3 GB at its peak). `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
 | `make timing-eco-pr_bank` | hold repair on the routed partition; outside the chain, because its incremental route does not converge |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13 ps at FF and 23 ps at SS |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
+| `make signoff` | both levels from a clean checkout to GDS at the signed-off build's thread counts (8 for the partition, 7 for the top's placement beside it, 14 for the top after it), the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
 
 ## Contents
 
