@@ -164,9 +164,9 @@ The top's sign-off items on run 27's routed database
   clone at run 27's thread counts (`runs/clean_rebuild.rst`): both levels
   came out identical to run 27, GDS apart from its dates, in 2 hours 12
   minutes, and the sign-off runs of both levels in the clone ended in
-  `SIGNOFF PASS` with every recorded figure equal. The script now runs those steps at those thread counts, since a
-  router's result depends on its thread count; the script in this form has
-  not been run.
+  `SIGNOFF PASS` with every recorded figure equal. The script now runs
+  those steps at those thread counts, since a router's result depends on its
+  thread count. The script in this form has not been run.
 - The quorum bit 4 change (requirement 7) is not made. The spare gates stand
   in the slot regions. A simulation of the routed partition netlist
   (`eco/fire_nets.py`, `runs/eco_rectification.rst`) found every pattern's
