@@ -154,7 +154,8 @@ The top's sign-off items on run 27's routed database
     edge that samples the last end-of-event word instead of one cycle later,
     and Interface allows both.
 - `make check` (`.ci/run`) from a fresh clone with an empty HOME passed 7 of
-  7 in 17 minutes on commit b0b74d2, with the machine otherwise idle. The
+  7 in 17 minutes on commit b0b74d2, and in 13 minutes on commit 6b04eae,
+  with the machine otherwise idle both times. The
   first RTL's trace comparison now runs beside the partition flow; before,
   it ran ahead of it, and the check took 24 minutes (with another Verilator
   build on four cores beside it).
