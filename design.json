@@ -62,7 +62,7 @@
       "+test=axi,random",
       "+test=tag_reuse,write_mask",
       "+test=eoe_backlog,close_slots",
-      "+test=run_midevent,reset_stages",
+      "+test=run_midevent,reset_stages,quorum_midevent",
       "+test=long_delay,close_zero",
       "+test=axi_reset_forwarded"
     ]

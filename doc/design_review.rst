@@ -218,6 +218,67 @@ The fixes of S1, S3, S4 and S6 change the architecture (the end-report table,
 the close shift register, the boundary tracking of the input stage). They
 have not yet had a review of their own from people outside the change.
 
+Review of the event rules and the ECO plan
+------------------------------------------
+
+The event-rule rework and the ECO plan had a review by reading, with nothing
+run. Each finding below got a bench run or a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The quorum bit 4 patch puts its gates into the paths from the fire
+       nets to the road queue, which set the partition's slack, and nobody
+       had timed it.
+     - serious
+     - The patch's gate form was timed on the trial netlist: 148 to 189 ps
+       more at SS on the paths through the fire nets. The queue's clock
+       gates no longer wait for the fire nets, and the flow times every path
+       through a fire net against a period 190 ps shorter (Specification,
+       ECO readiness).
+     - runs/eco_patch_fit.rst
+   * - T2
+     - ``QUORUM`` written while an event is open could fire a pattern twice
+       in that event (``QUORUM`` 5, layers 2 to 6 fire, a write of 6, then a
+       layer-7 hit).
+     - serious
+     - Each bank takes the written quorum into use only at an event boundary
+       of its update stage, so every hit of an event is matched against one
+       quorum.
+     - ``test=quorum_midevent``, which fails on the earlier RTL
+   * - T3
+     - The planned spare mix was short of the patch's own count, and AOI21
+       and OAI21 make no NOR2 without a tie-high.
+     - minor
+     - The spare mix of each slot is now derived from the patch's gate form
+       by kind, with about a third more of each kind.
+     - ``eco/patch_fit.py``, runs/eco_patch_fit.rst
+   * - T4
+     - Under the ECO, ``QUORUM`` = 0x10 would fire every pattern at its first
+       layer-0 or layer-1 hit, where ``QUORUM`` 0 never fires.
+     - minor
+     - ``QUORUM[3:0]`` 0 and 9 to 15 never fire, with bit 4 or without
+       (Specification, Quorum bit 4 in the ECO revision). The patch's gate
+       form includes the term.
+     - ``eco/patch_form.py``; the directed run comes with the ECO revision
+   * - T5
+     - The end-of-event time in Interface was one cycle short at
+       ``CLOSE_DELAY`` 0, and a ``CLOSE_DELAY`` write could wait without
+       bound while events kept arriving closer than the delay in use.
+     - minor
+     - The formula now uses the delay in effect (n + 21 at 0). Interface
+       states the wait and how software ends it (clear ``CTRL.run``, wait for
+       idle, set it again).
+     - ``test=close``, ``test=long_delay`` (which now checks the software
+       sequence) and ``test=close_zero``
+
 Checked and found to hold
 -------------------------
 

@@ -146,8 +146,9 @@ belongs to the current event, and a hit with ``hit_eoe`` = 1 ends it. The next
 accepted hit belongs to the next event. An event with no hits can not exist.
 The full 8-bit number travels with every hit, close, road and bank report. A
 number is in use from its event's first hit until its end-of-event word has
-left the lane, which is at most ``CLOSE_DELAY`` + 21 events at one event per
-cycle, so two events in flight never share a number.
+left the lane, which is at most D + 21 events at one event per cycle, with D
+the close delay in use (see Closing events). Two events in flight therefore
+never share a number.
 
 The input stage follows event boundaries on the pins whether the engine runs or
 not. The pins are at a boundary after a core reset and after every valid hit
@@ -172,9 +173,48 @@ in ``PARITY_ERRORS``. A field with mask 0 and even parity does nothing.
 
 A pattern's count is the number of its bits set in the current event. All
 bits are clear at the start of each event. A pattern fires a road in the
-update in which its count goes from below ``QUORUM`` to at least ``QUORUM``.
-A pattern fires at most once per event. ``QUORUM`` 0 and 9 to 15 never fire.
-Hits that set only bits that are already set change nothing.
+update in which its count goes from below the bank's quorum in use to at
+least that quorum. A pattern fires at most once per event. Quorums 0 and 9 to
+15 never fire. Hits that set only bits that are already set change nothing.
+
+Bank b takes its quorum in use from ``QUORUM[b]`` only between events, so all
+hits of an event in that bank are matched against one quorum:
+
+* The first kept hit of an event, sampled at the west pins at edge n, reaches
+  the bank's update stage at edge n+7. The event uses the value that the bank
+  holds for ``QUORUM[b]`` at that edge, up to and including its end-of-event
+  hit or marker.
+* While no event is in progress at the update stage, the quorum in use
+  follows ``QUORUM[b]``.
+
+A write reaches the bank before its response is sent. A ``QUORUM`` write that
+has been answered before the first hit of an event is sampled therefore
+applies to that event. A write whose address is accepted at edge n+7 or later
+applies only to later events, so a write in mid-event never changes which
+patterns of that event fire, and none fires twice. Between these two points
+either event can be the first to use it. ``QUORUM[b]`` reads back the value
+written at once, and no register shows the quorum in use.
+
+Quorum bit 4 in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This rule belongs to the ECO revision of the partition. In this revision bit
+4 of ``QUORUM[b]`` is spare and reads 0. In the ECO revision it is stored, read
+back, and taken into use between events together with bits [3:0].
+
+With bit 4 set and ``QUORUM[3:0]`` in 1 to 8, a pattern fires in the update in
+which either of these holds, with its count and layer bits taken after the
+update:
+
+* its count equals ``QUORUM[3:0]``, and bit 0 or bit 1 of its layer bits is
+  set
+* its count is above ``QUORUM[3:0]``, the hit is on layer 0 or layer 1, and
+  bits 0 and 1 of its layer bits are not both set
+
+In both cases the hit must newly set a bit of the pattern, as in this
+revision, and the pattern fires at most once per event. A pattern that reached
+the quorum without layer 0 or 1 thus fires when the first of them arrives.
+``QUORUM[3:0]`` 0 and 9 to 15 never fire, whether bit 4 is set or not.
 
 Road lane
 ---------
@@ -230,9 +270,20 @@ per cycle. Events are never closed early, however many are open. At one event
 per cycle at most 97 events are open.
 
 The end-of-event word of e reaches the east pins 20 cycles after the close is
-issued when the lane is free, that is at edge n + ``CLOSE_DELAY`` + 20 for an
-end-of-event hit sampled at edge n. End-of-event words take the lane ahead of
+issued when the lane is free, that is at edge n + D + 20 for an end-of-event
+hit sampled at edge n. A delay taken from a ``CLOSE_DELAY`` of 0 is 1, so the
+word then comes at edge n + 21. End-of-event words take the lane ahead of
 roads.
+
+A ``CLOSE_DELAY`` write can wait without limit. An end-of-event hit takes up
+the register only when it is sampled D + 1 or more cycles after the previous
+end-of-event hit, and one that comes D cycles or less after it keeps the delay
+in use. While events keep ending that close together, the written value is
+not used. ``CLOSE_DELAY`` reads back the value written, and no register shows
+the delay in use. To put a new delay into use, software clears ``CTRL.run``,
+waits for ``STATUS.idle`` and sets ``CTRL.run`` again. Idle means that no event
+is open, so the first end-of-event hit taken after the restart uses the new
+value. Hits that arrive while the engine is stopped are ignored.
 
 Registers
 ---------
@@ -286,7 +337,8 @@ writes.
      - ``QUORUM[b]``
      - RW
      - 7
-     - [3:0] quorum of bank b; [7:4] spare, read 0
+     - [3:0] quorum of bank b, taken into use between events (see Pattern
+       matching); [7:4] spare, read 0
    * - 0x01004 + 0x100b
      - ``PARITY_ERRORS[b]``
      - RO
@@ -350,9 +402,14 @@ Requests that meet:
 * A write to ``CTRL`` that sets ``run`` ends idle. An index access after it
   gets SLVERR. An index access before it is completed first.
 * Hits and register writes reach the core in the order the core sees them. A
-  ``WINDOW_BASE`` or ``QUORUM`` write takes effect for hits that reach the
-  filter or the update stage after it. Changing them mid-event is legal; the
-  bench does not rely on the exact cycle.
+  ``WINDOW_BASE`` write takes effect for hits that reach the filter after it.
+  Changing it mid-event is legal, and the bench does not rely on the exact
+  cycle.
+* A ``QUORUM`` write takes effect at the next event boundary of the bank's
+  update stage (see Pattern matching). Written in mid-event, it applies from
+  the next event, and every pattern still fires at most once in the current
+  one. For a write close to a boundary the bench does not rely on which event
+  uses it first.
 * A ``CLOSE_DELAY`` write is taken up by the first end-of-event hit after it
   that finds no event open (see Closing events).
 

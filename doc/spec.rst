@@ -221,8 +221,43 @@ A pattern fires when its layer count goes from below the quorum to at least
 the quorum in one update. Setting a bit that is already set changes nothing,
 and a pattern fires at most once per event. The quorum is a register of each
 bank. Bits [3:0] hold it, with legal values 1 to 8, and bits [7:4] are spare
-in the base design. The road word and the end-of-event word are laid out in
-Interface.
+in the base design. Values 0 and 9 to 15 never fire. The road word and the
+end-of-event word are laid out in Interface.
+
+Each bank keeps the written quorum, which reads back at once, and a quorum in
+use, which the slots compare against. The bank takes the quorum in use from
+the written one only at an event boundary of its update stage, that is in a
+cycle whose update-stage word carries the end-of-event marker, or while no
+event is in progress there. Every hit of an event is therefore matched
+against one quorum, the one written before the event's first kept hit reached
+the bank's update stage. Without this rule a write in mid-event could fire a
+pattern twice. With the quorum at 5, a pattern hit on layers 2 to 6 fires,
+and after a write of 6 a layer-7 hit would take its count to 6 and fire it
+again. A quorum lowered below a count already reached would keep that pattern
+from firing in the event at all.
+
+Quorum bit 4 in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This rule belongs to the ECO revision, not to the base revision, in which bit
+4 is spare. In the ECO revision bit 4 is stored with bits [3:0] and taken into
+use with them at event boundaries.
+
+With bit 4 set and ``QUORUM[3:0]`` in 1 to 8, a pattern fires in the update in
+which either of these holds, with its count and layer bits taken after the
+update:
+
+* its count equals ``QUORUM[3:0]``, and bit 0 or bit 1 of its layer bits is
+  set
+* its count is above ``QUORUM[3:0]``, the hit is on layer 0 or layer 1, and
+  bits 0 and 1 of its layer bits are not both set
+
+In both cases only a pattern whose bit the hit newly sets can fire, as in the
+base revision, and a pattern fires at most once per event. ``QUORUM[3:0]`` 0
+and 9 to 15 never fire, whether bit 4 is set or not. Without that limit a
+``QUORUM`` of 0x10 would fire every pattern at its first layer-0 or layer-1
+hit through the second case, where a quorum of 0 never fires in the base
+revision.
 
 Events and closing
 ------------------
@@ -270,14 +305,16 @@ Closing an event works as follows:
   entry, the close reports and its own discards added up. End-of-event words
   take the lane ahead of roads, so one close per cycle never backs up.
 
-There are no forced closes. The delay in use D is taken from ``CLOSE_DELAY``
-by an end-of-event hit that finds no event open, and stays while any event is
-open, so every event is closed exactly D cycles after its end. The open events
-are one bit each in a 96-bit shift register, entered D places from its end and
-closed when they leave it. ``CLOSE_DELAY`` is 7 bits, 0 to 96, and resets to 64
-as in the first RTL. Values below the pipeline depth are legal and discard
-roads, which are counted. ``FORCED_CLOSES`` stays in the register map and reads
-0.
+There are no forced closes. The delay in use D is taken from ``CLOSE_DELAY`` by
+an end-of-event hit that finds no event open, and stays while any event is
+open, so every event is closed exactly D cycles after its end. A
+``CLOSE_DELAY`` write therefore waits as long as events keep ending within D
+cycles of each other, and Interface (section Closing events) gives how software
+puts it into use. The open events are one bit each in a 96-bit shift register,
+entered D places from its end and closed when they leave it. ``CLOSE_DELAY`` is
+7 bits, 0 to 96, and resets to 64 as in the first RTL. Values below the
+pipeline depth are legal and discard roads, which are counted.
+``FORCED_CLOSES`` stays in the register map and reads 0.
 
 The limit of 96 comes from the end-report table. Its entry for e is written
 two cycles after the marker passes the slot queues and used with the close
@@ -721,22 +758,49 @@ quorum register of a bank set, the condition of a pattern is a count of at
 least the quorum with layer 0 or layer 1 hit, and the pattern fires in the
 update in which that condition first becomes true. A pattern that reached the
 quorum without layer 0 or 1 therefore fires later, when one of them is hit.
+The exact rule, with the quorum values that never fire, is given under Quorum
+bit 4 in the ECO revision.
 The base design reads bit 4 as 0 and does not store it. We deliver both
 revisions, and the base revision ships without the change.
 
 The change rewrites the firing logic of each slot between the bitmap macros.
 The plan estimated three gates per pattern. The trial synthesis showed that
-the literal rule needs a four-bit "greater than" compare with the quorum for
-every pattern beside the existing equality, about 10 to 12 gates per pattern
-and 640 to 770 per bank, against 150 added cells. Each slot region is
-therefore prepared from the first placement:
+the rule needs a compare of the count with the quorum for every pattern beside
+the existing equality, and the routed netlist of the first sign-off kept the
+fire nets but only some of the compare bits that such a compare starts from.
+The base is therefore prepared as follows:
 
+* Each pattern's compare bits (count bit xnor quorum bit) and its fire net are
+  kept through synthesis as named nets.
+* The patch is a gate form of 10 gates a pattern (three NOR2, three AO21, one
+  each of NAND3, AND2, OR2 and AND3) and about 10 gates a slot for the shared
+  terms and polarities, checked against the patched RTL in every register
+  state by ``eco/patch_form.py``.
+* Each slot region holds 158 spare gates, about a third more of each kind
+  than the form uses plus a few NAND2, AOI21, OAI21 and XNOR2 for a second
+  change (``flow/scripts/spares.tcl``). They are placed after the clock tree,
+  with inputs tied.
 * The local density stays under 65%.
-* About 100 spare gates per slot (NAND2, NOR2, AOI21, OAI21, XNOR2 and INV in
-  about equal numbers) are placed between the bitmap macros after global
-  placement, with inputs tied, so that the patch mostly reconnects them.
-* The patched RTL (``eco/quorum_layer01.patch``) is synthesized with the trial
-  netlist to count its cells and choose the spare mix.
+
+ECO margin
+~~~~~~~~~~
+
+The patch lengthens every path through a fire net, into the queue's mask,
+``live`` and ``tail`` registers and the full count. On the trial netlist of
+the ECO-ready base, at SS with ideal clocks and no wires, the paths through the
+fire nets lost 148 ps (mask), 177 ps (``tail``), 183 ps (``live``) and 189 ps
+(full count) when the patch's gates were put in. Most of it is the two gates
+that the existing fire term passes (AND2 and AO21) and the weaker drive of a
+spare AO21x1 on the fire net's eight loads. The wires to the spare rows come
+on top and are judged at the ECO's own sign-off.
+
+The base keeps 190 ps of setup margin on these paths. The flow times every
+path through a fire net against the clock period less 190 ps, so placement
+and repair treat them as critical, while sign-off times the base at the full
+period. The queue's clock gates take a write enable that does not depend on
+the fire nets: the tail entry is written whenever a hit may fire and becomes
+live only on a fire, so the clock-gate setup (about 60 ps) stays out of the
+margin.
 
 The new spare-bit flop joins an existing clock leaf and scan chain near the
 quorum register. The floorplan, macros, pins, clock tree and top are frozen

@@ -137,7 +137,9 @@ def main():
             fail(f"no single flop with QN matches {pattern}")
         return MASK ^ value(by_name[names[0]]["QN"])
 
-    quorum = [register(rf"\\u_cfg/quorum\[{i}\]\$\S*") for i in range(4)]
+    # The slots read the quorum in use; revisions before it read the register.
+    source = r"\\quorum_active" if any(n.startswith("\\quorum_active[") for n in by_name) else r"\\u_cfg/quorum"
+    quorum = [register(source + rf"\[{i}\]\$\S*") for i in range(4)]
     index = defaultdict(list)
     for net, signature in values.items():
         index[signature].append((net, "+"))

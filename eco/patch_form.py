@@ -1,88 +1,101 @@
 #!/usr/bin/env python3
-# Usage: eco/patch_form.py
-# Compares the planned gate form of one pattern's quorum bit 4 patch with the
-# patched RTL's firing expression, over every value of the registers it reads.
+# Usage: eco/patch_form.py [--mutate]
+# Compares the gate form of one pattern's quorum bit 4 patch with the RTL patch in
+# every value of the registers that it reads, and the RTL patch with the ECO
+# revision's rule in every value that the pipeline can hold.
 import sys
 from itertools import product
 
 
-def nand(a, b):
-    return 1 - (a & b)
-
-
-def nor(a, b):
+def nor2(a, b):
     return 1 - (a | b)
 
 
-def aoi21(a1, a2, b):
-    return 1 - ((a1 & a2) | b)
+def nand3(a, b, c):
+    return 1 - (a & b & c)
 
 
-def oai21(a1, a2, b):
-    return 1 - ((a1 | a2) & b)
+def ao21(a1, a2, b):
+    return (a1 & a2) | b
 
 
-# PATCHED RTL
-# first_low_layer as in the patch, and the form that the gates implement.
-def rtl_fire(bits, quorum, valid, newly, layer, literal):
+# ECO REVISION RULE
+# Bit 4 asks for layer 0 or 1 among the hit layers. QUORUM[3:0] 0 and 9 to 15
+# never fire, with bit 4 or without.
+def rule(bits, quorum, valid, newly, layer):
     count = sum(bits)
     low = quorum & 15
     bit4 = quorum >> 4
-    reached = count == low and (not bit4 or bits[0] or bits[1])
-    above = count > low
-    if literal:
-        first_low = (layer == 0 and not bits[1]) or (layer == 1 and not bits[0])
-    else:
-        first_low = layer in (0, 1) and not (bits[0] and bits[1])
-    return int(bool(valid and newly and (reached or (bit4 and above and first_low))))
+    if not (valid and newly) or low == 0 or low > 8:
+        return 0
+    if not bit4:
+        return int(count == low)
+    reached = count == low and (bits[0] or bits[1])
+    late = count > low and layer in (0, 1) and not (bits[0] and bits[1])
+    return int(reached or late)
+
+
+# RTL PATCH
+# The expressions of the ECO revision's RTL, written as the gates compute them.
+def rtl_patch(bits, quorum, valid, newly, layer):
+    count = sum(bits)
+    low = quorum & 15
+    bit4 = quorum >> 4
+    fire = valid and newly and count == low
+    allowed = not bit4 or bits[0] or bits[1]
+    shared = valid and bit4 and 1 <= low <= 7 and layer in (0, 1)
+    late = newly and not (bits[0] and bits[1]) and shared and (count & 7) > (low & 7)
+    return int(bool((fire and allowed) or late))
 
 
 # GATE FORM
-# fire is the routed netlist's net; e0 to e2 are its compare bits (count bit
-# xnor quorum bit). The slot shares the inverted quorum bits and the gate
-# term valid & bit 4 & ~quorum[3] & layer 0 or 1.
-def gate_fire(bits, quorum, valid, newly, layer):
+# fire and e0 to e2 are the base netlist's kept nets (e = count bit xnor quorum
+# bit). The slot shares q4 and the term valid & q4 & ~q3 & (q2 | q1 | q0) &
+# layer 0 or 1. The flops give the inverted layer bits of the pattern.
+def gates(bits, quorum, valid, newly, layer, mutate=False):
     count = sum(bits)
     q = [(quorum >> i) & 1 for i in range(5)]
     c = [(count >> i) & 1 for i in range(4)]
     e = [1 - (c[i] ^ q[i]) for i in range(4)]
     fire = int(valid and newly and count == (quorum & 15))
     nb0, nb1 = 1 - bits[0], 1 - bits[1]
-    nq = [1 - x for x in q]
-    shared = int(valid and q[4] and not q[3] and layer in (0, 1))
+    shared = int(valid and q[4] and not q[3] and (q[0] or q[1] or q[2]) and layer in (0, 1))
 
-    t = nand(nb0, nb1)
-    kept = oai21(t, nq[4], fire)
-    not_g0 = nand(1 - e[0], nq[0])
-    not_g1 = nand(1 - e[1], nq[1])
-    s1 = oai21(1 - e[1], not_g0, not_g1)
-    g2 = nor(e[2], q[2])
-    not_above = aoi21(e[2], s1, g2)
-    both_low = nor(nb0, nb1)
-    late = nor(1 - newly, not_above)
-    not_late = nand(late, shared)
-    return oai21(not_late, both_low, kept)
+    g0 = nor2(e[0], q[0])
+    g1 = nor2(e[1], q[1])
+    g2 = nor2(e[2], q[2])
+    above_low = ao21(e[1], g0, g1)           # count[1:0] > quorum[1:0]
+    above = ao21(e[2], above_low, g2)        # count[2:0] > quorum[2:0]
+    allowed = nand3(q[4], nb0, nb1)          # bit 4 clear, or layer 0 or 1 hit
+    kept = fire & allowed                    # AND2
+    not_both = nb0 | nb1                     # OR2
+    late = newly & not_both & shared         # AND3
+    if mutate:
+        late = newly & shared
+    return ao21(above, late, kept)
 
 
 def main():
-    literal_misses = 0
-    reachable_misses = 0
-    form_misses = 0
+    mutate = "--mutate" in sys.argv[1:]
+    gate_misses = 0
+    rule_misses = 0
+    reachable = 0
     cases = 0
     for bits in product((0, 1), repeat=8):
         for quorum, valid, newly, layer in product(range(32), (0, 1), (0, 1), range(8)):
             cases += 1
-            gates = gate_fire(bits, quorum, valid, newly, layer)
-            if gates != rtl_fire(bits, quorum, valid, newly, layer, literal=False):
-                form_misses += 1
-            if gates != rtl_fire(bits, quorum, valid, newly, layer, literal=True):
-                literal_misses += 1
-                # A newly set pattern always has its bit of the hit's layer set.
-                if not newly or bits[layer]:
-                    reachable_misses += 1
-    print(f"{cases} cases: {form_misses} differ from the gate form's RTL, "
-          f"{literal_misses} from the patch as written ({reachable_misses} of them with the hit's bit set)")
-    if form_misses or reachable_misses:
+            patch = rtl_patch(bits, quorum, valid, newly, layer)
+            if gates(bits, quorum, valid, newly, layer, mutate) != patch:
+                gate_misses += 1
+            # A newly set pattern has the bit of the hit's layer set.
+            if newly and not bits[layer]:
+                continue
+            reachable += 1
+            if patch != rule(bits, quorum, valid, newly, layer):
+                rule_misses += 1
+    print(f"{cases} cases: {gate_misses} where the gates differ from the RTL patch")
+    print(f"{reachable} reachable cases: {rule_misses} where the RTL patch differs from the rule")
+    if gate_misses or rule_misses:
         print("FAIL patch_form")
         sys.exit(1)
     print("PASS patch_form")

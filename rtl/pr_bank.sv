@@ -198,6 +198,23 @@ module pr_bank #(
         .readback_data  (readback_data)
     );
 
+    // QUORUM IN USE
+    // A QUORUM write is taken into use only at an event boundary of the update
+    // stage, so that every hit of an event is matched against one quorum.
+    logic [3:0] quorum_active;
+    logic       update_open;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            update_open   <= 1'b0;
+            quorum_active <= 4'd7;
+        end else begin
+            update_open <= ~update_eoe & (update_valid | update_open);
+            if (update_eoe || !(update_valid || update_open))
+                quorum_active <= quorum;
+        end
+    end
+
     // INDEX
     logic [SLOTS-1:0][15:0] slot_fields;
 
@@ -237,7 +254,7 @@ module pr_bank #(
             .clk                (clk),
             .rst_n              (reset_n),
             .scan_en            (scan_en),
-            .quorum             (quorum),
+            .quorum             (quorum_active),
             .gather_valid       (gather_valid),
             .gather_field       (slot_fields[k]),
             .bitmap_layer       (bitmap_layer),

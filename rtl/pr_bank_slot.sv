@@ -178,10 +178,15 @@ module pr_bank_slot (
     end
 
     // FIRE
-    logic [7:0] fire;
+    // The compare bits and the fire nets are kept through synthesis, since a
+    // change of the firing rule is made on them by ECO.
+    (* keep *) logic [7:0] fire;
 
     for (genvar p = 0; p < 8; p++) begin : g_fire
-        assign fire[p] = update_valid & update_newly[p] & (count_ones(update_bits[8*p +: 8]) == quorum);
+        (* keep *) logic [3:0] compare;   // count bit xnor quorum bit
+
+        assign compare = ~(count_ones(update_bits[8*p +: 8]) ^ quorum);
+        assign fire[p] = update_valid & update_newly[p] & (&compare);
     end
 
     // ROAD QUEUE
@@ -207,30 +212,36 @@ module pr_bank_slot (
     assign fill       = (|fire) & ~full;
     assign pop        = take & (remaining == 8'd0);
 
+    // The tail entry is written whenever a hit may fire, and becomes live only
+    // on a fire. Its clock gates then do not wait for the fire nets.
+    logic write_tail;
+
+    assign write_tail = update_valid & (|update_newly) & ~full;
+
     for (genvar i = 0; i < 4; i++) begin : g_entry
         logic       mask_clk;
         logic       data_clk;
-        logic       fill_here;
+        logic       write_here;
         logic       take_here;
         logic [7:0] mask;
         logic [6:0] word;
         logic [7:0] event_number;
 
-        assign fill_here  = fill & (tail == 2'(i));
+        assign write_here = write_tail & (tail == 2'(i));
         assign take_here  = take & (head == 2'(i));
         assign closed[i]  = live[i] & update_close & (entry_event[i] == update_close_event);
         assign removed[i] = (pop & (head == 2'(i))) | closed[i];
 
         pr_clock_gate u_mask_gate (
             .clk       (clk),
-            .enable    (fill_here | take_here),
+            .enable    (write_here | take_here),
             .scan_en   (scan_en),
             .gated_clk (mask_clk)
         );
 
         pr_clock_gate u_data_gate (
             .clk       (clk),
-            .enable    (fill_here),
+            .enable    (write_here),
             .scan_en   (scan_en),
             .gated_clk (data_clk)
         );

@@ -1861,6 +1861,56 @@ module pr_engine_tb;
                      model.events.size() - 1, model.roads_fired, model.roads_sent));
   endtask
 
+  // QUORUM WRITTEN IN MID-EVENT
+  // Pattern P is bank 3, slot 6, word 51, pattern 2, hit by layers 2 to 7 at
+  // offset 0xB0. Each write is made after the event's first hit has passed
+  // the update stage and completes before its last hit is sent.
+  function automatic void queue_quorum_layers(int first, int last, bit eoe_on_last);
+    for (int l = first; l <= last; l++)
+      void'(queue_hit(16'h00B0, l, eoe_on_last && l == last));
+  endfunction
+
+  task automatic write_quorum_midevent(int value);
+    wait_hits_sent();
+    wait_cycles(10);
+    set_quorum(3, value);
+    read_check(addr_quorum(3));
+  endtask
+
+  task automatic test_quorum_midevent();
+    watchdog_edges = 8000;
+    set_quorum(3, 5);
+    for (int l = 2; l < LAYERS; l++)
+      load_for_bank(l, 'hB0, 3, single_field(6, 8'h04, 51));
+    start_engine();
+
+    // P fires on layer 6 at quorum 5, then the quorum is raised to 6 and
+    // layer 7 takes the count to 6 in the same event
+    queue_quorum_layers(2, 6, 1'b0);
+    write_quorum_midevent(6);
+    queue_quorum_layers(7, 7, 1'b1);
+
+    // The next event starts one cycle later and is matched against 6
+    queue_quorum_layers(2, 7, 1'b1);
+
+    // Quorum lowered to 4 with five layers hit: P still fires at 6
+    queue_quorum_layers(2, 6, 1'b0);
+    write_quorum_midevent(4);
+    queue_quorum_layers(7, 7, 1'b1);
+
+    // and at 4 in the next event
+    queue_quorum_layers(2, 5, 1'b1);
+    stop_engine();
+    check_counters();
+
+    if (model.events.size() - 1 != 4)
+      fail($sformatf("quorum in mid-event: %0d events, expected 4", model.events.size() - 1));
+    for (int e = 0; e < model.events.size() - 1; e++)
+      if (model.events[e].fired.size() != 1 || model.events[e].sent_count != 1)
+        fail($sformatf("quorum in mid-event: event %0d fired %0d roads and sent %0d, expected one of P",
+                       e, model.events[e].fired.size(), model.events[e].sent_count));
+  endtask
+
   // LONG DELAY
   // Events of eight hits back to back at the reset delay, so about eight are
   // open at once. Layers 0 to 6 at offset 0x7A name nothing; layer 7 at
@@ -1876,6 +1926,12 @@ module pr_engine_tb;
 
   task automatic test_long_delay();
     int stream_edge;
+    int first_short;
+    int second_stream;
+    int first_restarted;
+    logic [1:0] response;
+    logic [31:0] data;
+    int polls = 0;
 
     watchdog_edges = 12000;
     predictable = 1'b0;
@@ -1909,8 +1965,50 @@ module pr_engine_tb;
     write_check(ADDR_CLOSE_DELAY, 32'd10);
     wait_hits_sent();
     wait_events_finished();
+    first_short = model.events.size() - 1;
     for (int e = 0; e < 6; e++)
       queue_long_event(e % 3 == 0 ? e / 3 : -1);
+    wait_hits_sent();
+    wait_events_finished();
+
+    // The same wait, then the way out for software. The last event ends 60
+    // cycles after the one before, so it still takes the delay in use and
+    // then stays open alone, which STATUS.idle must not hide. Clearing run
+    // and waiting for idle, with ignored hits still coming, lets the next
+    // event take the new delay.
+    write_check(ADDR_CLOSE_DELAY, 32'(CLOSE_DELAY_RESET));
+    second_stream = model.events.size() - 1;
+    stream_edge = (next_hit_edge > edge_count + 3) ? next_hit_edge : edge_count + 3;
+    for (int e = 0; e < 8; e++)
+      queue_long_event(e % 4 == 0 ? e / 4 : -1);
+    while (edge_count < stream_edge + 20)
+      @(negedge clk);
+    write_check(ADDR_CLOSE_DELAY, 32'd20);
+    read_check(ADDR_CLOSE_DELAY);
+    queue_gap(52);
+    queue_long_event(-1);
+    wait_hits_sent();
+    write_check(ADDR_CTRL, 32'h0, 4'hF, 1'b0);
+    for (int e = 0; e < 30; e++)
+      queue_long_event(-1);
+    do begin
+      axi_read(ADDR_STATUS, response, data);
+      if (response !== OKAY)
+        fail($sformatf("STATUS read: %s", response_name(response)));
+      if (data[0] === 1'b1 && !model.all_finished())
+        fail("long delay: STATUS.idle read 1 while an event was still open");
+      if (++polls > 100) begin
+        fail("long delay: STATUS.idle never returned");
+        break;
+      end
+    end while (data[0] !== 1'b1);
+    if (hit_queue.size() == 0)
+      fail("long delay: the ignored hits ended before STATUS.idle was read");
+    wait_hits_sent();
+    start_engine();
+    first_restarted = model.events.size() - 1;
+    for (int e = 0; e < 4; e++)
+      queue_long_event(e % 2 == 0 ? e / 2 : -1);
     wait_hits_sent();
     wait_events_finished();
     stop_engine();
@@ -1923,9 +2021,17 @@ module pr_engine_tb;
     if (model.roads_dropped == 0 || model.roads_sent == 0)
       fail($sformatf("long delay: %0d roads sent and %0d dropped, expected both", model.roads_sent,
                      model.roads_dropped));
-    for (int e = 0; e < model.events.size() - 1; e++)
-      if (model.events[e].delay != (e < 32 ? CLOSE_DELAY_RESET : 10))
-        fail($sformatf("long delay: event %0d was given a delay of %0d by the model", e, model.events[e].delay));
+    if (model.events.size() - 1 != first_restarted + 4)
+      fail($sformatf("long delay: %0d events, expected %0d", model.events.size() - 1, first_restarted + 4));
+    for (int e = 0; e < model.events.size() - 1; e++) begin
+      int expected = (e >= first_restarted) ? 20
+                   : (e >= second_stream) ? CLOSE_DELAY_RESET
+                   : (e >= first_short) ? 10
+                   : CLOSE_DELAY_RESET;
+      if (model.events[e].delay != expected)
+        fail($sformatf("long delay: event %0d was given a delay of %0d by the model, expected %0d",
+                       e, model.events[e].delay, expected));
+    end
   endtask
 
   // CLOSE AT DELAY 0 AND 1
@@ -2319,6 +2425,7 @@ module pr_engine_tb;
       "write_mask": test_write_mask();
       "close_slots": test_close_slots();
       "reset_stages": test_reset_stages();
+      "quorum_midevent": test_quorum_midevent();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -109,13 +109,17 @@ package pr_model_pkg;
     bit run;
     int close_delay;
     int window_base[LAYERS];
-    int quorum[BANKS];
+    int quorum[BANKS];             // as written and read back
     int parity_errors[BANKS];
 
     // Input stage
     bit at_boundary;               // the hit pins are between events
     bit accepting;                 // run as taken up at the last boundary
     int delay_in_use;
+
+    // Quorum in use, taken from QUORUM by the first kept hit of each event
+    int quorum_in_use[BANKS];
+    bit event_started;
 
     // Index and load staging
     logic [127:0] index[BANKS][LAYERS][INDEX_WORDS];
@@ -172,6 +176,7 @@ package pr_model_pkg;
       for (int l = 0; l < LAYERS; l++) window_base[l] = 0;
       for (int b = 0; b < BANKS; b++) begin
         quorum[b] = 7;
+        quorum_in_use[b] = 7;
         parity_errors[b] = 0;
         pending[b].delete();
         for (int j = 0; j < 3; j++) begin
@@ -184,6 +189,7 @@ package pr_model_pkg;
         pr_event first = new(0);
         events.push_back(first);
       end
+      event_started = 0;
       first_unfinished = 0;
       open_events.delete();
       pattern_bits.delete();
@@ -222,7 +228,14 @@ package pr_model_pkg;
 
       hits_accepted++;
 
+      // The banks take a QUORUM write into use only between events, so every
+      // hit of an event is matched against the quorum that its first kept
+      // hit found. The bench keeps its writes clear of that hit.
       if (offset < 256) begin
+        if (!event_started)
+          for (int b = 0; b < BANKS; b++)
+            quorum_in_use[b] = quorum[b];
+        event_started = 1;
         for (int b = 0; b < BANKS; b++)
           lookup(edge_number, b, int'(layer), int'(offset[7:0]));
       end
@@ -237,6 +250,7 @@ package pr_model_pkg;
         current.delay = delay_in_use;
         open_events.push_back(current.number);
         pattern_bits.delete();
+        event_started = 0;
         begin
           pr_event next = new(events.size());
           events.push_back(next);
@@ -246,6 +260,7 @@ package pr_model_pkg;
 
     function void lookup(int edge_number, int bank, int layer, int offset);
       logic [127:0] word = index[bank][layer][offset];
+      int threshold = quorum_in_use[bank];
 
       if (!index_loaded[bank][layer][offset])
         unloaded_lookups++;
@@ -265,8 +280,8 @@ package pr_model_pkg;
             logic [7:0] previous = pattern_bits.exists(id) ? pattern_bits[id] : 8'h00;
             logic [7:0] updated = previous | (8'h01 << layer);
             pattern_bits[id] = updated;
-            if (updated != previous && quorum[bank] >= 1 && quorum[bank] <= 8
-                && count_ones(updated) == quorum[bank])
+            if (updated != previous && threshold >= 1 && threshold <= 8
+                && count_ones(updated) == threshold)
               fire(edge_number, bank, id);
           end
         end

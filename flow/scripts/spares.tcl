@@ -9,17 +9,23 @@ set core [$block getCoreArea]
 # SPARE GATES
 
 # The quorum bit 4 change rewrites the firing logic of every slot, which sits between the
-# bitmap SRAMs. Each slot region gets rows of spares of the kinds that the patched netlist
-# needs, one of each kind in a row with a tie cell of its own, so that no tie net is long.
-set spare_masters {
-    NAND2x1_ASAP7_75t_R
-    NOR2x1_ASAP7_75t_R
-    AOI21x1_ASAP7_75t_R
-    OAI21x1_ASAP7_75t_R
-    XNOR2x1_ASAP7_75t_R
-    INVx1_ASAP7_75t_R
+# bitmap SRAMs. Each slot region gets the gates of the patch's form by kind, with about a
+# third more of each and a few of other kinds for a second change. They stand in rows, one
+# tie cell a row, so that no tie net is long.
+set spare_mix {
+    NOR2x1_ASAP7_75t_R  32
+    AO21x1_ASAP7_75t_R  32
+    NAND3x1_ASAP7_75t_R 12
+    AND2x2_ASAP7_75t_R  12
+    OR2x2_ASAP7_75t_R   12
+    AND3x1_ASAP7_75t_R  14
+    INVx1_ASAP7_75t_R   18
+    NAND2x1_ASAP7_75t_R 8
+    AOI21x1_ASAP7_75t_R 6
+    OAI21x1_ASAP7_75t_R 6
+    XNOR2x1_ASAP7_75t_R 6
 }
-set spare_rows 17
+set spare_columns 10
 set tie_master [$db findMaster [lindex $TIELO_CELL_AND_PORT 0]]
 set tie_port [lindex $TIELO_CELL_AND_PORT 1]
 
@@ -46,10 +52,23 @@ for {set slot 0} {$slot < [llength $bitmaps]} {incr slot} {
     set top [expr {[$box yMax] - $margin}]
     set west [$box xMax]
 
-    set columns [expr {[llength $spare_masters] + 1}]
-    set step_x [expr {($right - $left) / ($columns - 1)}]
-    set step_y [expr {($top - $bottom) / ($spare_rows - 1)}]
-    for {set row 0} {$row < $spare_rows} {incr row} {
+    # The kinds are dealt out in turn, so that every kind is spread over the region.
+    set masters {}
+    set remaining [dict create {*}$spare_mix]
+    while {[dict size $remaining] > 0} {
+        dict for {name count} $remaining {
+            lappend masters $name
+            if {$count > 1} {
+                dict set remaining $name [expr {$count - 1}]
+            } else {
+                dict unset remaining $name
+            }
+        }
+    }
+    set rows [expr {([llength $masters] + $spare_columns - 1) / $spare_columns}]
+    set step_x [expr {($right - $left) / $spare_columns}]
+    set step_y [expr {($top - $bottom) / ($rows - 1)}]
+    for {set row 0} {$row < $rows} {incr row} {
         set y [expr {$bottom + $row * $step_y}]
         set tie [odb::dbInst_create $block $tie_master "spare_slot${slot}_tie_$row"]
         $tie setLocation $left $y
@@ -57,12 +76,11 @@ for {set slot 0} {$slot < [llength $bitmaps]} {incr slot} {
         set tie_net [odb::dbNet_create $block "spare_slot${slot}_low_$row"]
         [$tie findITerm $tie_port] connect $tie_net
 
-        # The kinds rotate from row to row, so that every kind is spread over the region.
-        for {set i 0} {$i < [llength $spare_masters]} {incr i} {
-            set name [lindex $spare_masters [expr {($i + $row) % [llength $spare_masters]}]]
+        foreach name [lrange $masters [expr {$row * $spare_columns}] [expr {($row + 1) * $spare_columns - 1}]] {
             set kind [lindex [split $name x] 0]
-            set spare [odb::dbInst_create $block [$db findMaster $name] "spare_slot${slot}_${kind}_$row"]
-            $spare setLocation [expr {$left + ($i + 1) * $step_x}] $y
+            set spare [odb::dbInst_create $block [$db findMaster $name] "spare_slot${slot}_${kind}_[incr serial($slot,$kind)]"]
+            set column [expr {[incr placed($slot,$row)]}]
+            $spare setLocation [expr {$left + $column * $step_x}] $y
             $spare setPlacementStatus PLACED
             foreach iterm [$spare getITerms] {
                 if {[$iterm isInputSignal]} {
