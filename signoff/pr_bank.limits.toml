@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 192 x 168 um, the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32256

@@ -51,3 +51,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: 838 x 396 um, eight partition outlines, 10 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 331848
