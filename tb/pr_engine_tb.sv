@@ -1862,9 +1862,11 @@ module pr_engine_tb;
   endtask
 
   // QUORUM WRITTEN IN MID-EVENT
-  // Pattern P is bank 3, slot 6, word 51, pattern 2, hit by layers 2 to 7 at
-  // offset 0xB0. Each write is made after the event's first hit has passed
-  // the update stage and completes before its last hit is sent.
+  // Pattern P of bank b is slot b, word 51, pattern 2, hit by layers 2 to 7
+  // at offset 0xB0, so every bank runs the same events side by side. Each
+  // round of QUORUM writes, one per bank, is made after the event's first
+  // hits have passed the update stage and completes before its next hit is
+  // sent, so it lands in a gap inside an open event.
   function automatic void queue_quorum_layers(int first, int last, bit eoe_on_last);
     for (int l = first; l <= last; l++)
       void'(queue_hit(16'h00B0, l, eoe_on_last && l == last));
@@ -1873,42 +1875,53 @@ module pr_engine_tb;
   task automatic write_quorum_midevent(int value);
     wait_hits_sent();
     wait_cycles(10);
-    set_quorum(3, value);
-    read_check(addr_quorum(3));
+    set_all_quorums(value);
+    for (int b = 0; b < BANKS; b++)
+      read_check(addr_quorum(b));
   endtask
 
   task automatic test_quorum_midevent();
-    watchdog_edges = 8000;
-    set_quorum(3, 5);
+    int expected[$];
+
+    watchdog_edges = 12000;
+    set_all_quorums(5);
     for (int l = 2; l < LAYERS; l++)
-      load_for_bank(l, 'hB0, 3, single_field(6, 8'h04, 51));
+      for (int b = 0; b < BANKS; b++)
+        load_word(b, l, 'hB0, single_field(b, 8'h04, 51));
     start_engine();
 
-    // P fires on layer 6 at quorum 5, then the quorum is raised to 6 and
-    // layer 7 takes the count to 6 in the same event
+    // Every P fires on layer 6 at quorum 5, then the quorums are raised to 6
+    // and layer 7 takes the counts to 6 in the same event
     queue_quorum_layers(2, 6, 1'b0);
     write_quorum_midevent(6);
     queue_quorum_layers(7, 7, 1'b1);
+    expected.push_back(BANKS);
 
-    // The next event starts one cycle later and is matched against 6
+    // The next events start one cycle later and are matched against 6
+    queue_quorum_layers(2, 6, 1'b1);
+    expected.push_back(0);
     queue_quorum_layers(2, 7, 1'b1);
+    expected.push_back(BANKS);
 
-    // Quorum lowered to 4 with five layers hit: P still fires at 6
+    // Quorums lowered to 4 with five layers hit: P still fires at 6
     queue_quorum_layers(2, 6, 1'b0);
     write_quorum_midevent(4);
     queue_quorum_layers(7, 7, 1'b1);
+    expected.push_back(BANKS);
 
-    // and at 4 in the next event
+    // and at 4 from the next event
     queue_quorum_layers(2, 5, 1'b1);
+    expected.push_back(BANKS);
     stop_engine();
     check_counters();
 
-    if (model.events.size() - 1 != 4)
-      fail($sformatf("quorum in mid-event: %0d events, expected 4", model.events.size() - 1));
-    for (int e = 0; e < model.events.size() - 1; e++)
-      if (model.events[e].fired.size() != 1 || model.events[e].sent_count != 1)
-        fail($sformatf("quorum in mid-event: event %0d fired %0d roads and sent %0d, expected one of P",
-                       e, model.events[e].fired.size(), model.events[e].sent_count));
+    if (model.events.size() - 1 != expected.size())
+      fail($sformatf("quorum in mid-event: %0d events, expected %0d",
+                     model.events.size() - 1, expected.size()));
+    for (int e = 0; e < model.events.size() - 1 && e < expected.size(); e++)
+      if (model.events[e].fired.size() != expected[e] || model.events[e].sent_count != expected[e])
+        fail($sformatf("quorum in mid-event: event %0d fired %0d roads and sent %0d, expected %0d",
+                       e, model.events[e].fired.size(), model.events[e].sent_count, expected[e]));
   endtask
 
   // LONG DELAY
