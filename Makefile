@@ -99,11 +99,11 @@ report-pr_bank: place-pr_bank
 
 .PHONY: abstract-pr_bank
 abstract-pr_bank: place-pr_bank
-	$(call stage,abstract_slow,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,abstract_slow,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/pr_bank_slow.lib,CORNERS=slow $(OPENROAD) flow/scripts/abstract.tcl)
-	$(call stage,abstract_typical,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,abstract_typical,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/pr_bank_typical.lib,CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl)
-	$(call stage,abstract_fast,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,abstract_fast,$(BANK_DIR)/3_place.stamp flow/scripts/abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/pr_bank_fast.lib,CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl)
 
 # CLOCK TREE TO GDS
@@ -159,11 +159,11 @@ timing-eco-pr_bank: route-pr_bank
 # Views after the tree, which let the top's tree be built before the partition is routed.
 .PHONY: tree-views-pr_bank
 tree-views-pr_bank: cts-pr_bank
-	$(call stage,tree_views_slow,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_slow,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_slow.lib,ABSTRACT_STAGE=4_spares CORNERS=slow $(OPENROAD) flow/scripts/abstract.tcl)
-	$(call stage,tree_views_typical,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_typical,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_typical.lib,ABSTRACT_STAGE=4_spares CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl)
-	$(call stage,tree_views_fast,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
+	$(call stage,tree_views_fast,$(BANK_DIR)/4_spares.stamp flow/scripts/abstract.tcl flow/scripts/view_fold.tcl flow/scripts/view_min.tcl flow/scripts/port_latency.tcl flow/scripts/port_cone.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
 	    $(BANK_DIR)/tree_views/pr_bank_fast.lib,ABSTRACT_STAGE=4_spares CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl)
 
 # The top reads these views from $(BANK_DIR)/views once the partition is routed. The placed

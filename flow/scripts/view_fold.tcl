@@ -7,7 +7,9 @@
 # came from the 376 ps transition at the pin and 28.1 ps from the derates.
 #
 # This replaces each value with a table over the transition at the pin, timed in the session
-# that wrote the view, with the constraints' derates, the tree and the extracted parasitics.
+# that wrote the view, with the constraints' derates and that session's clock and parasitics
+# (placement estimates and an ideal clock for the placed views, the built tree after it, the
+# extracted parasitics once routed).
 # For a path from input pin p with arrival a(p) to endpoint e, with no clock uncertainty:
 #   setup value = period - slack - a(p)
 #   hold value  = a(p) - slack
@@ -40,6 +42,19 @@ proc fold_worst {pin edge side} {
         }
     }
     return $worst
+}
+
+# No port driver in the session. write_timing_model counts the clock port's driving cell into
+# every arc, so a view written under set_driving_cell is off at every pin.
+set sdc_file [file tempfile sdc_name .sdc]
+close $sdc_file
+write_sdc -no_timestamp $sdc_name
+set file [open $sdc_name]
+set sdc_text [read $file]
+close $file
+file delete $sdc_name
+if {[regexp -line {^set_driving_cell .*$} $sdc_text driver_line]} {
+    utl::error FLW 110 "$view was written with a port driver: $driver_line"
 }
 
 # Pins that have setup and hold arcs in the written view.
