@@ -110,8 +110,9 @@ report-pr_engine: place-pr_engine
 # after its tree, or the routed ones in a release run. They read both corners, so both views
 # are inputs.
 BANK_LATE_VIEWS ?= $(BANK_VIEWS)
-ENGINE_LATE_SETUP = $(ENGINE_SETUP) flow/scripts/top_stage_setup.tcl \
-	$(BANK_LATE_VIEWS)/pr_bank_slow.lib $(BANK_LATE_VIEWS)/pr_bank_fast.lib $(BANK_LATE_VIEWS)/pr_bank_slow_clock.tcl \
+ENGINE_LATE_SETUP = $(ENGINE_SETUP) flow/scripts/top_stage_setup.tcl constraints/pr_engine_flow.sdc \
+	$(BANK_LATE_VIEWS)/pr_bank_slow.lib $(BANK_LATE_VIEWS)/pr_bank_fast.lib \
+	$(BANK_LATE_VIEWS)/pr_bank_slow_clock.tcl $(BANK_LATE_VIEWS)/pr_bank_fast_clock.tcl \
 	$(wildcard $(BANK_LATE_VIEWS)/pr_bank_slow_min.lib $(BANK_LATE_VIEWS)/pr_bank_fast_min.lib)
 OPENROAD_ENGINE_LATE = ENGINE_BANK_VIEWS=$(abspath $(BANK_LATE_VIEWS)) $(OPENROAD_ENGINE)
 

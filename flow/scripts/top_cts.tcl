@@ -92,7 +92,6 @@ detailed_placement
 
 set ::clock_tree_built 1
 read_project_sdc
-add_flow_margins
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -146,41 +145,64 @@ proc pad_until_balanced {name sinks error_command} {
 
 # Legalization spreads a stack of delay buffers and lengthens their wires. The
 # chain is legalized and measured again, and its last buffers come out while
-# the sinks are more than 8 ps late, or more go in while they are early.
+# the sinks are more than 8 ps late, or more go in while they are early. One
+# buffer can be worth more than the 16 ps window (about 40 ps at the register
+# root in run 27), and the chain then swings between two counts. It keeps the
+# count nearer balance, and the last state is always legalized and measured:
+# in run 27 a buffer added after the last measurement put the top's registers
+# 72 ps after the target that the taps were balanced to.
+proc remove_pad {name sinks count} {
+  set block [ord::get_db_block]
+  set pad [$block findInst ${name}_delay_$count]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+proc add_pad {name sinks count} {
+  set first [lindex $sinks 0]
+  lassign [$first getAvgXY] found x y
+  set output [clock_buffer ${name}_delay_$count $::pad_master [$first getNet] $x $y]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+}
+
 proc settle_pads {name sinks error_command} {
   set block [ord::get_db_block]
   set count 0
   while {[$block findInst ${name}_delay_$count] ne "NULL"} {
     incr count
   }
+  set errors {}
   for {set round 0} {$round < 12} {incr round} {
     move_into_rows
     detailed_placement
     estimate_parasitics -placement
     set error [uplevel 1 $error_command]
+    dict set errors $count $error
     if {$error > 8.0 && $count > 0} {
-      incr count -1
-      set pad [$block findInst ${name}_delay_$count]
-      set input [[$pad findITerm A] getNet]
-      set output [[$pad findITerm Y] getNet]
-      foreach sink $sinks {
-        $sink disconnect
-        $sink connect $input
-      }
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $output
+      set next [expr {$count - 1}]
     } elseif {$error < -8.0 && $count < 40} {
-      set first [lindex $sinks 0]
-      lassign [$first getAvgXY] found x y
-      set output [clock_buffer ${name}_delay_$count $::pad_master [$first getNet] $x $y]
-      foreach sink $sinks {
-        $sink disconnect
-        $sink connect $output
-      }
-      incr count
+      set next [expr {$count + 1}]
     } else {
       break
     }
+    if {[dict exists $errors $next] && abs([dict get $errors $next]) >= abs($error)} {
+      break
+    }
+    if {$next < $count} {
+      remove_pad $name $sinks $next
+    } else {
+      add_pad $name $sinks $count
+    }
+    set count $next
   }
   puts [format "%s: %d delay buffers after legalization, %+.1f ps from balance" $name $count $error]
 }
@@ -190,9 +212,8 @@ proc settle_pads {name sinks error_command} {
 # and one north pin in each column. A root buffer in the middle of the spine
 # below the clk port starts a trunk of repeaters to each column, and a tap
 # buffer drives each pin. The register tree hangs from the trunk's root buffer
-# (below). Each tap is then delayed until the partition's registers, at the
-# pin's arrival plus the insertion delay of its slow view, meet the mean
-# arrival at the top's registers.
+# (below). Each tap is then delayed until the partition's port registers meet
+# the top's registers that exchange data with them (PARTITION BALANCE).
 set spine_low ""
 dict for {span heights} [row_areas] {
   lassign $heights low high
@@ -337,51 +358,61 @@ proc mean_arrival {instances {clock clk} {corner slow}} {
   return [expr {$total / $count}]
 }
 
-set bank_pins {}
 foreach bank $taps {
+  set pins {}
   foreach iterm [[$block findInst $bank] getITerms] {
     set name [[$iterm getMTerm] getName]
     if {$name ne "clk" && ![string match scan_* $name]} {
-      lappend bank_pins $iterm
+      lappend pins $iterm
     }
   }
+  set bank_neighbours($bank) [neighbour_registers $pins]
+  puts "$bank: [llength $bank_neighbours($bank)] top registers exchange data with it"
 }
-set bank_neighbours [neighbour_registers $bank_pins]
-puts "[llength $bank_neighbours] top registers exchange data with the partitions"
 
 # PARTITION BALANCE
-# A partition whose registers would still come after their neighbours in the
-# top is met by delaying the top's register tree at its root. The taps that are
-# then early get delay buffers of their own. A partition's registers are
-# counted at its pin's arrival plus the mean latency of its port registers at
-# SS, which its view's arcs contain.
-set bank_insertion [bank_insertion]
+# A partition's port registers are counted at its pin's arrival plus the mean
+# latency of its port registers that its view gives for the corner, and met
+# against the top's own registers that exchange data with that partition. The
+# balance is made at SS. The partition's tree speeds up less from SS to FF
+# than the top's trunk and pads, so at FF the partitions come about 25 ps
+# later than at SS. That costs only hold into the partitions, which has about
+# 75 ps at FF, while an early partition at SS costs the setup of the
+# broadcast into the far partitions and the hold of the partition outputs, as
+# in run 27 and in a trial balanced on the mean of both corners. A partition
+# that would still come after its neighbours is met by delaying the top's
+# register tree at its root, and the taps that are then early get delay
+# buffers of their own.
+foreach corner {slow fast} {
+  set bank_insertion($corner) [bank_insertion $corner]
+}
+puts [format "partition port registers: %.1f ps after the clk pin at SS, %.1f ps at FF" \
+  $bank_insertion(slow) $bank_insertion(fast)]
 
-proc latest_bank {} {
-  global taps bank_insertion
+proc bank_error {bank {corners slow}} {
+  global bank_insertion bank_neighbours
+  set total 0.0
+  foreach corner $corners {
+    set registers [expr {[clock_arrival $bank/clk clk $corner] + $bank_insertion($corner)}]
+    set total [expr {$total + $registers - [mean_arrival $bank_neighbours($bank) clk $corner]}]
+  }
+  return [expr {$total / [llength $corners]}]
+}
+
+proc latest_bank_error {} {
+  global taps
   set latest ""
   foreach bank $taps {
-    set arrival [expr {[clock_arrival $bank/clk] + $bank_insertion}]
-    if {$latest eq "" || $arrival > $latest} {
-      set latest $arrival
+    set error [bank_error $bank]
+    if {$latest eq "" || $error > $latest} {
+      set latest $error
     }
   }
   return $latest
 }
 
-pad_until_balanced clock_register_root $register_roots {expr {[mean_arrival $bank_neighbours] - [latest_bank]}}
-settle_pads clock_register_root $register_roots {expr {[mean_arrival $bank_neighbours] - [latest_bank]}}
-
-set mean [mean_arrival $bank_neighbours]
-set target [expr {$mean - $bank_insertion}]
-puts [format "neighbour registers: mean clk arrival %.1f ps; partition port registers %.1f ps after the pin; pin target %.1f ps" $mean $bank_insertion $target]
-foreach bank $taps {
-  set tap_input [[$block findInst clock_tap_$bank] findITerm A]
-  pad_until_balanced clock_tap_$bank [list $tap_input] {expr {[clock_arrival $bank/clk] - $target}}
-}
-move_into_rows
-detailed_placement
-estimate_parasitics -placement
+pad_until_balanced clock_register_root $register_roots {expr {-[latest_bank_error]}}
+settle_pads clock_register_root $register_roots {expr {-[latest_bank_error]}}
 
 # AXI CLOCK
 # axi_aclk is clk divided from the same source, and every crossing between
@@ -429,21 +460,37 @@ foreach name [neighbour_registers $axi_pins] {
   }
 }
 puts "[llength $axi_registers] axi_aclk registers, [llength $axi_neighbours] clk registers exchange data with them"
-set clk_neighbour_mean [mean_arrival $axi_neighbours]
-pad_until_balanced axi_aclk_balance $axi_sinks {expr {[mean_arrival $axi_registers axi_aclk] - $clk_neighbour_mean}}
-settle_pads axi_aclk_balance $axi_sinks {expr {[mean_arrival $axi_registers axi_aclk] - [mean_arrival $axi_neighbours]}}
-
-set mean [mean_arrival $bank_neighbours]
-foreach bank $taps {
-  set pin_arrival [clock_arrival $bank/clk]
-  puts [format "%s: clk pin %.1f ps, registers %+.1f ps from their neighbours' mean" \
-    $bank $pin_arrival [expr {$pin_arrival + $bank_insertion - $mean}]]
+proc axi_error {} {
+  global axi_registers axi_neighbours
+  set total 0.0
+  foreach corner {slow fast} {
+    set total [expr {$total + [mean_arrival $axi_registers axi_aclk $corner] - [mean_arrival $axi_neighbours clk $corner]}]
+  }
+  return [expr {$total / 2}]
 }
+pad_until_balanced axi_aclk_balance $axi_sinks axi_error
+settle_pads axi_aclk_balance $axi_sinks axi_error
+
+# PARTITION TAPS
+# The taps come last and are settled twice, since legalizing any delay buffer
+# moves the tree's buffers nearby and with them the top's registers by a few
+# ps.
+foreach bank $taps {
+  set tap_input [list [[$block findInst clock_tap_$bank] findITerm A]]
+  pad_until_balanced clock_tap_$bank $tap_input {bank_error $bank}
+  settle_pads clock_tap_$bank $tap_input {bank_error $bank}
+}
+foreach bank $taps {
+  settle_pads clock_tap_$bank [list [[$block findInst clock_tap_$bank] findITerm A]] {bank_error $bank}
+}
+
 foreach corner {slow fast} {
+  foreach bank $taps {
+    puts [format "%s at %s: clk pin %.1f ps, port registers %+.1f ps from their neighbours' mean" \
+      $bank $corner [clock_arrival $bank/clk clk $corner] [bank_error $bank $corner]]
+  }
   puts [format "axi_aclk registers: %+.1f ps from their neighbours in clk at %s" \
     [expr {[mean_arrival $axi_registers axi_aclk $corner] - [mean_arrival $axi_neighbours clk $corner]}] $corner]
-  set fast_mean [mean_arrival $bank_neighbours clk $corner]
-  puts [format "partition neighbours: mean clk arrival %.1f ps at %s" $fast_mean $corner]
 }
 report_clock_skew
 report_worst_slack -max
@@ -487,6 +534,11 @@ puts [format "core_reset_n: clk arrival %.1f ps from %s, was %.1f ps on its leaf
 # TIMING REPAIR
 # Setup is repaired at SS and hold at both corners. The margins cover the
 # step from placement parasitics to the routed extraction.
+# The constraints are read again on the finished tree, for port budgets that
+# count from its arrivals and for the flow's margins, which need the
+# partitions clocked.
+read_project_sdc
+add_flow_margins
 set setup_margin 10
 set hold_margin 10
 estimate_parasitics -placement

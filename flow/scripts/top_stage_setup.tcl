@@ -105,13 +105,13 @@ proc clock_arrival {pin {clock clk} {corner slow}} {
   return $latest
 }
 
-# The mean clk arrival at the partition's port registers at SS, which its
+# The mean clk arrival at the partition's port registers at a corner, which its
 # views' arcs contain and the top's registers are balanced against. The
 # partition's flow writes it beside each view (port_latency.tcl).
-proc bank_insertion {} {
-  set file "[file rootname [lindex $::env(ADDITIONAL_LIBS) 0]]_clock.tcl"
+proc bank_insertion {{corner slow}} {
+  set file "[file rootname [string map [list _slow.lib _$corner.lib] [lindex $::env(ADDITIONAL_LIBS) 0]]]_clock.tcl"
   if {![file exists $file]} {
-    error "no port-register latency beside the partition's slow view ($file)"
+    error "no port-register latency beside the partition's $corner view ($file)"
   }
   source $file
   return $bank_port_latency
@@ -125,7 +125,14 @@ proc bank_insertion {} {
 # budget 20.3 ps later at sign-off than here, and its paths into the AXI
 # slave's clock gates, met here by +4.7 ps, missed by 15.7 ps. The stages
 # after the tree repair the clk to axi_aclk paths with 20 ps more
-# uncertainty than the constraints give. The final reports do not use it.
+# uncertainty than the constraints give. The final reports do not use it, nor
+# the partition port margin of the flow's own constraints, read here too.
 proc add_flow_margins {} {
   set_clock_uncertainty -setup 45 -from [get_clocks clk] -to [get_clocks axi_aclk]
+  utl::teeStringBegin
+  read_sdc constraints/pr_engine_flow.sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $messages line]} {
+    error "flow constraints do not read cleanly: $line"
+  }
 }
