@@ -144,17 +144,14 @@ gds-pr_bank: final-pr_bank
 	$(call stage,6_gds,$(BANK_DIR)/6_final.stamp flow/scripts/gds.py,\
 	    $(BANK_DIR)/6_final.gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/scripts/gds.py)
 
-# Hold repair on the extracted routed database, with the touched nets routed again. The
-# parasitics come from a session of its own, because extraction drops the router's patches
-# from the database in memory. On the build of runs/signoff_bank_third.rst it added 3 hold
-# buffers, and its incremental route then held at 289 M1 and M2 spacing violations over
-# three iterations, so it stays out of the chain to the final database.
-.PHONY: timing-eco-pr_bank
-timing-eco-pr_bank: route-pr_bank
-	$(call stage,5_3_timing_eco,$(BANK_DIR)/5_2_route.stamp flow/scripts/extract.tcl flow/scripts/timing_eco.tcl $(BANK_SETTINGS) constraints/pr_bank_func.sdc,\
-	    $(BANK_DIR)/5_3_timing_eco.odb,mkdir -p $(BANK_DIR)/eco && \
-	    EXTRACT_DB=$(BANK_DIR)/5_2_route.odb EXTRACT_SPEF=$(BANK_DIR)/eco/5_2_route.spef $(OPENROAD_BACKEND) flow/scripts/extract.tcl && \
-	    $(OPENROAD_BACKEND) flow/scripts/timing_eco.tcl)
+# Incremental route of a small change on the routed partition, with every other cell locked
+# (flow/scripts/eco_route.tcl, runs/incremental_route.rst): 21 spare gates of slot 3 rewired
+# into a chain and one scan flop added on an existing clock leaf. The hold repair as such a
+# change (flow/scripts/timing_eco.tcl) left 3 M2 shorts, so it has no target.
+.PHONY: eco-route-trial-pr_bank
+eco-route-trial-pr_bank: final-pr_bank
+	$(call stage,6_3_eco_route_trial,$(BANK_DIR)/6_final.stamp flow/scripts/eco_route.tcl tests/cases/eco_route_spares.tcl $(BANK_SETTINGS),\
+	    $(BANK_DIR)/eco_trial/6_final.odb,ECO_DIR=$(BANK_DIR)/eco_trial ECO_CHANGE=tests/cases/eco_route_spares.tcl $(OPENROAD_BACKEND) flow/scripts/eco_route.tcl)
 
 # Views after the tree, which let the top's tree be built before the partition is routed.
 .PHONY: tree-views-pr_bank

@@ -119,12 +119,13 @@ Findings
        bank, against a limit of 150 added cells.
      - minor
      - The ECO rule is fixed in Specification. The trial synthesis found 10
-       to 12 gates per pattern, so each slot keeps about 100 spare gates and a
-       local density under 65%. Open until the ECO is made. The routed
-       netlist keeps every pattern's fire net but only some of the compare
-       bits that the patch needs, so the patch does not fit as built.
-     - the trial synthesis in runs/eco_trial_synth.rst, and
-       runs/eco_rectification.rst
+       to 12 gates per pattern. The first sign-off netlist kept every fire
+       net but only some of the compare bits, so the patch did not fit. The
+       ECO-ready base keeps both as named nets and places 158 spare gates a
+       slot by the kinds of the patch's gate form, which then uses 763 spare
+       gates and 7 new cells. Open until the ECO is made.
+     - runs/eco_trial_synth.rst, runs/eco_rectification.rst and
+       runs/eco_patch_fit.rst
    * - R12
      - The centre channel carries no logic, so the AXI, scan and reset ports
        cannot be registered at their pins on the north edge. Their registers
@@ -252,7 +253,8 @@ run. Each finding below got a bench run or a flow run.
      - Each bank takes the written quorum into use only at an event boundary
        of its update stage, so every hit of an event is matched against one
        quorum.
-     - ``test=quorum_midevent``, which fails on the earlier RTL
+     - ``test=quorum_midevent``, in all eight banks at once, which fails on
+       the earlier RTL and on a mutant of the boundary tracking in any bank
    * - T3
      - The planned spare mix was short of the patch's own count, and AOI21
        and OAI21 make no NOR2 without a tie-high.

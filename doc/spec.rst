@@ -707,6 +707,57 @@ in the west end zone to the midpoint repeater (edge 2 to 3) about 400 um of
 wire has a full cycle. From the arbiter to the east pins (edge 11 to 13) 415
 um is split over two cycles by the repeater register.
 
+Partition port margin
+~~~~~~~~~~~~~~~~~~~~~
+
+The top is frozen before the functional ECO of the partition, and it must
+still pass sign-off on the views of the ECO partition. The ECO keeps the pins,
+the port registers and the clock tree. It can move a port arc of the views
+only through the cells and wires that it adds or touches, so the top keeps a
+setup margin on every path into and out of a partition pin. The margin is the
+largest change of one port arc that the ECO can make, at SS with the 5% late
+derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - source
+     - bound
+     - at SS (ps)
+   * - new flop on an existing clock leaf
+     - one SDFHx1 clock pin (0.46 fF) and about 2 um of leaf wire (0.4 fF)
+       on a BUFx8 leaf driver, which gains 0.82 ps per fF
+     - 0.8
+   * - incremental routing in the pin band
+     - a port net detoured by up to 10 um of M2 (1.85 fF and 0.46 kOhm)
+       behind a BUFx4 driver, which gains 1.43 ps per fF, and the detour's
+       own RC delay
+     - 3.7
+   * - placement
+     - no port register moves, and the new flop takes free sites
+     - 0
+   * - views
+     - the top on the partition views of the first sign-off and flat timing
+       of both levels agreed to 1.1 ps in setup
+     - 1.1
+   * - total
+     -
+     - 5.6
+
+We round the total up to 10 ps, which also covers a second detour of the
+same length on one path. The top's flow adds it to the setup uncertainty of
+the partitions' clk pins and of the top's registers and clock gates that
+capture a partition output, in the stages after the clock tree
+(``constraints/pr_engine_flow.sdc``). Those registers' other paths get the
+margin too. Sign-off's constraints keep the 25 ps of the budgets above, so a
+top that its flow has closed should show about +10 ps on these paths at
+sign-off.
+
+Hold gets no margin of its own. The first two bounds can also make an arc
+faster, by 4.5 ps together, and the top's routed ECO repairs hold to 5 ps on
+every path.
+
 Power grid and IR drop
 ----------------------
 

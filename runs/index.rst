@@ -418,6 +418,28 @@ made for the report only.
      - 25,619 logic
      - 80% util
      - :doc:`top_seventh_pass`
+   * - ECO H
+     - pr_bank
+     - routed ECO on run 27: hold repair, 3 buffers (``eco_route.tcl``)
+     - +13.4
+     - 0
+     - +3.9 (FF)
+     - not run
+     - 3 after 64 iterations
+     - +3
+     - not kept
+     - :doc:`incremental_route`
+   * - ECO S
+     - pr_bank
+     - routed ECO on run 27: 21 spares rewired, 1 flop added (``eco_route.tcl``)
+     - +13.4
+     - 0
+     - -1.0 (FF)
+     - not run
+     - 0 after 4 iterations
+     - +1
+     - not kept
+     - :doc:`incremental_route`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -446,3 +468,7 @@ Records
    top_seventh_pass
    eco_rectification
    clean_rebuild
+   eco_patch_fit
+   abstract_fold
+   top_clock_balance
+   incremental_route
