@@ -3,18 +3,18 @@ pr_bank,bench_hits_per_cycle,1
 pr_bank,bench_latency_cycles,13
 pr_bank,bench_workload_end_ns,10185.4
 pr_bank,bench_workload_start_ns,7500
-pr_bank,cell_area_um2,4571.17
+pr_bank,cell_area_um2,4490.68
 pr_bank,core_area_um2,31466.7
 pr_bank,die_area_um2,32256
 pr_bank,excepted_endpoints,0
 pr_bank,exceptions,2
-pr_bank,hold_slack_ns,0.005452
+pr_bank,hold_slack_ns,0.011058
 pr_bank,period_ns,0.888888
-pr_bank,power_mw,125.881
-pr_bank,setup_slack_ns,0.001605
-pr_bank,synth_cells,25915
-pr_bank,timed_endpoints,20314
-pr_bank,wire_length_um,254257
+pr_bank,power_mw,125.889
+pr_bank,setup_slack_ns,0.020368
+pr_bank,synth_cells,24764
+pr_bank,timed_endpoints,20334
+pr_bank,wire_length_um,241068
 pr_engine,bench_hits_per_cycle,1
 pr_engine,bench_latency_cycles,13
 pr_engine,bench_workload_end_ns,10185.4
