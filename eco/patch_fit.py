@@ -61,6 +61,15 @@ def main():
     quorum = [register(rf"\\quorum_active\[{i}\]\$\S*") for i in range(4)]
     layer = [register(rf"\\update_layer\[{i}\]\$\S*") for i in range(3)]
     mix = spare_mix(args.spares)
+    # A placed netlist holds the spares themselves; they are counted in place of the plan.
+    placed = defaultdict(Counter)
+    for master, name, _ in instances:
+        match = re.match(r"\\?spare_slot(\d)_", name)
+        if match and not master.startswith("TIE"):
+            placed[int(match.group(1))][master.split("_ASAP7")[0]] += 1
+    if placed:
+        print("spares counted in the netlist: " + ", ".join(
+            f"slot {slot} {sum(placed[slot].values())}" for slot in sorted(placed)))
 
     # GATES BY SLOT
     cells = []             # (slot, master, name, {pin: net})
@@ -123,16 +132,18 @@ def main():
             loads[fire] = gate("AO21x1", f"{p}fire", {"A1": above, "A2": late, "B": kept, "Y": f"{tag}_{p}fire"})
 
         used[slot] = need
+        available = placed[slot] if placed else mix
         for master, count in need.items():
-            if count > mix[master]:
-                short[master] += count - mix[master]
+            if count > available[master]:
+                short[master] += count - available[master]
         print(f"slot {slot}: {sum(need.values())} gates: "
-              + ", ".join(f"{m} {n} of {mix[m]}" for m, n in sorted(need.items())))
+              + ", ".join(f"{m} {n} of {available[m]}" for m, n in sorted(need.items())))
 
     # SUMMARY
     total = sum(used.values(), Counter())
     print("bank: " + ", ".join(f"{m} {n}" for m, n in sorted(total.items())))
-    print(f"spare gates used {sum(total.values())} of {sum(mix.values()) * SLOTS} placed; "
+    spares = sum(sum(c.values()) for c in placed.values()) if placed else sum(mix.values()) * SLOTS
+    print(f"spare gates used {sum(total.values())} of {spares} {'placed' if placed else 'planned'}; "
           f"new cells {sum(CONFIG_CELLS.values()) + sum(short.values())} "
           f"({sum(CONFIG_CELLS.values())} for the bit 4 registers, {sum(short.values())} where a slot is short of a kind)")
     if args.write:

@@ -130,6 +130,32 @@ had +36.5 ps against the shortened period (``tail``), +40.4 ps (full count),
 The same trial built the tree and placed the 1,264 spares (largest
 legalization move 0.8 um, 58% utilization).
 
+On the routed base
+------------------
+
+The partition of run 28, built from commit cf961a5 (the netlist freeze), was
+checked the same way on its routed netlist ``6_final.v``:
+
+::
+
+    spares counted in the netlist: slot 0 158, ..., slot 7 158
+    slot 0: 96 gates: AND2x2 9 of 12, AND3x1 10 of 14, AO21x1 24 of 32, INVx1 12 of 18,
+            NAND3x1 9 of 12, NOR2x1 24 of 32, OR2x2 8 of 12
+    spare gates used 763 of 1264 placed; new cells 7
+    PASS patch_fit
+
+Every pattern keeps its fire net and its compare bits through scan insertion,
+repair and routing. The margin holds: with the flow's constraints, extracted
+parasitics and SS, the worst paths through the fire nets have +26.8 ps (full
+count), +29.2 ps (``tail``), +31.9 ps (``live``) and +51.3 ps (mask) against
+the period less 190 ps, so +216.8 ps and more at the full period.
+
+The quorum flops ``u_cfg/quorum[0..3]`` sit on ``clknet_leaf_77_clk_regs``
+(a BUFx12f with 9 sinks), and the quorum in use ``quorum_active[0..3]`` on
+leaves 247, 252 and 256 (10 sinks each). The two bit 4 flops go onto leaf 77
+and leaf 247, and into the chains behind ``u_cfg/quorum[3]`` and
+``quorum_active[0]``.
+
 Not done
 --------
 
