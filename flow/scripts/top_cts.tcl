@@ -543,6 +543,166 @@ set setup_margin 10
 set hold_margin 10
 estimate_parasitics -placement
 repair_design -max_wire_length 150
+
+# ARBITER REGISTERS
+# The roads of the partitions reach the arbiter's registers in the spine centre
+# through up to 330 um of wire and the round-robin select. Run 28 missed them by
+# up to 52 ps at the tree and at global route with the partitions balanced on
+# their neighbours, while every path out of those registers had more than 350 ps
+# to spare. The top's registers that capture a partition output late get their
+# clock through delay buffers of their own on their leaf, one level a round,
+# until the worst of them meets the flow's setup margin, skipping those whose
+# paths out have less than 90 ps.
+# The long wires are buffered first, so that the skew below answers the
+# paths as repair will leave them.
+estimate_parasitics -placement
+set bank_outputs {}
+foreach bank $taps {
+  foreach iterm [[$block findInst $bank] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend bank_outputs [get_pins $bank/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
+# A search invalidates the paths of the one before, so the names are taken
+# first and the paths out of each register are searched afterwards.
+proc late_captures {outputs limit} {
+  set late {}
+  foreach path [find_timing_paths -through $outputs -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $limit] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[regexp {^(.*)/D$} $pin -> name]} {
+      dict set late $name [get_property $path slack]
+    }
+  }
+  return $late
+}
+
+proc launch_slack {name} {
+  set paths [find_timing_paths -from [get_cells $name] -path_delay max -scenes slow -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set setup_margin_ports 10
+set launch_floor 90.0
+set skewed {}
+for {set round 0} {$round < 5} {incr round} {
+  set late [late_captures $bank_outputs $setup_margin_ports]
+  set names {}
+  dict for {name capture} $late {
+    if {[launch_slack $name] >= $launch_floor} {
+      lappend names $name
+    }
+  }
+  puts [format "arbiter round %d: %d registers capture a partition output below %d ps, %d of them with %.0f ps or more on the paths out" \
+    $round [dict size $late] $setup_margin_ports [llength $names] $launch_floor]
+  if {[llength $names] == 0} {
+    break
+  }
+  set leaves {}
+  foreach name $names {
+    dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $name/CLK]]] $name/CLK
+  }
+  set index 0
+  dict for {leaf pins} $leaves {
+    insert_buffer -net [get_nets $leaf] -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name clock_skew_${round}_$index -net_name clock_skew_${round}_$index
+    incr index
+  }
+  lappend skewed {*}$names
+  move_into_rows
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "arbiter registers with delayed clocks: [llength [lsort -unique $skewed]]"
+
+# BROADCAST REGISTERS
+# The registers that send hits and configuration to the partitions hang from
+# the late end of the top's register tree. In run 28 u_spine_hit/hit_offset[1]
+# was clocked 128 ps after the port registers of u_bank3, and global route
+# missed the broadcast into the far partitions by up to 94 ps. A register whose
+# path into a partition input misses the flow's margin, and whose own inputs
+# have room, is clocked from a buffer of its own on an earlier level of its
+# tree, about as much earlier as it misses.
+set bank_inputs {}
+foreach bank $taps {
+  foreach iterm [[$block findInst $bank] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $name ne "clk" && ![string match scan_* $name]} {
+      lappend bank_inputs [get_pins $bank/$name]
+    }
+  }
+}
+set launches {}
+foreach path [find_timing_paths -to $bank_inputs -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin_ports] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {[regexp {^(.*)/(CLK|QN|Q)$} $start -> name]} {
+    if {![dict exists $launches $name] || [get_property $path slack] < [dict get $launches $name]} {
+      dict set launches $name [get_property $path slack]
+    }
+  }
+}
+set early_groups {}
+dict for {name slack} $launches {
+  set data_pin [get_pins -quiet $name/D]
+  if {[llength $data_pin] == 0} {
+    continue
+  }
+  set paths [find_timing_paths -to $data_pin -path_delay max -scenes slow -group_path_count 1]
+  set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] - 60.0 : 200.0}]
+  set advance [expr {min($setup_margin_ports - $slack + 10.0, $room)}]
+  if {$advance < 15.0} {
+    continue
+  }
+  set clock_iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+  set leaf [[$clock_iterm getNet] getName]
+  if {![dict exists $early_groups $leaf] || $advance < [lindex [dict get $early_groups $leaf] 0]} {
+    dict set early_groups $leaf [list $advance [expr {[dict exists $early_groups $leaf] ? [lindex [dict get $early_groups $leaf] 1] : {}}]]
+  }
+  dict set early_groups $leaf [list [lindex [dict get $early_groups $leaf] 0] [concat [lindex [dict get $early_groups $leaf] 1] [list $name]]]
+}
+set index 0
+dict for {leaf group} $early_groups {
+  lassign $group advance names
+  set leaf_arrival [clock_arrival [lindex $names 0]/CLK]
+  set source_net [$block findNet $leaf]
+  while {1} {
+    set driver [clock_driver $source_net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set source_net [[$driver_inst findITerm A] getNet]
+    if {[clock_arrival [$driver_inst getName]/A] <= $leaf_arrival - $advance} {
+      break
+    }
+  }
+  set x 0
+  set y 0
+  set iterms {}
+  foreach name $names {
+    set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $names]}]
+    set y [expr {$y + $pin_y / [llength $names]}]
+    lappend iterms $iterm
+  }
+  set early_net [clock_buffer clock_early_$index BUFx4_ASAP7_75t_L $source_net [expr {int($x)}] [expr {int($y)}]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $early_net
+  }
+  puts [format "clock_early_%d: %d registers from %s, wanted %.1f ps earlier" $index [llength $names] [$source_net getName] $advance]
+  incr index
+}
+move_into_rows
+detailed_placement
+estimate_parasitics -placement
+puts "broadcast registers clocked earlier: [dict size $launches] late launches, $index leaf groups moved"
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 move_into_rows

@@ -268,6 +268,16 @@ move_into_rows
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_slew.rpt
 puts "partition inputs buffered for slew: $count"
+
+# Run 28 buffered 11 pins there, and the buffers left the broadcast into the
+# far partitions 30 ps worse, with no repair after them. A last setup repair
+# follows.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+global_route -start_incremental
+move_into_rows
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_slew_setup.rpt
 check_placement -verbose
 
 # SUPPLIES OF NEW CELLS
