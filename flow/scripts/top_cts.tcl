@@ -551,8 +551,10 @@ repair_design -max_wire_length 150
 # their neighbours, while every path out of those registers had more than 350 ps
 # to spare. The top's registers that capture a partition output late get their
 # clock through delay buffers of their own on their leaf, one level a round,
-# until the worst of them meets the flow's setup margin, skipping those whose
-# paths out have less than 90 ps.
+# for at most three rounds, skipping those whose paths out have less than
+# 90 ps or whose data input less than 35 ps of hold at FF. Run 28b delayed
+# them by up to five buffers before repair, and hold repair then gave up on
+# 3,280 endpoints (-56 ps on the drop reports).
 # The long wires are buffered first, so that the skew below answers the
 # paths as repair will leave them.
 estimate_parasitics -placement
@@ -586,19 +588,29 @@ proc launch_slack {name} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Hold of the register's data input at FF, which each delay buffer eats into.
+proc hold_room {name} {
+  set paths [find_timing_paths -to [get_pins $name/D] -path_delay min -scenes fast -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set setup_margin_ports 10
 set launch_floor 90.0
+set hold_floor 35.0
 set skewed {}
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set late [late_captures $bank_outputs $setup_margin_ports]
   set names {}
   dict for {name capture} $late {
-    if {[launch_slack $name] >= $launch_floor} {
+    if {[launch_slack $name] >= $launch_floor && [hold_room $name] >= $hold_floor} {
       lappend names $name
     }
   }
-  puts [format "arbiter round %d: %d registers capture a partition output below %d ps, %d of them with %.0f ps or more on the paths out" \
-    $round [dict size $late] $setup_margin_ports [llength $names] $launch_floor]
+  puts [format "arbiter round %d: %d registers capture a partition output below %d ps, %d of them with %.0f ps on the paths out and %.0f ps of hold" \
+    $round [dict size $late] $setup_margin_ports [llength $names] $launch_floor $hold_floor]
   if {[llength $names] == 0} {
     break
   }
