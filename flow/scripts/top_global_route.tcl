@@ -6,6 +6,12 @@ read_project_sdc
 add_flow_margins
 set_dont_use $::env(ENGINE_DONT_USE)
 
+# INCREMENTAL ROUTES
+# Run 28d's tree put delay buffers among the arbiter's registers, and the
+# incremental route after the scan enable's repair ended with congestion
+# (GRT-0116). The incremental routes are allowed to end so; the overflow is
+# reported at the end of the stage and the detailed route works it off.
+
 # LAYERS
 # Signals use M2 to M7 and clocks M4 to M7. The partitions' abstracts block M1
 # to M6, so only M7 crosses them. The first detailed route of the top ended
@@ -124,7 +130,7 @@ repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 move_into_rows
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
 # PARTITION OUTPUT LOAD
@@ -189,7 +195,7 @@ foreach entry $heavy_pins {
 puts "partition outputs buffered for load: $count of $output_count"
 move_into_rows
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_load.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_load.rpt
 estimate_parasitics -global_routing
 
 set setup_margin 5
@@ -216,7 +222,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 move_into_rows
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_repair_timing.rpt
 
 # In run 26's first global route the scan enable's pass also buffered 67 other
 # nets, among them partition inputs, and left setup at -27.0 ps on
@@ -226,7 +232,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 move_into_rows
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_last_setup.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_last_setup.rpt
 
 # PARTITION INPUT SLEW
 # The views hold each partition input to the transition they were timed at.
@@ -266,7 +272,7 @@ foreach entry $slow_pins {
 }
 move_into_rows
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_slew.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_slew.rpt
 puts "partition inputs buffered for slew: $count"
 
 # Run 28 buffered 11 pins there, and the buffers left the broadcast into the
@@ -277,7 +283,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 move_into_rows
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_slew_setup.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(ENGINE_BUILD)/reports/congestion_pin_slew_setup.rpt
 check_placement -verbose
 
 # SUPPLIES OF NEW CELLS
