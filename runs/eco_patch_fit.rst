@@ -133,7 +133,8 @@ legalization move 0.8 um, 58% utilization).
 On the routed base
 ------------------
 
-The partition of run 28, built from commit cf961a5 (the netlist freeze), was
+The partition of run 28, built from the inputs of commit ae7fb6e (the netlist
+freeze), was
 checked the same way on its routed netlist ``6_final.v``:
 
 ::

@@ -418,6 +418,72 @@ made for the report only.
      - 25,619 logic
      - 80% util
      - :doc:`top_seventh_pass`
+   * - bank 28
+     - pr_bank
+     - ECO-ready base (kept compare bits and fire nets, quorum in use, 1,264 spares, 190 ps fire-path margin); routed, GDS; SIGNOFF PASS
+     - +20.4 (sign-off)
+     - 0 (sign-off)
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 34,625
+     - 57.9% util
+     - :doc:`eco_ready_base`
+   * - top 28a
+     - pr_engine
+     - tree balanced on each partition's neighbours; stopped in global route
+     - -63.4 (global route, flow margins)
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - not kept
+     - 80% util
+     - :doc:`eco_ready_base`
+   * - top 28b
+     - pr_engine
+     - arbiter registers delayed before repair; global route
+     - -93.7 (global route, flow margins)
+     - not kept
+     - -5.8
+     - 0
+     - not run
+     - not kept
+     - 80% util
+     - :doc:`eco_ready_base`
+   * - top 28c
+     - pr_engine
+     - delay after repair_design, broadcast registers earlier; stopped after the tree (hold repair gave up)
+     - -14.7 (tree)
+     - not kept
+     - -56.3 (tree)
+     - not run
+     - not run
+     - not kept
+     - 80% util
+     - :doc:`eco_ready_base`
+   * - top 28d
+     - pr_engine
+     - as 28c with the delay limited by hold; global route stopped on GRT-0116
+     - -26.0 (tree)
+     - not kept
+     - +7.4 (tree)
+     - congested
+     - not run
+     - not kept
+     - 80% util
+     - :doc:`eco_ready_base`
+   * - top 28e
+     - pr_engine
+     - as 28d, incremental routes allowed to end congested; global route, detailed route running
+     - -7.6 clk, -38.0 axi_aclk (global route, flow margins)
+     - -126.9
+     - +8.7
+     - 1 gcell
+     - running
+     - 16,428 logic
+     - 80% util
+     - :doc:`eco_ready_base`
    * - ECO H
      - pr_bank
      - routed ECO on run 27: hold repair, 3 buffers (``eco_route.tcl``)

@@ -3,8 +3,7 @@ Loop slack by RTL revision
 
 Requirement 6 asks for the slack of the two loops at each revision of the RTL,
 and each revision must reproduce the first RTL's top-port traces on the
-sustained workload and on the event-boundary run (``tests/cases``). Only the
-first RTL exists so far.
+sustained workload and on the event-boundary run (``tests/cases``).
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +20,32 @@ first RTL exists so far.
      - +4.9 ps
      - -0.4 ps
      - :doc:`bank_place` R5, :doc:`top_place` run 12
+   * - frozen RTL (commit 2be95b3), run 27
+     - same as recorded
+     - +22.1 ps (``update_newly``)
+     - +28.7 ps (``occupied[14]``)
+     - +11.6 ps (into ``occupied[14]``)
+     - :doc:`top_seventh_pass`; routed, extracted, SS
+   * - ECO-ready base (commit ae7fb6e), run 28
+     - same as recorded
+     - +20.4 ps (``update_newly``, sign-off)
+     - top not routed
+     - -7.6 ps at global route with the flow's 10 ps margin
+     - :doc:`eco_ready_base`
+   * - ECO revision
+     - not made
+     - 
+     - 
+     - 
+     - 
 
-All three figures are at SS with ideal clocks and placement parasitics. With
-the partition's clock tree and global route (runs/bank_cts_route), the
-partition's worst path is +10.3 ps and is a queue clock-gate enable, not the
-bitmap loop.
+The first RTL's figures are at SS with ideal clocks and placement
+parasitics. Run 27's come from OpenSTA on the routed databases with their
+extracted parasitics (``scripts/loop_slack.tcl`` for the top, a report to
+the ``update_bits`` and ``update_newly`` registers for the partition, which
+gave +25.8 and +22.1 ps); run 28's partition figure is its sign-off setup
+slack, whose worst path is the loop.
+
+For the first RTL, with the partition's clock tree and global route
+(runs/bank_cts_route), the partition's worst path was +10.3 ps and was a
+queue clock-gate enable, not the bitmap loop.

@@ -14,123 +14,122 @@ idle. The design is built in ASAP7, 128 SRAMs in all.
 
 ![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png)
 
-The picture is the routed partition of the sign-off run in
-`runs/signoff_bank_third.rst`, written by `flow/scripts/route_image.py` with
-`SMALL_IMAGE=doc/images/pr_bank_route.png`.
+**Status: the partition is signed off on the ECO-ready base; the top is not.**
+Run 28 rebuilt both levels from the ECO-ready base, which keeps the nets and
+spare gates that the quorum bit 4 patch needs. The partition `pr_bank` ended
+its sign-off run in `SIGNOFF PASS` (28 checks; setup +20.4 ps at SS, hold
++11.1 ps, IR drop 0.69%). The top `pr_engine` was taken through its tree and
+global route five times on run 28's placement; the last attempt ended global
+route at -7.6 ps in the core clock and -38.0 ps in the AXI clock with the
+flow's margins, and its detailed route was still running when these figures
+were written (`runs/eco_ready_base.rst`). The top's last sign-off remains
+that of run 27 on the earlier base (`runs/top_seventh_pass.rst`).
 
-**Status: both levels are signed off. The partition `pr_bank` and the top
-`pr_engine` each ended their whole sign-off run on the last build, run 27, in
-`SIGNOFF PASS`.** The RTL is frozen at
-commit 2be95b3 (see below). The partition was built from it to GDS and its
-sign-off run ended in `SIGNOFF PASS` (27 checks passed, among them DRC, LVS,
-equivalence, IR drop, clocks and the gate-level bench): setup +1.6 ps at SS,
-hold +5.5 ps at FF, port-register skew 37.1 ps against 44.4 ps, IR drop
-0.81% against the partition's 1%. The run is recorded in
-`runs/signoff_bank_third.rst` and `runs/signoff.csv`.
+## Netlist freeze
 
-The last build, run 27 (`runs/top_seventh_pass.rst`), rebuilt both levels
-from an empty build folder. The partition's rebuild repeated the signed-off
-one: its sign-off run passed again with all 18 recorded figures equal. The
-top reads a second partition view a corner with the earliest clock-to-output
-arcs for hold, buffers every heavily loaded partition output at global
-route, and mends shift-mode hold in its routed ECO. Its first whole sign-off
-run on run 27 passed 28 checks: setup +0.16 ps at SS, hold +5.1 ps, no slew
-or capacitance miss, clocks, DRC, LVS, equivalence, the RTL comparison, the
-bench, coverage, mutants and the gate-level bench. It failed `levels`,
-because the partition's own run was not yet in the new build folder, and for
-the same reason its power and IR figures left the partitions out. After the
-partition's run, a second whole run of the top ended in `SIGNOFF PASS` with
-29 checks passed, IR drop 1.96% and 1.81% against 2%, and 1,013 mW.
-Flat timing across both levels passes on run 27 (setup +1.2 ps, hold
-+3.6 ps).
+The partition's netlist is frozen at commit ae7fb6e, the ECO-ready base that
+run 28 built (`runs/eco_ready_base.rst`); every input of the partition's
+stages is the same at the later commits. From here the base changes only for
+a reason from a report, a review or a failing test, and the quorum bit 4
+change is made as a scripted ECO on the routed partition. The top's flow has
+changed since (its tree and global route, for the top's closure), which does
+not reach the partition.
 
-## RTL freeze
+The RTL, frozen at commit 2be95b3 before, changed in three places, each with
+its reason:
 
-The RTL was frozen at commit 2be95b3, after the event-number, close and
-run-control revision and the top's table read. After it, an RTL change needs a
-reason from a report, a review or a failing test. Both levels then passed the
-bench, coverage and mutants, and the first RTL's workload and event-boundary
-traces are reproduced exactly.
+- Each pattern's compare bits and fire net are kept through synthesis, so that
+  the patch finds them (`runs/eco_rectification.rst`). 64 of 64 fire nets and
+  all compare bits are in the routed netlist.
+- The road queue's clock gates take a write enable that does not wait for the
+  fire nets, so that the base keeps 190 ps for the patch on the paths through
+  them (review finding T1, Specification, ECO margin).
+- Each bank takes `QUORUM` into use only at event boundaries, so a write
+  during an event can no longer fire a pattern twice (review finding T2,
+  `test=quorum_midevent`).
+
+The first RTL's workload and event-boundary traces are reproduced exactly,
+and bench, coverage and mutants pass at both levels:
 
 | level | lines | branches | mutants, all | mutants, control |
 |---|---|---|---|---|
-| `pr_bank` | 100% (255) | 97.1% (67 of 69) | 27 of 30 | 20 of 20 |
-| `pr_engine` | 100% (653) | 98.3% (231 of 235) | 27 of 30 | 20 of 20 |
+| `pr_bank` | 100% | 97.3% | 27 of 30 | 20 of 20 |
+| `pr_engine` | 100% | 98.3% | 28 of 30 | 20 of 20 |
 
-Coverage now runs in `make check` with the bench and mutants. The figures
-above come from `signoff run --only bench,mutants` and `--only coverage` at
-each level on the bench with the round-robin check and the `write_mask`,
-`close_slots` and `reset_stages` runs. The partition's bench now takes the
-same twelve runs as the top's. The round-robin check catches the partition's
-mutant of the bank merge's priority update, and `close_slots` the top's
-discard-count mutant. Before them the partition's control figure was 19 of
-20 and the top's overall figure 26 of 30. Coverage did not change.
+The quorum bit 4 patch fits the routed partition of run 28: a gate form of 10
+gates a pattern, equal to the patched RTL in every register state, uses 763 of
+the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
++216.8 ps at SS against the 190 ps it needs (`runs/eco_patch_fit.rst`).
 
 ## Targets and results
 
+Partition figures are from run 28's sign-off; top figures are from run 27's
+sign-off on the earlier base unless the row says otherwise, because the top
+of run 28 has no sign-off yet.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition: +1.6 ps at sign-off (again on run 27's rebuild); top: +0.16 ps at sign-off on run 27's route (+1.4 ps on run 26's); flat timing of run 27 +1.2 ps | `runs/signoff_bank_third.rst`, `runs/top_seventh_pass.rst` |
-| rate | one hit per cycle | 1.0 hits per cycle on RTL (`test=workload`); on netlists see below | signoff bench |
-| latency, west to east | at most 13 cycles | 13 cycles on RTL (`test=latency`); on netlists see below | signoff bench |
-| latency and rate on netlists | as above | 13 cycles and 1.000 hits per cycle on the top's routed netlist with eight copies of the partition's routed netlist (run 27) | `scripts/signoff/netlist_rate.sh` on run 27, `runs/top_seventh_pass.rst` |
-| hold | 8 ps uncertainty, SS and FF | partition: +5.5 ps at FF at sign-off; top: +5.1 ps at sign-off on run 27's route (on the partition views' latest arcs, see below); flat timing of run 27 +5.1 ps at FF in the functional mode, +3.6 ps in shift mode | `runs/signoff_bank_third.rst`, `runs/top_seventh_pass.rst` |
-| SLVT share | at most 25% of cells | partition 8.2% (routed), top's own cells 3.3% and the whole design 7.8% (run 27, routed) | `runs/signoff_bank_third.rst`, `scripts/signoff/slvt_share.py engine` on run 27 |
-| partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6 | 192 x 168 um, aspect 1.14, 53% at floorplan, 58% routed | `runs/bank_place.rst`, `runs/signoff_bank_third.rst` |
-| top outline | about 2:1, channels at most 12 um, M1 to M7 | 830 x 396 um (2.1:1), 10 um channels | `runs/top_place.rst` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.81% at sign-off; top 1.96% (VDD) and 1.81% (VSS) at sign-off on run 27's route (3.44% and 3.45% on run 19's) | `runs/signoff_bank_third.rst`, `runs/top_seventh_pass.rst` |
-| partition size | 21,000 cells (estimate) | 25,319 cells at synthesis | `runs/rtl_event_rules.rst` |
-| top size | 15,000 cells of its own (estimate) | 14,755 cells at synthesis, 25,619 logic cells routed with the tree and hold buffers (run 27) | sign-off `size` check and final report of run 27, `runs/top_seventh_pass.rst` |
-| functional ECO | at most 150 cells added, 400 moved | trial synthesis only: the literal rule needs about 10 to 12 gates a pattern | `runs/eco_trial_synth.rst` |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition +20.4 ps at sign-off (run 28); top +0.16 ps at sign-off (run 27); top of run 28 at global route -7.6 ps with the flow's 10 ps port margin | `runs/eco_ready_base.rst`, `runs/top_seventh_pass.rst` |
+| AXI clock | 1,777.776 ps | top of run 28 at global route -38.0 ps on `rst_n` into the AXI slave's clock gates, with the flow's 45 ps crossing uncertainty | `runs/eco_ready_base.rst` |
+| hold | 8 ps uncertainty, SS and FF | partition +11.1 ps at sign-off (run 28); top +5.1 ps at sign-off (run 27) | as above |
+| rate | one hit per cycle | 1.0 hits per cycle on RTL (run 28's sources); 1.000 on run 27's routed netlists | sign-off bench, `scripts/signoff/netlist_rate.sh` |
+| latency, west to east | at most 13 cycles | 13 cycles on RTL (run 28's sources); 13 on run 27's routed netlists | as above |
+| ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps at SS on run 28's routed partition | `runs/eco_patch_fit.rst` |
+| functional ECO | at most 150 cells added, 400 moved | planned on run 28's partition: 7 new cells, 763 of 1,264 spare gates, 0 moved; not made | `runs/eco_patch_fit.rst` |
+| SLVT share | at most 25% of cells | partition 8.4% (run 28, routed); top's own cells 3.3% and the whole design 7.8% (run 27) | final report, `scripts/signoff/slvt_share.py` |
+| partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6; goal 32,256 um2 | 192 x 168 um (32,256 um2), aspect 1.14, 57.9% routed | run 28 sign-off |
+| top outline | about 2:1, channels at most 12 um, M1 to M7; goal 331,848 um2 | 838 x 396 um (331,848 um2, 2.1:1), 10 um channels | `runs/top_place.rst` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.69% (run 28); top 1.96% and 1.81% (run 27) | sign-off `ir` |
+| partition size | 21,000 cells (estimate) | 24,764 at synthesis (run 28) | sign-off `size` |
+| top size | 15,000 cells of its own (estimate) | 14,755 at synthesis | sign-off `size` of run 27 |
+| whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,629 cells with taps (run 28: eight routed partitions and the top at global route): 226,060 logic, 11,136 spare gates and their ties, 7,377 clock tree, 12,430 repair buffers, 46,690 hold buffers, 73,936 taps | `scripts/cell_split.tcl` on run 28 |
+
+The locked cell limits (42,000 for the partition, 30,000 for the top) are a
+ceiling at twice each level's estimate, because synthesis settings alone move
+a count by half; they do not misstate the requirements. The whole design has
+about 1.2 times the estimate in logic cells at synthesis (212,867), and the
+hold buffers and taps of ASAP7's rows come on top.
 
 ## What is open
 
-The top's sign-off items on run 27's routed database
-(`runs/top_seventh_pass.rst`), with what was done about each:
-
-- `levels`: the first whole run failed it because the build folder was new
-  and held no run of the partition's own. That run was made on the rebuilt
-  GDS (`SIGNOFF PASS`, every recorded figure equal), and the top's second
-  whole run then passed. The top's sign-off needs the partition's run in the
-  same build folder first, as `make signoff` orders them.
-- Run 26's capacitance miss is mended: global route buffers every partition
-  output above 60% of the views' 8 fF or with a load more than 25 um away
-  (141 of 816 in run 27); the heaviest output now reads 6.3 fF at sign-off.
-- Partition views: `write_timing_model` writes each clock-to-output arc from
-  the latest path to the pin, so a top that times hold on it alone is
-  optimistic, by up to 13 ps at FF and 23 ps at SS on this partition. The
-  views now come with `pr_bank_CORNER_min.lib` (`flow/scripts/view_min.tcl`),
-  which the top's flow reads as each corner's minimum library. Sign-off's
-  top-level run reads one library a corner, the latest; its hold on the
-  partition outputs is therefore still optimistic, and flat timing is the
-  check that covers them. The placed and post-tree abstracts, which the
-  top's placement reads, are still written without the fold and the min
-  views.
-- Flat timing of run 27 passes (setup +1.2 ps at SS, hold +5.1 ps at FF in
-  the functional mode and +3.6 ps in shift mode) and agrees with the top's
-  own report on the views to 0.1 ps; run 26's -4.8 ps came from the latest
-  clock-to-output arcs above.
-- Setup at sign-off is +0.16 ps, on `u_cfg_master/cfg_wdata[23]` into
-  `u_bank0/cfg_wdata[23]`: met, with almost nothing to spare.
-- The project's own checks on run 27: `scan_shift` (17 chains, 35,230
-  flops), `xprop`, `slvt_share` (the top's own cells 3.3%, the whole design
-  7.8%), `clock_report` (8.3% of the top's rows) and `flat_timing engine`
-  pass.
-- OpenSTA's `write_timing_model` wrote no clock-to-output arc for an output
-  that also has a path from an input, on a small test design. The partition
-  has no such output (its views hold no combinational arc), and
-  `view_min.tcl` stops when a view has no clock-to-output arc.
-- The locked limits plan 42,000 cells for the partition and 30,000 for the
-  top, twice the requirements' estimates (21,000 and 15,000), so the size
-  check allows up to three times the estimates. The limits were not changed.
+- **The top of run 28 is not closed.** Five attempts at its tree and global
+  route (`runs/eco_ready_base.rst`) moved the misses between the two sides of
+  the partition ports: with the partitions balanced on their neighbours, the
+  broadcast registers sat at the late end of the top's register tree and the
+  arbiter's registers early. The tree now delays the arbiter's capture
+  registers and clocks the broadcast registers from an earlier tree level.
+  Global route then ended at -7.6 ps in the core clock (with the 10 ps port
+  margin) and -38.0 ps on `rst_n` into the AXI slave's clock gates, with one
+  gcell of overflow near the AXI slave. The top's sign-off was not run on
+  run 28; its last `SIGNOFF PASS` is run 27's on the earlier base.
+- Hold buffers at the top are fewer but not yet the exception: 3,684 in the
+  tree stage of the last attempt against 5,223 in run 27's database. Most sit
+  on scan hops between registers of different leaves in `u_road_merge`
+  (`runs/top_clock_balance.rst`); stitching the chains in leaf order after the
+  tree would remove them and has not been done.
+- The quorum bit 4 ECO (requirement 7) is not made. The base now holds what it
+  needs (`runs/eco_patch_fit.rst`). `eco/quorum_layer01.patch` predates the
+  gate form and the quorum in use, and the ECO revision will replace it with
+  the form that `eco/patch_form.py` checks.
+- Incremental route: `flow/scripts/eco_route.tcl` routed a change of 21 spare
+  gates and one new scan flop on run 27's partition clean, with no cell moved
+  (`runs/incremental_route.rst`, `make eco-route-trial-pr_bank`). The hold
+  repair as such a change still leaves 3 M2 shorts and has no target. The
+  stage has not yet run on run 28's partition.
+- The partition's flow times the paths through the fire nets against the
+  period less 190 ps (`flow/scripts/constraints.tcl`), so its own final
+  reports show those paths with that margin taken off; sign-off does not.
+- Sign-off's top-level run reads one partition library a corner, the latest;
+  its hold on the partition outputs is therefore optimistic by up to 13 ps
+  at FF, and flat timing (`scripts/signoff/flat_timing.sh`) is the check that
+  covers them. It was not run on run 28.
 - The partitions' scan inputs are held at 0 in the equivalence checks
   (`[[inserted]]`). This is a weakness: scan stitching feeds them from the
   top's flops, and only `scan_shift` shows that the chains are whole.
-- The partition's hold repair on the routed database (`make
-  timing-eco-pr_bank`) still does not converge in its incremental detailed
-  route; the partition passes without it. The top's ECO puts delay buffers in
-  only when threshold swaps leave hold below zero; that step has not been seen
-  to finish (its detailed route passes over the whole top).
+- OpenSTA's `write_timing_model` wrote no clock-to-output arc for an output
+  that also has a path from an input, on a small test design. The partition
+  has no such output, and `view_min.tcl` stops when a view has no
+  clock-to-output arc.
 - Surviving mutants that no test within the specification can catch. We
   judged each by reading its change against Interface, and none has been
   proved equivalent:
@@ -150,33 +149,14 @@ The top's sign-off items on run 27's routed database
     `CTRL.run` is written, and Interface lets ready stay low for one extra
     `axi_aclk` cycle after a core reset, which covers the only change seen at
     the ports.
-  - The `!road_valid` term of `merge_empty`. Without it, idle rises at the
+  - The `!road_valid` term of `merge_empty` (in an earlier draw). Without it, idle rises at the
     edge that samples the last end-of-event word instead of one cycle later,
     and Interface allows both.
 - `make check` (`.ci/run`) from a fresh clone with an empty HOME passed 7 of
-  7 in 17 minutes on commit b0b74d2, and in 13 minutes on commit 6b04eae,
-  with the machine otherwise idle both times. The
-  first RTL's trace comparison now runs beside the partition flow; before,
-  it ran ahead of it, and the check took 24 minutes (with another Verilator
-  build on four cores beside it).
-- `make signoff` has not been run in one piece. Reading the script showed
-  that it never built the partition's placed abstract, which the top's
-  synthesis reads; it now does. Its build steps were then run from a fresh
-  clone at run 27's thread counts (`runs/clean_rebuild.rst`): both levels
-  came out identical to run 27, GDS apart from its dates, in 2 hours 12
-  minutes, and the sign-off runs of both levels in the clone ended in
-  `SIGNOFF PASS` with every recorded figure equal. The script now runs
-  those steps at those thread counts, since a router's result depends on its
-  thread count. The script in this form has not been run.
-- The quorum bit 4 change (requirement 7) is not made. The spare gates stand
-  in the slot regions. A simulation of the routed partition netlist
-  (`eco/fire_nets.py`, `runs/eco_rectification.rst`) found every pattern's
-  fire net, where the patch goes in, but only some of the compare bits that
-  its "greater than" term needs: 45 of the 64 patterns lack one. With the
-  present spare mix and netlist the patch needs well over the 150 added cells
-  that the requirement allows. Keeping the compare bits through synthesis and
-  matching the spare mix to the patch's gates would both change the base,
-  which would then be built and signed off again.
+  7 in 15 minutes on commit 915b9d4, with the top's detailed route running
+  beside it.
+- `make signoff` has not been run in one piece. Its build steps were last run
+  from a fresh clone for run 27 (`runs/clean_rebuild.rst`).
 
 ## Tools
 
@@ -199,7 +179,7 @@ OpenSTA, KLayout and GNU make.
 | `tests/cases/record_traces.sh --compare` | the top-port traces against the first RTL's |
 | `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views, one corner a session, with setup and hold timed over the input transition with the derates (`flow/scripts/view_fold.tcl`), and beside each a view with the earliest clock-to-output arcs, `pr_bank_CORNER_min.lib`, for hold (`flow/scripts/view_min.tcl`) |
 | `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 14 threads (run 27: 1 hour 28 minutes, 16.3 GB at its peak). `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
-| `make timing-eco-pr_bank` | hold repair on the routed partition; outside the chain, because its incremental route does not converge |
+| `make eco-route-trial-pr_bank` | a small change (21 spare gates rewired, one scan flop added) applied to the routed partition and routed incrementally with every other cell locked (`flow/scripts/eco_route.tcl`); about 25 minutes at 4 threads |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13 ps at FF and 23 ps at SS |
 | `make signoff` | both levels from a clean checkout to GDS at the signed-off build's thread counts (8 for the partition, 7 for the top's placement beside it, 14 for the top after it), the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
 
@@ -214,6 +194,6 @@ OpenSTA, KLayout and GNU make.
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the project's OpenROAD stages |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `eco/` | the quorum bit 4 change as a patch on the RTL, the search for its nets in the routed partition (`fire_nets.py`) and the check of its gate form (`patch_form.py`) |
+| `eco/` | the search for the patch's nets in a partition netlist (`fire_nets.py`), the check of its gate form against the RTL patch (`patch_form.py`), the count of its gates against the placed spares with a timing copy of the netlist (`patch_fit.py`), and the first, literal patch on the RTL (`quorum_layer01.patch`) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and the records of runs that decided something |
