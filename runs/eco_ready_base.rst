@@ -115,9 +115,10 @@ run 27) and taken through its tree and global route five times.
      - as 28d (its tree reused); incremental routes may end congested,
        and a setup repair follows the pin-slew buffers
      - as 28d
-     - -7.6 ps (clk), -38.0 ps (axi_aclk), hold +8.7 ps, 1 gcell over
+     - -7.6 ps (clk), -38.0 ps (axi_aclk), hold +8.7 ps, 1 gcell over;
+       routed with 0 violations: -61.3 ps setup, -69.2 ps hold
      - ``rst_n`` into ``u_axi_slave/u_read_data_gate``; in clk
-       ``u_bank0`` into ``u_road_merge/arbiter_data[5]``
+       ``u_bank0`` into ``u_road_merge/arbiter_data[5]``; routed: see below
 
 Slack is with the flow's margins: 10 ps on the partition ports and 45 ps of
 uncertainty from clk to axi_aclk. The cause in 28a and 28b is the same: the
@@ -138,11 +139,25 @@ rounds delayed some of them by five buffers, more than their hold allowed. In
 28d the delay waits for ``repair_design`` and stops where a register's data
 input has less than 35 ps of hold at FF.
 
-In 28e the core clock is nearly met and the AXI clock is not: the reset path
-from ``rst_n`` through the centre channel into the AXI slave's clock gates
-misses by 38 ps with the flow's crossing uncertainty (18 ps more than
-sign-off's). Its detailed route was started at that point; the figures above
-are the last ones of this record.
+In 28e the core clock was nearly met at global route and the AXI clock was
+not: the reset path from ``rst_n`` through the centre channel into the AXI
+slave's clock gates missed by 38 ps with the flow's crossing uncertainty
+(20 ps more than sign-off's). Its detailed route then ran for 76 minutes at 14
+threads and ended with 0 violations after 22 iterations (9128, 2192, 1932, 212, then down to
+0). The routed ECO stage was stopped at its start, at the end of the
+session. OpenSTA on the routed database, with its own extraction and the
+sign-off constraints (no flow margins), reads::
+
+    worst slack max -61.3   u_cfg_master/gen_window[4].u_gate/u_icg/ENA (clk)
+    worst slack min -69.2   u_axi_slave/s_axi_rdata[3] (axi_aclk)
+
+Both come from the arbiter step. It delayed the configuration master's
+response registers, which capture the partitions' ``cfg_rdata``, and those
+registers launch into the AXI slave across the clock crossing, where hold
+now misses, and into the window clock gates. The step checks the hold of a
+register's own data input but not the paths that it launches. The next build
+must keep the delay off registers that launch across the crossing or into
+clock-gate enables, and must check hold on both sides.
 
 Cells
 -----
@@ -200,6 +215,6 @@ buffers and the taps of ASAP7's rows come on top.
 Not done
 --------
 
-The top's detailed route, ECO, sign-off, flat timing and the project's own
-checks were not run on run 28 within this record. The partition's sign-off
+The top's routed ECO, final stage, sign-off, flat timing and the project's
+own checks were not run on run 28. The partition's sign-off
 was not repeated after the ``--record`` run.

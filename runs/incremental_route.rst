@@ -181,3 +181,21 @@ Not checked
 * The stage's wire comparison in its summary was changed to wire length alone
   after these runs (the router writes every wire again, so the opcode count
   changed on every net) and has not been run in that form.
+
+On the frozen base
+------------------
+
+``make eco-route-trial-pr_bank`` ran the same change on run 28's routed
+partition (the ECO-ready base, 1,264 spares), at 2 threads on one core beside
+the top's detailed route. It took 61 minutes and wrote::
+
+    cells_new_or_resized 1
+    cells_moved 0
+    cells_removed 0
+    nets_routed_again 60
+    route_violations 0
+
+The detailed route went 83, 5, 0. The stage's own count of nets whose wire
+length changed reads 35,027; that figure disagrees with the exact DEF
+comparison made on run 27 (46 nets) and has not been checked. Sign-off was
+not run on the result.

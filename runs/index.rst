@@ -475,12 +475,12 @@ made for the report only.
      - :doc:`eco_ready_base`
    * - top 28e
      - pr_engine
-     - as 28d, incremental routes allowed to end congested; global route, detailed route running
-     - -7.6 clk, -38.0 axi_aclk (global route, flow margins)
-     - -126.9
-     - +8.7
+     - as 28d, incremental routes allowed to end congested; routed, stopped before the ECO
+     - -61.3 (routed, own extraction, sign-off constraints); -7.6 clk and -38.0 axi_aclk at global route
+     - not kept
+     - -69.2 (routed, axi_aclk)
      - 1 gcell
-     - running
+     - 0 after 22 iterations
      - 16,428 logic
      - 80% util
      - :doc:`eco_ready_base`

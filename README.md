@@ -19,11 +19,12 @@ Run 28 rebuilt both levels from the ECO-ready base, which keeps the nets and
 spare gates that the quorum bit 4 patch needs. The partition `pr_bank` ended
 its sign-off run in `SIGNOFF PASS` (28 checks; setup +20.4 ps at SS, hold
 +11.1 ps, IR drop 0.69%). The top `pr_engine` was taken through its tree and
-global route five times on run 28's placement; the last attempt ended global
-route at -7.6 ps in the core clock and -38.0 ps in the AXI clock with the
-flow's margins, and its detailed route was still running when these figures
-were written (`runs/eco_ready_base.rst`). The top's last sign-off remains
-that of run 27 on the earlier base (`runs/top_seventh_pass.rst`).
+global route five times on run 28's placement, and the last attempt was
+routed with 0 violations. Before its routed ECO, OpenSTA reads -61.3 ps of
+setup and -69.2 ps of hold on it with the sign-off constraints, both caused by
+the tree's new delay on the configuration master's response registers
+(`runs/eco_ready_base.rst`). The top's last `SIGNOFF PASS` remains run 27's,
+on the earlier base (`runs/top_seventh_pass.rst`).
 
 ## Netlist freeze
 
@@ -69,9 +70,9 @@ of run 28 has no sign-off yet.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition +20.4 ps at sign-off (run 28); top +0.16 ps at sign-off (run 27); top of run 28 at global route -7.6 ps with the flow's 10 ps port margin | `runs/eco_ready_base.rst`, `runs/top_seventh_pass.rst` |
+| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition +20.4 ps at sign-off (run 28); top +0.16 ps at sign-off (run 27); top of run 28 -7.6 ps at global route with the flow's 10 ps port margin, -61.3 ps routed before its ECO | `runs/eco_ready_base.rst`, `runs/top_seventh_pass.rst` |
 | AXI clock | 1,777.776 ps | top of run 28 at global route -38.0 ps on `rst_n` into the AXI slave's clock gates, with the flow's 45 ps crossing uncertainty | `runs/eco_ready_base.rst` |
-| hold | 8 ps uncertainty, SS and FF | partition +11.1 ps at sign-off (run 28); top +5.1 ps at sign-off (run 27) | as above |
+| hold | 8 ps uncertainty, SS and FF | partition +11.1 ps at sign-off (run 28); top +5.1 ps at sign-off (run 27); top of run 28 -69.2 ps routed before its ECO | as above |
 | rate | one hit per cycle | 1.0 hits per cycle on RTL (run 28's sources); 1.000 on run 27's routed netlists | sign-off bench, `scripts/signoff/netlist_rate.sh` |
 | latency, west to east | at most 13 cycles | 13 cycles on RTL (run 28's sources); 13 on run 27's routed netlists | as above |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps at SS on run 28's routed partition | `runs/eco_patch_fit.rst` |
@@ -96,12 +97,16 @@ hold buffers and taps of ASAP7's rows come on top.
   route (`runs/eco_ready_base.rst`) moved the misses between the two sides of
   the partition ports: with the partitions balanced on their neighbours, the
   broadcast registers sat at the late end of the top's register tree and the
-  arbiter's registers early. The tree now delays the arbiter's capture
-  registers and clocks the broadcast registers from an earlier tree level.
-  Global route then ended at -7.6 ps in the core clock (with the 10 ps port
-  margin) and -38.0 ps on `rst_n` into the AXI slave's clock gates, with one
-  gcell of overflow near the AXI slave. The top's sign-off was not run on
-  run 28; its last `SIGNOFF PASS` is run 27's on the earlier base.
+  arbiter's registers early. The tree now delays registers that capture a
+  partition output late and clocks the broadcast registers from an earlier
+  tree level. Global route then ended at -7.6 ps in the core clock (with the
+  10 ps port margin) and -38.0 ps on `rst_n` into the AXI slave's clock gates.
+  Routed, the top reads -61.3 ps of setup (the window clock gates in
+  `u_cfg_master`) and -69.2 ps of hold (AXI read data), because the delay
+  also reached the configuration master's response registers, which launch
+  across the clock crossing; the step checks the hold of a register's input
+  but not of what it launches. The routed ECO, sign-off, flat timing and the
+  own checks were not run on run 28.
 - Hold buffers at the top are fewer but not yet the exception: 3,684 in the
   tree stage of the last attempt against 5,223 in run 27's database. Most sit
   on scan hops between registers of different leaves in `u_road_merge`
@@ -113,9 +118,9 @@ hold buffers and taps of ASAP7's rows come on top.
   the form that `eco/patch_form.py` checks.
 - Incremental route: `flow/scripts/eco_route.tcl` routed a change of 21 spare
   gates and one new scan flop on run 27's partition clean, with no cell moved
-  (`runs/incremental_route.rst`, `make eco-route-trial-pr_bank`). The hold
-  repair as such a change still leaves 3 M2 shorts and has no target. The
-  stage has not yet run on run 28's partition.
+  (`runs/incremental_route.rst`, `make eco-route-trial-pr_bank`), and again
+  on run 28's partition (0 violations, 0 cells moved, 60 nets rerouted). The
+  hold repair as such a change still leaves 3 M2 shorts and has no target.
 - The partition's flow times the paths through the fire nets against the
   period less 190 ps (`flow/scripts/constraints.tcl`), so its own final
   reports show those paths with that margin taken off; sign-off does not.
