@@ -146,18 +146,26 @@ slave's clock gates missed by 38 ps with the flow's crossing uncertainty
 threads and ended with 0 violations after 22 iterations (9128, 2192, 1932, 212, then down to
 0). The routed ECO stage was stopped at its start, at the end of the
 session. OpenSTA on the routed database, with its own extraction and the
-sign-off constraints (no flow margins), reads::
+sign-off constraints (no flow margins), reads at SS and FF::
 
-    worst slack max -61.3   u_cfg_master/gen_window[4].u_gate/u_icg/ENA (clk)
-    worst slack min -69.2   u_axi_slave/s_axi_rdata[3] (axi_aclk)
+    worst setup  -61.3 ps  u_axi_slave/request_valid into the window clock
+                           gates of u_cfg_master (axi_aclk into clk)
+    worst hold   -69.2 ps  u_axi_slave/s_axi_rdata[3] at SS, -35.0 ps at FF,
+                           from u_cfg_master/response_data[3]
+                           (clk into axi_aclk)
+                 -28.4 ps  u_bank0 into u_road_merge/report_event[4] (FF)
 
-Both come from the arbiter step. It delayed the configuration master's
-response registers, which capture the partitions' ``cfg_rdata``, and those
-registers launch into the AXI slave across the clock crossing, where hold
-now misses, and into the window clock gates. The step checks the hold of a
-register's own data input but not the paths that it launches. The next build
-must keep the delay off registers that launch across the crossing or into
-clock-gate enables, and must check hold on both sides.
+The two worst paths cross between clk and axi_aclk. The tree's delay and
+early-clock steps changed the clock of registers on the clk side of that
+crossing (the response registers of ``u_cfg_master`` were among the 145
+delayed ones) after ``axi_aclk`` had been balanced against them, and the
+steps check the hold of a register's data input only. The cause is not
+settled further. These figures are also not exact: the tree's new clock
+buffers carry the names of their nets (``clock_buffer`` in ``top_cts.tcl``
+names both alike), and reading this extraction's SPEF gave 1,001 warnings
+that such pins were not found, so those clock nets went without parasitics.
+The same naming serves ``core_reset_clock`` in run 27, whose sign-off passed;
+whether its SPEF lost that net too was not checked.
 
 Cells
 -----

@@ -478,7 +478,7 @@ made for the report only.
      - as 28d, incremental routes allowed to end congested; routed, stopped before the ECO
      - -61.3 (routed, own extraction, sign-off constraints); -7.6 clk and -38.0 axi_aclk at global route
      - not kept
-     - -69.2 (routed, axi_aclk)
+     - -69.2 (routed, SS, axi_aclk crossing)
      - 1 gcell
      - 0 after 22 iterations
      - 16,428 logic

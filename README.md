@@ -21,9 +21,10 @@ its sign-off run in `SIGNOFF PASS` (28 checks; setup +20.4 ps at SS, hold
 +11.1 ps, IR drop 0.69%). The top `pr_engine` was taken through its tree and
 global route five times on run 28's placement, and the last attempt was
 routed with 0 violations. Before its routed ECO, OpenSTA reads -61.3 ps of
-setup and -69.2 ps of hold on it with the sign-off constraints, both caused by
-the tree's new delay on the configuration master's response registers
-(`runs/eco_ready_base.rst`). The top's last `SIGNOFF PASS` remains run 27's,
+setup and -69.2 ps of hold (at SS; -35.0 ps at FF) on it with the sign-off
+constraints, both on the
+crossing between the core and AXI clocks, whose clk side the tree's new
+delay steps changed (`runs/eco_ready_base.rst`). The top's last `SIGNOFF PASS` remains run 27's,
 on the earlier base (`runs/top_seventh_pass.rst`).
 
 ## Netlist freeze
@@ -72,7 +73,7 @@ of run 28 has no sign-off yet.
 |---|---|---|---|
 | core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition +20.4 ps at sign-off (run 28); top +0.16 ps at sign-off (run 27); top of run 28 -7.6 ps at global route with the flow's 10 ps port margin, -61.3 ps routed before its ECO | `runs/eco_ready_base.rst`, `runs/top_seventh_pass.rst` |
 | AXI clock | 1,777.776 ps | top of run 28 at global route -38.0 ps on `rst_n` into the AXI slave's clock gates, with the flow's 45 ps crossing uncertainty | `runs/eco_ready_base.rst` |
-| hold | 8 ps uncertainty, SS and FF | partition +11.1 ps at sign-off (run 28); top +5.1 ps at sign-off (run 27); top of run 28 -69.2 ps routed before its ECO | as above |
+| hold | 8 ps uncertainty, SS and FF | partition +11.1 ps at sign-off (run 28); top +5.1 ps at sign-off (run 27); top of run 28 -69.2 ps at SS routed before its ECO | as above |
 | rate | one hit per cycle | 1.0 hits per cycle on RTL (run 28's sources); 1.000 on run 27's routed netlists | sign-off bench, `scripts/signoff/netlist_rate.sh` |
 | latency, west to east | at most 13 cycles | 13 cycles on RTL (run 28's sources); 13 on run 27's routed netlists | as above |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps at SS on run 28's routed partition | `runs/eco_patch_fit.rst` |
@@ -101,12 +102,14 @@ hold buffers and taps of ASAP7's rows come on top.
   partition output late and clocks the broadcast registers from an earlier
   tree level. Global route then ended at -7.6 ps in the core clock (with the
   10 ps port margin) and -38.0 ps on `rst_n` into the AXI slave's clock gates.
-  Routed, the top reads -61.3 ps of setup (the window clock gates in
-  `u_cfg_master`) and -69.2 ps of hold (AXI read data), because the delay
-  also reached the configuration master's response registers, which launch
-  across the clock crossing; the step checks the hold of a register's input
-  but not of what it launches. The routed ECO, sign-off, flat timing and the
-  own checks were not run on run 28.
+  Routed, the top reads -61.3 ps of setup (AXI requests into the window
+  clock gates of `u_cfg_master`) and -69.2 ps of hold at SS (AXI read data from
+  the configuration master's response registers, which the delay step
+  reached), both across the clk to axi_aclk crossing, and -28.4 ps of hold
+  from `u_bank0` into `u_road_merge`. The tree's new clock buffers share
+  their nets' names, and the SPEF of that analysis lost those nets (1,001
+  warnings), so the figures are not exact. The routed ECO, sign-off, flat
+  timing and the own checks were not run on run 28.
 - Hold buffers at the top are fewer but not yet the exception: 3,684 in the
   tree stage of the last attempt against 5,223 in run 27's database. Most sit
   on scan hops between registers of different leaves in `u_road_merge`
