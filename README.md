@@ -19,13 +19,13 @@ Run 28 rebuilt both levels from the ECO-ready base, which keeps the nets and
 spare gates that the quorum bit 4 patch needs. The partition `pr_bank` ended
 its sign-off run in `SIGNOFF PASS` (28 checks; setup +20.4 ps at SS, hold
 +11.1 ps, IR drop 0.69%). The top `pr_engine` was taken through its tree and
-global route five times on run 28's placement, and the last attempt was
-routed with 0 violations. Before its routed ECO, OpenSTA reads -61.3 ps of
-setup and -69.2 ps of hold (at SS; -35.0 ps at FF) on it with the sign-off
-constraints, both on the
-crossing between the core and AXI clocks, whose clk side the tree's new
-delay steps changed (`runs/eco_ready_base.rst`). The top's last `SIGNOFF PASS` remains run 27's,
-on the earlier base (`runs/top_seventh_pass.rst`).
+global route five times on run 28's placement, and the last attempt was routed
+with 0 violations. Before its routed ECO, OpenSTA reads -61.3 ps of setup and
+-69.2 ps of hold (at SS; -35.0 ps at FF) on it with the sign-off constraints,
+both on the crossing between the core and AXI clocks, whose clk side the
+tree's new delay steps changed (`runs/eco_ready_base.rst`). The top's last
+`SIGNOFF PASS` remains run 27's, on the earlier base
+(`runs/top_seventh_pass.rst`).
 
 ## Netlist freeze
 
