@@ -26,6 +26,96 @@ set swaps {}
 set setup_margin 0.0
 set hold_margin 5.0
 
+# AXI CLOCK BALANCE
+# The tree stage balances axi_aclk on the mean arrival of all its registers
+# against all their clk neighbours. On run 28's routed top the crossing
+# registers themselves were apart: u_cfg_master/response_data[3] clocked at
+# 520.6 ps and u_axi_slave/s_axi_rdata[3] at 688.9 ps (SS, early and late
+# arrivals), so that the read data missed hold by 35.0 ps at SS and 11.3 ps at
+# FF, and u_axi_slave/request_valid into the window clock gates missed setup
+# by 27.1 ps, while clk into axi_aclk had +52.2 ps of setup. The balance chain
+# at the root of axi_aclk (axi_aclk_balance_delay_N, BUFx4) is moved one
+# threshold step at a time, faster from its first buffer or slower from its
+# last, as long as the worst crossing check improves: setup both ways at SS
+# above the setup margin and hold both ways at SS and FF above the hold
+# margin, with the flow's margins. A swap keeps every wire and cell place.
+proc crossing_worst {from to side corner} {
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+    -scenes $corner -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no $side path from $from to $to at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc crossing_score {} {
+  global setup_margin hold_margin
+  set score 1e9
+  foreach {from to} {clk axi_aclk axi_aclk clk} {
+    set score [expr {min($score, [crossing_worst $from $to max slow] - $setup_margin)}]
+    foreach corner {slow fast} {
+      set score [expr {min($score, [crossing_worst $from $to min $corner] - $hold_margin)}]
+    }
+  }
+  return $score
+}
+
+set balance {}
+foreach inst [$block getInsts] {
+  if {[regexp {^axi_aclk_balance_delay_(\d+)$} [$inst getName] -> index]} {
+    lappend balance [list $index $inst]
+  }
+}
+if {[llength $balance] == 0} {
+  error "no axi_aclk balance buffers (axi_aclk_balance_delay_N) in the routed top"
+}
+set balance [lmap entry [lsort -integer -index 0 $balance] {lindex $entry 1}]
+
+# The next buffer to move: faster from the chain's start, slower from its end.
+proc balance_move {direction} {
+  global balance
+  set order {R L SL}
+  set chain [expr {$direction eq "faster" ? $balance : [lreverse $balance]}]
+  foreach inst $chain {
+    lassign [flavour_of $inst] base flavour
+    set index [lsearch -exact $order $flavour]
+    set next [expr {$direction eq "faster" ? $index + 1 : $index - 1}]
+    if {$index >= 0 && $next >= 0 && $next < [llength $order]} {
+      return [list $inst $flavour [lindex $order $next]]
+    }
+  }
+  return {}
+}
+
+set score [crossing_score]
+utl::info FLW 111 "axi_aclk crossings: worst check [format %.1f $score] ps from its margin before the balance"
+foreach direction {faster slower} {
+  set steps 0
+  while {1} {
+    set move [balance_move $direction]
+    if {[llength $move] == 0} {
+      break
+    }
+    lassign $move inst flavour next
+    swap_to $inst $next
+    refresh_parasitics
+    set new_score [crossing_score]
+    if {$new_score <= $score + 0.5} {
+      swap_to $inst $flavour
+      refresh_parasitics
+      break
+    }
+    lappend swaps [list [$inst getName] $flavour $next axi_clock]
+    set score $new_score
+    incr steps
+  }
+  utl::info FLW 112 "axi_aclk balance: $steps buffers moved $direction, worst crossing check [format %.1f $score] ps from its margin"
+}
+# The port budgets count from the clocks' mean arrivals (at_mean_arrival), so
+# the constraints are read again on the balanced clock.
+read_project_sdc
+add_flow_margins
+
 # SETUP
 # Failing endpoints at SS get the cells of their worst paths one step faster
 # (RVT to LVT to SLVT), where every hold path through the cell keeps its margin
@@ -92,6 +182,74 @@ foreach corner {fast slow} {
     }
   }
 }
+
+# CLOCK LEAVES
+# Some hold misses have no data cell left to slow: run 28's first ECO left
+# u_hit_filter/input_superstrip[7]/SI and u_road_merge/report_event[4] and [5]
+# at -2.2 to -0.7 ps at FF, behind RVT hold buffers or a partition output.
+# The buffer that drives such an endpoint's clock leaf moves one threshold step
+# faster, so that the leaf's registers capture a little earlier. It is kept
+# where the hold shortfall of the whole design (below the margin, at SS and FF)
+# falls and the worst setup at SS stays above both its value before and the
+# setup margin; the registers that the leaf launches from count in both.
+proc hold_shortfall {} {
+  global hold_margin
+  set total 0.0
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      set total [expr {$total + $hold_margin - [get_property $path slack]}]
+    }
+  }
+  return $total
+}
+
+proc worst_setup {} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+set leaves {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+set kept_leaves 0
+dict for {name inst} $leaves {
+  lassign [flavour_of $inst] base flavour
+  set order {R L SL}
+  set index [lsearch -exact $order $flavour]
+  if {$index < 0 || $index == 2} {
+    continue
+  }
+  set shortfall_before [hold_shortfall]
+  set setup_before [worst_setup]
+  swap_to $inst [lindex $order [expr {$index + 1}]]
+  refresh_parasitics
+  set shortfall_after [hold_shortfall]
+  set setup_after [worst_setup]
+  if {$shortfall_after < $shortfall_before - 0.5 && $setup_after >= min($setup_before, $setup_margin)} {
+    lappend swaps [list $name $flavour [lindex $order [expr {$index + 1}]] clock_leaf]
+    incr kept_leaves
+    utl::info FLW 113 [format "%s moved from %s: hold shortfall %.1f to %.1f ps, worst setup %.1f ps" \
+      $name $flavour $shortfall_before $shortfall_after $setup_after]
+  } else {
+    swap_to $inst $flavour
+    refresh_parasitics
+  }
+}
+utl::info FLW 114 "[dict size $leaves] clock leaves behind hold endpoints below the margin, $kept_leaves made faster"
 
 # HOLD BUFFERS
 # What the swaps leave below zero at FF is mostly clock skew between

@@ -37,7 +37,9 @@ foreach corner {slow fast} {
     set endpoint [get_full_name [get_property $path endpoint]]
     set slack [format %.2f [get_property $path slack]]
     foreach inst [path_cells $path 1] {
-      puts $file "[$inst getName] $corner $slack $endpoint"
+      # A Tcl list, so that names with escaped brackets read back unchanged: in
+      # run 28 u_cfg_master/response_data\[3\]$_DFFE_PP_ lost its escapes.
+      puts $file [list [$inst getName] $corner $slack $endpoint]
       incr listed
     }
     utl::info FLW 106 "shift mode, $corner: $endpoint at $slack ps"
