@@ -170,6 +170,13 @@ final-report-pr_engine: gds-pr_engine
 	$(call engine_stage,routed_image,$(ENGINE_DIR)/final.stamp flow/scripts/top_routed_image.py,\
 	    $(ENGINE_DIR)/pr_engine_routed.png,klayout -zz -r flow/scripts/top_routed_image.py)
 
+# The floorplan picture reads the routed top and, for its SRAMs, the routed partition. It has
+# no prerequisite, so that asking for it never starts a stage of either level.
+.PHONY: top-picture-pr_engine
+top-picture-pr_engine:
+	$(call engine_stage,floorplan_picture,$(ENGINE_DIR)/final.stamp $(BANK_VIEWS)/6_final.stamp flow/scripts/top_floorplan_image.py,\
+	    $(ENGINE_DIR)/pr_engine_floorplan.png,BANK_DIR=$(abspath $(BANK_VIEWS)) taskset -c $(ENGINE_CPUS) klayout -zz -r flow/scripts/top_floorplan_image.py)
+
 .PHONY: clean-pr_engine
 clean-pr_engine:
 	rm -rf $(ENGINE_DIR)
