@@ -45,7 +45,7 @@ proc crossing_worst {from to side corner} {
   if {[llength $paths] == 0} {
     error "no $side path from $from to $to at $corner"
   }
-  return [get_property [lindex $paths 0] slack]
+  return [worst_slack_of $paths]
 }
 
 proc crossing_score {} {
@@ -183,7 +183,7 @@ foreach corner {fast slow} {
   }
 }
 
-# CLOCK LEAVES
+# CLOCK LEAVES OF HOLD ENDPOINTS
 # Some hold misses have no data cell left to slow: run 28's first ECO left
 # u_hit_filter/input_superstrip[7]/SI and u_road_merge/report_event[4] and [5]
 # at -2.2 to -0.7 ps at FF, behind RVT hold buffers or a partition output.
@@ -192,6 +192,10 @@ foreach corner {fast slow} {
 # where the hold shortfall of the whole design (below the margin, at SS and FF)
 # falls and the worst setup at SS stays above both its value before and the
 # setup margin; the registers that the leaf launches from count in both.
+# Buffers above the leaves stay as they are. A trial that also moved them
+# (run 28, second ECO) shifted the mean clock arrival that the port budgets
+# count from, and a new session then read -6.5 ps of hold on hit_superstrip[8]
+# where the ECO itself had read +2.7 ps.
 proc hold_shortfall {} {
   global hold_margin
   set total 0.0
@@ -205,63 +209,79 @@ proc hold_shortfall {} {
 }
 
 proc worst_setup {} {
-  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
-  return [get_property [lindex $paths 0] slack]
+  return [worst_slack_of [find_timing_paths -path_delay max -scenes slow -group_path_count 1]]
 }
 
-set leaves {}
-foreach corner {slow fast} {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
-                  -endpoint_path_count 1 -slack_max $hold_margin] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
-    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-      continue
+proc leaf_buffer {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
     }
-    set clock_net [[$inst findITerm CLK] getNet]
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+  }
+  return ""
+}
+
+set rejected {}
+set kept_clock 0
+for {set round 0} {$round < 4} {incr round} {
+  set candidates {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set buffer [leaf_buffer $inst]
+      if {$buffer ne "" && [lindex [flavour_of $buffer] 1] in {R L} && ![dict exists $rejected [$buffer getName]]} {
+        dict set candidates [$buffer getName] $buffer
       }
     }
   }
-}
-set kept_leaves 0
-dict for {name inst} $leaves {
-  lassign [flavour_of $inst] base flavour
-  set order {R L SL}
-  set index [lsearch -exact $order $flavour]
-  if {$index < 0 || $index == 2} {
-    continue
-  }
-  set shortfall_before [hold_shortfall]
-  set setup_before [worst_setup]
-  swap_to $inst [lindex $order [expr {$index + 1}]]
-  refresh_parasitics
-  set shortfall_after [hold_shortfall]
-  set setup_after [worst_setup]
-  if {$shortfall_after < $shortfall_before - 0.5 && $setup_after >= min($setup_before, $setup_margin)} {
-    lappend swaps [list $name $flavour [lindex $order [expr {$index + 1}]] clock_leaf]
-    incr kept_leaves
-    utl::info FLW 113 [format "%s moved from %s: hold shortfall %.1f to %.1f ps, worst setup %.1f ps" \
-      $name $flavour $shortfall_before $shortfall_after $setup_after]
-  } else {
-    swap_to $inst $flavour
+  set kept_round 0
+  dict for {name inst} $candidates {
+    lassign [flavour_of $inst] base flavour
+    set faster [expr {$flavour eq "R" ? "L" : "SL"}]
+    set shortfall_before [hold_shortfall]
+    set setup_before [worst_setup]
+    swap_to $inst $faster
     refresh_parasitics
+    set shortfall_after [hold_shortfall]
+    set setup_after [worst_setup]
+    if {$shortfall_after < $shortfall_before - 0.5 && $setup_after >= min($setup_before, $setup_margin)} {
+      lappend swaps [list $name $flavour $faster clock_leaf]
+      incr kept_round
+      utl::info FLW 113 [format "%s moved from %s: hold shortfall %.1f to %.1f ps, worst setup %.1f ps" \
+        $name $flavour $shortfall_before $shortfall_after $setup_after]
+    } else {
+      swap_to $inst $flavour
+      refresh_parasitics
+      dict set rejected $name 1
+    }
+  }
+  utl::info FLW 114 "leaf round $round: [dict size $candidates] leaf buffers of hold endpoints below the margin, $kept_round made faster"
+  incr kept_clock $kept_round
+  if {$kept_round == 0} {
+    break
   }
 }
-utl::info FLW 114 "[dict size $leaves] clock leaves behind hold endpoints below the margin, $kept_leaves made faster"
 
 # HOLD BUFFERS
-# What the swaps leave below zero at FF is mostly clock skew between
-# neighbouring leaves, which no flavour covers. Each such endpoint gets delay
-# buffers in front of its pin, about 10 ps each at FF. Every other cell is
-# locked while they are legalized, and only the nets on the changed pins lose
-# their wires and are routed again. The step runs only with
-# ENGINE_ECO_HOLD_BUFFERS=1: its detailed route passes over the whole top,
-# which takes close to an hour, and it has not been seen to finish.
+# What the swaps leave below zero at FF gets delay buffers in front of its
+# pin, about 10 ps each at FF. In run 28 these were the hit inputs, whose
+# leaf was SLVT already and whose data cells RVT. Every other cell is locked
+# while they are legalized, and only the nets on the changed pins lose their
+# wires and are routed again. ENGINE_ECO_HOLD_BUFFERS=0 leaves the step out.
 set failing [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
 set added 0
-if {[llength $failing] && [info exists ::env(ENGINE_ECO_HOLD_BUFFERS)] && $::env(ENGINE_ECO_HOLD_BUFFERS)} {
+if {[llength $failing] && !([info exists ::env(ENGINE_ECO_HOLD_BUFFERS)] && !$::env(ENGINE_ECO_HOLD_BUFFERS))} {
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment M2 0.55
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.20
+  set_global_routing_layer_adjustment M7 0.15
   set repairs {}
   foreach path $failing {
     lappend repairs [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
@@ -307,14 +327,28 @@ if {[llength $failing] && [info exists ::env(ENGINE_ECO_HOLD_BUFFERS)] && $::env
     }
   }
   global_connect
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
+
+  # The tree's ruled nets taper to the default rule at their pins, and the
+  # router reads a routed net back without its tapers: their pin connections
+  # then give false spacing markers, which hold the route until its fourth
+  # iteration (runs/incremental_route.rst). Ruled nets that keep their wires
+  # are routed without the rule, which their wires meet already.
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend ruled [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
 
   # The router can stop with DRT-1231 on a pin next to a new buffer, on a net
   # that was not touched. That net loses its wires too, and the route starts
   # again.
   for {set attempt 0} {$attempt < 6} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(ENGINE_BUILD)/reports/eco_route_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::env(ENGINE_BUILD)/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
@@ -330,6 +364,14 @@ if {[llength $failing] && [info exists ::env(ENGINE_ECO_HOLD_BUFFERS)] && $::env
       odb::dbWire_destroy $wire
     }
     global_route -end_incremental
+  }
+  foreach entry $ruled {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    error "the hold buffers' route ends with $violations violations"
   }
   if {![design_is_routed]} {
     error "some nets are left unrouted after the hold buffers"

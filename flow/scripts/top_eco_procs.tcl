@@ -72,6 +72,16 @@ proc path_cells {path {with_launch 0}} {
 }
 
 
+# The worst slack of a search's paths. A search gives one path for each path
+# group (clk, axi_aclk, gated clocks), and the first is not always the worst.
+proc worst_slack_of {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 # The worst slack of the paths of one side through a cell, at one corner. For
 # a register: the paths it launches and those it captures.
 proc slack_through {inst side corner} {
@@ -93,10 +103,7 @@ proc slack_through {inst side corner} {
   }
   set worst 1e9
   foreach group $groups {
-    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 {*}$group]
-    if {[llength $paths]} {
-      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
-    }
+    set worst [expr {min($worst, [worst_slack_of [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 {*}$group]])}]
   }
   return $worst
 }
