@@ -142,6 +142,7 @@ eco-pr_engine: route-pr_engine
 	    $(ENGINE_DIR)/eco.odb,mkdir -p $(ENGINE_DIR)/eco && \
 	    EXTRACT_DB=$(ENGINE_BUILD)/route.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/route.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
 	    $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco.tcl && \
+	    EXTRACT_DB=$(ENGINE_BUILD)/eco.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/eco.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
 	    for round in 1 2; do \
 	        ENGINE_SDC=constraints/pr_engine_shift.sdc $(OPENROAD_ENGINE_LATE) flow/scripts/top_shift_probe.tcl && \
 	        $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_shift.tcl || exit 1; \

@@ -116,6 +116,188 @@ foreach direction {faster slower} {
 read_project_sdc
 add_flow_margins
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period of its
+# clock's mean arrival, at every corner. In run 28 the hit input registers of
+# u_hit_filter hung on one slow, overloaded leaf, 60 to 110 ps after the mean
+# of clk at SS, and their clock pins saw 106 ps of slew at typical. Registers
+# later than port_limit at SS are moved, a leaf at a time and at most 16 to a
+# buffer, to a new LVT BUFx4 fed from the upper tree net that brings them
+# nearest the mean. The mean comes from the constraints' own measure
+# (at_mean_arrival). New nets time without wires until the route below.
+set port_limit 25.0
+set port_cells {}
+set port_nets {}
+proc port_registers {means_name} {
+  upvar $means_name means
+  set latencies {}
+  foreach clock {clk axi_aclk} {
+    lassign [::clock_arrival::measure $clock] name pins clock_means
+    dict set means $clock $clock_means
+    dict for {pin corners} $pins {
+      dict set latencies [sta::get_full_name $pin] [list $clock $corners $pin]
+    }
+  }
+  set found {}
+  foreach {option ports point} [list -from [all_inputs -no_clocks] endpoint -to [all_outputs] startpoint] {
+    foreach path [find_timing_paths $option $ports -path_delay max -scenes slow -group_path_count 100000 \
+                    -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects [get_property $path $point]]] {
+        set clock_name [get_full_name $clock_pin]
+        if {[dict exists $latencies $clock_name]} {
+          dict set found $clock_name [dict get $latencies $clock_name]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_offsets {registers means} {
+  set offsets {}
+  dict for {pin entry} $registers {
+    lassign $entry clock corners
+    set worst 0.0
+    set late 0.0
+    dict for {corner time} $corners {
+      set offset [expr {($time - [dict get $means $clock $corner]) * 1e12}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+      if {$corner eq "slow"} {
+        set late $offset
+      }
+    }
+    dict set offsets $pin [list $late $worst]
+  }
+  return $offsets
+}
+
+# The group's worst offset from the mean, at both corners, as the timer has it now.
+proc group_offset {pins clock means} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach pin $pins {
+    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    set corners [dict get [::clock_arrival::at_vertex $vertex rise] $clock]
+    dict for {corner time} $corners {
+      set offset [expr {($time - [dict get $means $clock $corner]) * 1e12}]
+      set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+    }
+  }
+  return $worst
+}
+
+file mkdir $::env(ENGINE_BUILD)/reports
+set means {}
+set registers [port_registers means]
+set offsets [port_offsets $registers $means]
+set file [open $::env(ENGINE_BUILD)/reports/eco_port_registers.txt w]
+set over 0
+set late_groups {}
+dict for {pin offset} $offsets {
+  lassign $offset late worst
+  puts $file [format "%-60s %s %8.1f %8.1f" $pin [lindex [dict get $registers $pin] 0] $late $worst]
+  if {abs($worst) > $port_limit} {
+    incr over
+  }
+  if {$late > $port_limit} {
+    set sta_pin [lindex [dict get $registers $pin] 2]
+    dict lappend late_groups [[[sta::sta_to_db_pin $sta_pin] getNet] getName] $sta_pin
+  }
+}
+utl::info FLW 115 "[dict size $registers] port registers, $over further than $port_limit ps from their clock's mean"
+
+set index 0
+dict for {leaf names} $late_groups {
+  set clock [lindex [dict get $registers [get_full_name [lindex $names 0]]] 0]
+  set placed {}
+  foreach name $names {
+    lassign [[sta::sta_to_db_pin $name] getAvgXY] found x y
+    lappend placed [list $x $y $name]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set count [expr {int(ceil([llength $placed] / 16.0))}]
+  set size [expr {int(ceil([llength $placed] / double($count)))}]
+  for {set start 0} {$start < [llength $placed]} {incr start $size} {
+    set members [lrange $placed $start [expr {$start + $size - 1}]]
+    set x 0
+    set y 0
+    set group {}
+    foreach member $members {
+      lassign $member pin_x pin_y name
+      set x [expr {$x + $pin_x / [llength $members]}]
+      set y [expr {$y + $pin_y / [llength $members]}]
+      lappend group $name
+    }
+    set before [group_offset $group $clock $means]
+    set source_net [$block findNet $leaf]
+    set candidates {}
+    while {1} {
+      set driver ""
+      foreach iterm [$source_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set source_net [[$driver findITerm A] getNet]
+      lappend candidates $source_net
+    }
+    if {[llength $candidates] == 0} {
+      utl::warn FLW 116 "no upper tree net above $leaf"
+      continue
+    }
+    set name port_clock_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach member $group {
+      set iterm [sta::sta_to_db_pin $member]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set best ""
+    foreach net $candidates {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      set offset [group_offset $group $clock $means]
+      if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+        set best [list $net $offset]
+      }
+    }
+    lassign $best net offset
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    lappend port_cells $buffer
+    foreach touched [list $leaf [$net getName] $name] {
+      dict set port_nets $touched 1
+    }
+    utl::info FLW 117 [format "%s: %d registers of %s from %s, offset %.1f to %.1f ps" \
+      $name [llength $group] $leaf [$net getName] $before $offset]
+    incr index
+  }
+}
+set registers [port_registers means]
+set offsets [port_offsets $registers $means]
+set over 0
+dict for {pin offset} $offsets {
+  lassign $offset late worst
+  puts $file [format "after %-54s %s %8.1f %8.1f" $pin [lindex [dict get $registers $pin] 0] $late $worst]
+  if {abs($worst) > $port_limit} {
+    incr over
+  }
+}
+close $file
+utl::info FLW 118 "$index port clock buffers; $over port registers still further than $port_limit ps from the mean, before their route"
+read_project_sdc
+add_flow_margins
+
 # SETUP
 # Failing endpoints at SS get the cells of their worst paths one step faster
 # (RVT to LVT to SLVT), where every hold path through the cell keeps its margin
@@ -274,7 +456,8 @@ for {set round 0} {$round < 4} {incr round} {
 # wires and are routed again. ENGINE_ECO_HOLD_BUFFERS=0 leaves the step out.
 set failing [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
 set added 0
-if {[llength $failing] && !([info exists ::env(ENGINE_ECO_HOLD_BUFFERS)] && !$::env(ENGINE_ECO_HOLD_BUFFERS))} {
+set hold_buffers [expr {[llength $failing] && !([info exists ::env(ENGINE_ECO_HOLD_BUFFERS)] && !$::env(ENGINE_ECO_HOLD_BUFFERS))}]
+if {$hold_buffers || [llength $port_cells]} {
   source $::env(FASTROUTE_TCL)
   set_global_routing_layer_adjustment M2 0.55
   set_global_routing_layer_adjustment M3 0.35
@@ -288,13 +471,16 @@ if {[llength $failing] && !([info exists ::env(ENGINE_ECO_HOLD_BUFFERS)] && !$::
   }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $port_cells} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
   global_route -start_incremental
-  set touched {}
+  set touched $port_nets
+  if {!$hold_buffers} {
+    set repairs {}
+  }
   foreach repair $repairs {
     lassign $repair name slack
     set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
@@ -311,7 +497,12 @@ if {[llength $failing] && !([info exists ::env(ENGINE_ECO_HOLD_BUFFERS)] && !$::
     }
   }
   # Free sites beside each new buffer keep its neighbours' pins reachable.
-  set_placement_padding -instances [get_cells eco_hold_*] -left 2 -right 2
+  if {$added} {
+    set_placement_padding -instances [get_cells eco_hold_*] -left 2 -right 2
+  }
+  if {[llength $port_cells]} {
+    set_placement_padding -instances [get_cells port_clock_*] -left 2 -right 2
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

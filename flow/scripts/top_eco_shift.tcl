@@ -10,7 +10,7 @@ add_flow_margins
 # setup path through it falls below 5 ps at SS. A slower cell only adds to
 # functional hold.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ENGINE_BUILD)/eco/route.spef
+  read_spef -corner $corner $::env(ENGINE_BUILD)/eco/eco.spef
 }
 source [file join [file dirname [info script]] top_eco_procs.tcl]
 set block [ord::get_db_block]

@@ -23,7 +23,7 @@ if {[llength $enables] == 0} {
 }
 set_case_analysis 1 $enables
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ENGINE_BUILD)/eco/route.spef
+  read_spef -corner $corner $::env(ENGINE_BUILD)/eco/eco.spef
 }
 source [file join [file dirname [info script]] top_eco_procs.tcl]
 
