@@ -197,18 +197,23 @@ clean-pr_bank:
 
 # HAND-OFF VIEWS
 
-# GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of both levels.
+# GDS, LEF, Liberty by corner with its earliest-arc view, netlist, SPEF and SDC by mode and
+# corner, for the base partition, the ECO partition and the top (Integration notes, Hand-off
+# views). The top is taken from its last routed run, which this target never starts. The ECO
+# partition is handed off once ECO_DIR holds its routed database. Until then the target says
+# so, and fails only with HANDOFF_ECO=1.
 HANDOFF = build/handoff
+HANDOFF_CPUS ?= $(BANK_CPUS)
+ECO_DIR ?= build/pr_bank_eco
+HANDOFF_ECO ?= 0
 
 .PHONY: handoff
 handoff: gds-pr_bank views-pr_bank
-	mkdir -p $(HANDOFF)/pr_bank $(HANDOFF)/pr_engine
-	cp $(BANK_DIR)/6_final.gds $(BANK_DIR)/6_final.v $(BANK_DIR)/6_final.spef $(BANK_DIR)/views/pr_bank.lef \
-	    $(BANK_DIR)/views/pr_bank_slow.lib $(BANK_DIR)/views/pr_bank_typical.lib $(BANK_DIR)/views/pr_bank_fast.lib \
-	    $(BANK_DIR)/views/pr_bank_slow_min.lib $(BANK_DIR)/views/pr_bank_typical_min.lib $(BANK_DIR)/views/pr_bank_fast_min.lib \
-	    constraints/pr_bank_func.sdc constraints/pr_bank_shift.sdc $(HANDOFF)/pr_bank/
-	cp build/pr_engine/pr_engine.gds build/pr_engine/final.v build/pr_engine/final.spef \
-	    constraints/pr_engine_func.sdc constraints/pr_engine_shift.sdc $(HANDOFF)/pr_engine/
+	rm -rf $(HANDOFF)
+	for level in pr_bank pr_engine pr_bank_eco; do \
+	    HANDOFF=$(HANDOFF) HANDOFF_CPUS=$(HANDOFF_CPUS) ENGINE_DIR=$(ENGINE_DIR) ECO_DIR=$(ECO_DIR) \
+	        HANDOFF_ECO=$(HANDOFF_ECO) FLOW_HOME=$(FLOW_HOME) scripts/handoff/level.sh $$level; \
+	done
 
 # RELEASE SIGN-OFF
 

@@ -188,7 +188,7 @@ OpenSTA, KLayout and GNU make.
 | `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views, one corner a session, with setup and hold timed over the input transition with the derates (`flow/scripts/view_fold.tcl`), and beside each a view with the earliest clock-to-output arcs, `pr_bank_CORNER_min.lib`, for hold (`flow/scripts/view_min.tcl`) |
 | `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 14 threads (run 27: 1 hour 28 minutes, 16.3 GB at its peak). `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
 | `make eco-route-trial-pr_bank` | a small change (21 spare gates rewired, one scan flop added) applied to the routed partition and routed incrementally with every other cell locked (`flow/scripts/eco_route.tcl`); about 25 minutes at 4 threads |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13 ps at FF and 23 ps at SS |
+| `make handoff` | GDS, LEF, Liberty by corner with its earliest-arc view, netlist, SPEF and SDC by mode and corner of the base partition, the ECO partition and the top in `build/handoff`, each SDC read back alone against the project's constraints (Integration notes, Hand-off views). The ECO partition is skipped with a message until it is routed, and `HANDOFF_ECO=1` makes that an error. About 19 minutes at 2 threads on run 28. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13.0 ps at FF and 24.0 ps at SS |
 | `make signoff` | both levels from a clean checkout to GDS at the signed-off build's thread counts (8 for the partition, 7 for the top's placement beside it, 14 for the top after it), the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
 
 ## Contents
