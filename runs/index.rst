@@ -538,3 +538,4 @@ Records
    abstract_fold
    top_clock_balance
    incremental_route
+   rebuild_29

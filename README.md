@@ -15,6 +15,11 @@ idle. The design is built in ASAP7, 128 SRAMs in all.
 ![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png)
 
 **Status: the partition is signed off on the ECO-ready base; the top is not.**
+Run 29 rebuilt both levels from the committed flow in an empty build folder:
+the partition ended in `SIGNOFF PASS` again with run 28's figures, and the top
+was routed with 0 violations, but its routed ECO stopped with unrouted nets
+after its hold buffers, so the top has no sign-off on this base
+(`runs/rebuild_29.rst`).
 Run 28 rebuilt both levels from the ECO-ready base, which keeps the nets and
 spare gates that the quorum bit 4 patch needs. The partition `pr_bank` ended
 its sign-off run in `SIGNOFF PASS` (28 checks; setup +20.4 ps at SS, hold
@@ -94,6 +99,12 @@ hold buffers and taps of ASAP7's rows come on top.
 
 ## What is open
 
+- **The top's routed ECO does not finish** (run 29): its incremental route
+  leaves nets unrouted. Its port-register step finds 14 of the 64 registers
+  that sign-off checks, so sign-off's `clocks` check (port skew and clock slew
+  at the hit input registers of `u_hit_filter`, run 28) is not yet mended.
+- The quorum bit 4 ECO and `make handoff` are written but have not been run
+  on run 29.
 - **The top of run 28 is not closed.** Five attempts at its tree and global
   route (`runs/eco_ready_base.rst`) moved the misses between the two sides of
   the partition ports: with the partitions balanced on their neighbours, the
