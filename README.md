@@ -126,10 +126,13 @@ hold buffers and taps of ASAP7's rows come on top.
   on scan hops between registers of different leaves in `u_road_merge`
   (`runs/top_clock_balance.rst`); stitching the chains in leaf order after the
   tree would remove them and has not been done.
-- The quorum bit 4 ECO (requirement 7) is not made. The base now holds what it
-  needs (`runs/eco_patch_fit.rst`). `eco/quorum_layer01.patch` predates the
-  gate form and the quorum in use, and the ECO revision will replace it with
-  the form that `eco/patch_form.py` checks.
+- The quorum bit 4 ECO (requirement 7) is not made. `eco/quorum_bit4.patch`
+  (RTL) and `eco/quorum_bit4_bench.patch` (bench, reference model and directed
+  runs) replace the first, literal patch, and `eco/quorum_bit4.tcl` is the
+  change script. Read but not run: the script creates 16 new cells, where
+  `runs/eco_patch_fit.rst` planned 7, and puts the bit 4 flop on the leaf of
+  `quorum_active[3]` rather than the planned one; `eco/eco.mk` needs
+  `ECO_CPUS` given and a bash shell for its synthesis stage.
 - Incremental route: `flow/scripts/eco_route.tcl` routed a change of 21 spare
   gates and one new scan flop on run 27's partition clean, with no cell moved
   (`runs/incremental_route.rst`, `make eco-route-trial-pr_bank`), and again
@@ -213,6 +216,6 @@ OpenSTA, KLayout and GNU make.
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the project's OpenROAD stages |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `eco/` | the search for the patch's nets in a partition netlist (`fire_nets.py`), the check of its gate form against the RTL patch (`patch_form.py`), the count of its gates against the placed spares with a timing copy of the netlist (`patch_fit.py`), and the first, literal patch on the RTL (`quorum_layer01.patch`) |
+| `eco/` | the search for the patch's nets in a partition netlist (`fire_nets.py`), the check of its gate form against the RTL patch (`patch_form.py`), the count of its gates against the placed spares with a timing copy of the netlist (`patch_fit.py`), the quorum bit 4 patches on the RTL and bench, the change script on the routed partition (`quorum_bit4.tcl`) and its make targets (`eco.mk`) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and the records of runs that decided something |
