@@ -29,7 +29,7 @@ make THREADS=8 abstract-pr_bank gds-pr_bank views-pr_bank >> "$log/build_pr_bank
 record build_pr_bank $?
 wait $place
 record place_pr_engine $?
-make -f flow/pr_engine/stages.mk THREADS=14 ENGINE_CPUS=0-13 BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views \
+make -f flow/pr_engine/stages.mk THREADS=10 ENGINE_CPUS=0-9 BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views \
     final-report-pr_engine > "$log/build_pr_engine.log" 2>&1
 record build_pr_engine $?
 make THREADS=8 handoff > "$log/handoff.log" 2>&1

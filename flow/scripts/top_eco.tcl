@@ -121,13 +121,23 @@ add_flow_margins
 # clock's mean arrival, at every corner. In run 28 the hit input registers of
 # u_hit_filter hung on one slow, overloaded leaf, 60 to 110 ps after the mean
 # of clk at SS, and their clock pins saw 106 ps of slew at typical. Registers
-# later than port_limit at SS are moved, a leaf at a time and at most 16 to a
-# buffer, to a new LVT BUFx4 fed from the upper tree net that brings them
-# nearest the mean. The mean comes from the constraints' own measure
-# (at_mean_arrival). New nets time without wires until the route below.
-set port_limit 25.0
+# further than port_limit from the mean at SS are moved, a leaf at a time and
+# at most 16 to a buffer, to a new LVT BUFx4 fed from the tree net that brings
+# them nearest the mean: an upper net for late registers, their own leaf for
+# early ones, which then take one buffer's delay more. A group stays where it
+# is if no net brings it nearer. The mean comes from the constraints' own
+# measure (at_mean_arrival). New nets time without wires until the route below.
+set port_limit 30.0
 set port_cells {}
 set port_nets {}
+# Port registers are found two ways, and both count: by the timing paths from
+# the inputs and to the outputs, and structurally through any depth of logic
+# from each functional port (port_cone.tcl), as the partition's tree finds them.
+# On run 29 the path search alone found 14 of them, where sign-off counted 64:
+# it missed the hit input registers of u_hit_filter. The registers are keyed
+# by their clock pins' database terminals, so that names with escaped bus
+# indices match whichever way they were found.
+source [file join [file dirname [info script]] port_cone.tcl]
 proc port_registers {means_name} {
   upvar $means_name means
   set latencies {}
@@ -135,7 +145,10 @@ proc port_registers {means_name} {
     lassign [::clock_arrival::measure $clock] name pins clock_means
     dict set means $clock $clock_means
     dict for {pin corners} $pins {
-      dict set latencies [sta::get_full_name $pin] [list $clock $corners $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        dict set latencies $iterm [list $clock $corners $pin]
+      }
     }
   }
   set found {}
@@ -143,13 +156,35 @@ proc port_registers {means_name} {
     foreach path [find_timing_paths $option $ports -path_delay max -scenes slow -group_path_count 100000 \
                     -endpoint_path_count 100 -unique_paths_to_endpoint] {
       foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects [get_property $path $point]]] {
-        set clock_name [get_full_name $clock_pin]
-        if {[dict exists $latencies $clock_name]} {
-          dict set found $clock_name [dict get $latencies $clock_name]
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        if {[dict exists $latencies $iterm]} {
+          lassign [dict get $latencies $iterm] clock corners pin
+          dict set found [sta::get_full_name $pin] [list $clock $corners $pin]
         }
       }
     }
   }
+  set by_paths [dict size $found]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $port in $clock_ports || [string match scan_* $port] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach inst [lindex [port_register_cone $bterm 40] 0] {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [dict exists $latencies $iterm]} {
+        lassign [dict get $latencies $iterm] clock corners pin
+        dict set found [sta::get_full_name $pin] [list $clock $corners $pin]
+      }
+    }
+  }
+  utl::info FLW 119 "port registers: $by_paths on timing paths from and to the ports, [dict size $found] with the port cones"
   return $found
 }
 
@@ -194,22 +229,22 @@ set registers [port_registers means]
 set offsets [port_offsets $registers $means]
 set file [open $::env(ENGINE_BUILD)/reports/eco_port_registers.txt w]
 set over 0
-set late_groups {}
+set port_groups {}
 dict for {pin offset} $offsets {
   lassign $offset late worst
   puts $file [format "%-60s %s %8.1f %8.1f" $pin [lindex [dict get $registers $pin] 0] $late $worst]
   if {abs($worst) > $port_limit} {
     incr over
   }
-  if {$late > $port_limit} {
+  if {abs($late) > $port_limit} {
     set sta_pin [lindex [dict get $registers $pin] 2]
-    dict lappend late_groups [[[sta::sta_to_db_pin $sta_pin] getNet] getName] $sta_pin
+    dict lappend port_groups [[[sta::sta_to_db_pin $sta_pin] getNet] getName] $sta_pin
   }
 }
 utl::info FLW 115 "[dict size $registers] port registers, $over further than $port_limit ps from their clock's mean"
 
 set index 0
-dict for {leaf names} $late_groups {
+dict for {leaf names} $port_groups {
   set clock [lindex [dict get $registers [get_full_name [lindex $names 0]]] 0]
   set placed {}
   foreach name $names {
@@ -232,7 +267,7 @@ dict for {leaf names} $late_groups {
     }
     set before [group_offset $group $clock $means]
     set source_net [$block findNet $leaf]
-    set candidates {}
+    set candidates [list $source_net]
     while {1} {
       set driver ""
       foreach iterm [$source_net getITerms] {
@@ -245,10 +280,6 @@ dict for {leaf names} $late_groups {
       }
       set source_net [[$driver findITerm A] getNet]
       lappend candidates $source_net
-    }
-    if {[llength $candidates] == 0} {
-      utl::warn FLW 116 "no upper tree net above $leaf"
-      continue
     }
     set name port_clock_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
@@ -273,6 +304,18 @@ dict for {leaf names} $late_groups {
     }
     lassign $best net offset
     [$buffer findITerm A] disconnect
+    if {abs($offset) >= abs($before) - 1.0} {
+      foreach member $group {
+        set iterm [sta::sta_to_db_pin $member]
+        $iterm disconnect
+        $iterm connect [$block findNet $leaf]
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      utl::info FLW 116 [format "%d registers of %s stay: offset %.1f ps, %.1f ps at best" \
+        [llength $group] $leaf $before $offset]
+      continue
+    }
     [$buffer findITerm A] connect $net
     lappend port_cells $buffer
     foreach touched [list $leaf [$net getName] $name] {
@@ -448,6 +491,34 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# A net is marked for the open incremental global route by taking one of its
+# pins off and putting it back, which the router's callbacks see.
+proc mark_for_global_route {net} {
+  if {$net eq "NULL"} {
+    error "no net to mark for the global route"
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} {
+    return
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Signal nets with two pins or more and no wires, as design_is_routed counts them.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # HOLD BUFFERS
 # What the swaps leave below zero at FF gets delay buffers in front of its
 # pin, about 10 ps each at FF. In run 28 these were the hit inputs, whose
@@ -477,6 +548,14 @@ if {$hold_buffers || [llength $port_cells]} {
     }
   }
   global_route -start_incremental
+  # The incremental global route gives new guides only to nets whose pins
+  # change while it is open. The port clock buffers were wired before it was
+  # opened, so their nets are marked again here; on run 29 the route ended
+  # with 0 violations and nets left without wires, which fits those nets
+  # having no guides.
+  foreach name [dict keys $port_nets] {
+    mark_for_global_route [$block findNet $name]
+  }
   set touched $port_nets
   if {!$hold_buffers} {
     set repairs {}
@@ -550,11 +629,29 @@ if {$hold_buffers || [llength $port_cells]} {
     set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
     utl::info FLW 86 "[$net getName] loses its wires after DRT-1231 on $pin_name"
     global_route -start_incremental
+    mark_for_global_route $net
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     global_route -end_incremental
+  }
+  # Nets still without wires are listed, marked for the global route and
+  # routed once more; any left after that stop the stage.
+  for {set attempt 0} {$attempt < 2 && ![design_is_routed]} {incr attempt} {
+    set unrouted [unrouted_nets]
+    set file [open $::env(ENGINE_BUILD)/reports/eco_unrouted_$attempt.txt w]
+    foreach net $unrouted {
+      puts $file "[$net getName] [$net getSigType] [llength [$net getITerms]] [llength [$net getBTerms]]"
+    }
+    close $file
+    utl::warn FLW 87 "[llength $unrouted] nets without wires after the route, attempt $attempt: [lrange [lmap net $unrouted {$net getName}] 0 9]"
+    global_route -start_incremental
+    foreach net $unrouted {
+      mark_for_global_route $net
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $::env(ENGINE_BUILD)/reports/eco_route_drc_$attempt.rpt -droute_end_iter 64 -verbose 1
   }
   foreach entry $ruled {
     lassign $entry net rule
