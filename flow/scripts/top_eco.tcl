@@ -321,6 +321,27 @@ dict for {leaf names} $port_groups {
     foreach touched [list $leaf [$net getName] $name] {
       dict set port_nets $touched 1
     }
+
+    # A leaf buffer left without loads goes, and the net above it is routed
+    # again. The router stops on its output pin otherwise (DRT-0222 on run 30).
+    set leaf_net [$block findNet $leaf]
+    set leaf_driver ""
+    set loads 0
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$leaf_net getBTerms]] == 0 && $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+      set above [[$leaf_driver findITerm A] getNet]
+      utl::info FLW 120 "[$leaf_driver getName] has no loads left and is removed"
+      odb::dbInst_destroy $leaf_driver
+      odb::dbNet_destroy $leaf_net
+      dict unset port_nets $leaf
+      dict set port_nets [$above getName] 1
+    }
     utl::info FLW 117 [format "%s: %d registers of %s from %s, offset %.1f to %.1f ps" \
       $name [llength $group] $leaf [$net getName] $before $offset]
     incr index
@@ -505,6 +526,40 @@ proc mark_for_global_route {net} {
   $iterm connect $net
 }
 
+# Guides for a net that the incremental global route left without any: one box
+# over its pins, 2 um wider on each side, on M1 to M5. On run 30 six of the ten
+# port clock nets got no guides, though marked, and the detailed route passed
+# them by without a message.
+proc guide_unguided {net} {
+  if {[llength [$net getGuides]] > 0} {
+    return 0
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  set box ""
+  foreach iterm [$net getITerms] {
+    set inst_box [[$iterm getInst] getBBox]
+    if {$box eq ""} {
+      set box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$inst_box xMin])}] [expr {min($y0, [$inst_box yMin])}] \
+        [expr {max($x1, [$inst_box xMax])}] [expr {max($y1, [$inst_box yMax])}]]
+    }
+  }
+  if {$box eq ""} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  set rect [odb::Rect]
+  $rect init [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  set tech [[ord::get_db] getTech]
+  foreach name {M1 M2 M3 M4 M5} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+  return 1
+}
+
 # Signal nets with two pins or more and no wires, as design_is_routed counts them.
 proc unrouted_nets {} {
   set nets {}
@@ -598,6 +653,11 @@ if {$hold_buffers || [llength $port_cells]} {
   }
   global_connect
   global_route -end_incremental -allow_congestion
+  set guided 0
+  foreach name [dict keys $touched] {
+    incr guided [guide_unguided [$block findNet $name]]
+  }
+  utl::info FLW 88 "$guided rerouted nets without guides were given a box over their pins"
 
   # The tree's ruled nets taper to the default rule at their pins, and the
   # router reads a routed net back without its tapers: their pin connections
@@ -642,15 +702,20 @@ if {$hold_buffers || [llength $port_cells]} {
     set unrouted [unrouted_nets]
     set file [open $::env(ENGINE_BUILD)/reports/eco_unrouted_$attempt.txt w]
     foreach net $unrouted {
-      puts $file "[$net getName] [$net getSigType] [llength [$net getITerms]] [llength [$net getBTerms]]"
+      puts $file "[$net getName] [$net getSigType] [llength [$net getITerms]] [llength [$net getBTerms]] guides [llength [$net getGuides]]"
     }
     close $file
     utl::warn FLW 87 "[llength $unrouted] nets without wires after the route, attempt $attempt: [lrange [lmap net $unrouted {$net getName}] 0 9]"
-    global_route -start_incremental
-    foreach net $unrouted {
-      mark_for_global_route $net
+    if {$attempt == 0} {
+      global_route -start_incremental
+      foreach net $unrouted {
+        mark_for_global_route $net
+      }
+      global_route -end_incremental -allow_congestion
     }
-    global_route -end_incremental -allow_congestion
+    foreach net $unrouted {
+      guide_unguided $net
+    }
     detailed_route -output_drc $::env(ENGINE_BUILD)/reports/eco_route_drc_$attempt.rpt -droute_end_iter 64 -verbose 1
   }
   foreach entry $ruled {
@@ -662,7 +727,8 @@ if {$hold_buffers || [llength $port_cells]} {
     error "the hold buffers' route ends with $violations violations"
   }
   if {![design_is_routed]} {
-    error "some nets are left unrouted after the hold buffers"
+    write_db $::env(ENGINE_BUILD)/eco_unrouted.odb
+    error "some nets are left unrouted after the hold buffers (database in eco_unrouted.odb)"
   }
   utl::info FLW 85 "[llength $repairs] hold endpoints, $added delay buffers, [dict size $touched] nets routed again"
 }
