@@ -12,8 +12,9 @@ set block [ord::get_db_block]
 # versions of an ASAP7 cell differ only in their implant layers: outline, pins
 # and obstructions are the same, so no wire is touched and no cell moves.
 # The parasitics come from a session of their own (top_extract.tcl).
+set ::parasitics $::env(ENGINE_BUILD)/eco/route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ENGINE_BUILD)/eco/route.spef
+  read_spef -corner $corner $::parasitics
 }
 check_constrained
 report_worst_slack -max -digits 1

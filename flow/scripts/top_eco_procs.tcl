@@ -110,9 +110,11 @@ proc slack_through {inst side corner} {
 
 # A swap clears the parasitics of the cell's nets in the timer, which then time
 # as ideal wires, so the SPEF is read again after each batch of swaps.
+# The session's own extraction is read again: route.spef in the routed ECO,
+# eco.spef in the shift rounds, which also carries the ECO's new nets.
 proc refresh_parasitics {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ENGINE_BUILD)/eco/route.spef
+    read_spef -corner $corner $::parasitics
   }
 }
 

@@ -9,8 +9,9 @@ add_flow_margins
 # threshold step slower (SLVT to LVT to RVT), and goes back if a functional
 # setup path through it falls below 5 ps at SS. A slower cell only adds to
 # functional hold.
+set ::parasitics $::env(ENGINE_BUILD)/eco/eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ENGINE_BUILD)/eco/eco.spef
+  read_spef -corner $corner $::parasitics
 }
 source [file join [file dirname [info script]] top_eco_procs.tcl]
 set block [ord::get_db_block]
