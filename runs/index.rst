@@ -506,6 +506,39 @@ made for the report only.
      - +1
      - not kept
      - :doc:`incremental_route`
+   * - run 30
+     - pr_bank
+     - rebuilt from the committed flow; signed off
+     - +20.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - not run
+     - 0
+     - 24,764 at synthesis
+     - 32,256 die
+     - :doc:`rebuild_30`
+   * - run 30
+     - pr_engine
+     - rebuilt; routed ECO finished (port registers, hold buffers, swaps), GDS
+     - -27.1 routed before the ECO; +1.0 after it (flow margins)
+     - not kept
+     - -35.0 before the ECO; +0.8 after it (flow margins)
+     - 0 (global route, -38.0 setup, +8.7 hold)
+     - 0 after the ECO's route
+     - not kept
+     - 80% util
+     - :doc:`rebuild_30`
+   * - ECO Q1
+     - pr_bank
+     - quorum bit 4 change on run 30's partition, routed; fails equivalence
+     - +18.3 (sign-off)
+     - 0
+     - +11.8 (sign-off, SS)
+     - not run
+     - 0 after 4 iterations
+     - +81
+     - not kept
+     - :doc:`quorum_eco_first`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -539,3 +572,5 @@ Records
    top_clock_balance
    incremental_route
    rebuild_29
+   rebuild_30
+   quorum_eco_first

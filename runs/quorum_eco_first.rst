@@ -1,0 +1,95 @@
+Quorum bit 4 ECO, first runs on run 30's partition
+=================================================
+
+The quorum bit 4 change (requirement 7) was made for the first time, with the
+committed ECO files, on run 30's routed partition:
+
+.. code-block:: text
+
+    make -f Makefile -f eco/eco.mk eco-sources
+    signoff run signoff/pr_bank_eco.toml --only design,bench -j 4 --out build/signoff_eco_rtl
+    eco/compare_traces.sh
+    make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 synth-pr_bank_eco
+    make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-pr_bank
+    signoff run signoff/pr_bank_eco.toml -j 4 --out build/signoff/pr_bank_eco_full
+
+RTL
+---
+
+Both patches applied without fuzz. On the patched RTL, design (14 of 14) and
+bench (15 of 15, 1 hit per cycle, latency 13 cycles) passed in 157 s, and with
+bit 4 clear the workload and event-boundary traces were the same as recorded
+(1,481 s). The patched RTL synthesizes to 25,733 cells.
+
+Physical change
+---------------
+
+The first change script routed clean but timed badly: -101.6 ps on the fire
+paths and -251.6 ps on ``cfg_rdata[4]`` at SS, and 414 ps of slew on the QN of
+``u_cfg/quorum[4]`` against 320 ps. The script was changed so that the
+read-back gates sit beside their AO32, ``quorum[4]`` drives its 90 um load
+through a BUFx4f, the broadcast buffers are BUFx12f, the late enable has its
+own inverter, and each pattern's fire gate is a new AO21x2 beside its patch
+gates in place of a spare AO21x1. A second route stopped with DRT-1231 on
+``g_slot\[3\].u_slot/update_bits\[55\]$_DFF_P_/SI``, next to a new AO21x2;
+``eco_route.tcl`` now also reroutes the nets of cells within half a micron and
+one row of a new or moved cell. A third had a cell named as a net, which
+Yosys rejects when sign-off reads the netlist, and four cells were renamed.
+
+The fourth run routed clean (violations 4,580, 278, 167, 2, 0; no antenna
+violations) in 28 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - cells added
+     - 81 (2 scan flops, 64 AO21x2, 7 BUFx12f, 1 BUFx4f, 2 OA211, 3 NAND2 and NOR2, 1 AO21, 1 INV)
+     - 150
+   * - cells moved
+     - 0
+     - 400
+   * - spare gates used
+     - 736 (INV 128, AND2 72, NAND3 72, AND3 80, NOR2 192, AO21 128, OR2 64)
+     -
+   * - nets rerouted
+     - 2,976
+     -
+   * - setup at sign-off, SS
+     - +18.3 ps
+     -
+   * - hold at sign-off, SS and FF
+     - +11.8 ps, +11.3 ps
+     -
+
+The bit 4 flop sits behind ``update_layer[1]`` on the leaf of
+``quorum_active[3]``, not where :doc:`eco_patch_fit` planned it, and the
+frozen check accepts it there.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL`` with 26 checks passed. Slack, electrical, clocks, frozen,
+drc, lvs, ir, routing, mutants, coverage and goals passed. Three failed:
+
+.. code-block:: text
+
+    equiv:   74 of 3881 registers' next states differ from the synthesised netlist
+             (full_count, live and tail in every slot)
+    rtl:     88 of 3863 registers differ from the RTL
+    gatesim: random,eco_random: road ... was never fired;
+             eco_late_low: road ... after 12 cycles, earlier than the pipeline allows
+
+The base netlist carries each fire signal on a second net as well as the kept
+``fire[p]``. For example the AND5 ``g_slot[0].u_slot/_2543_`` drives net
+``_0691_``, which feeds the buffer to ``fire[1]`` and the repair buffer
+``place3853``, and the queue's fill and fire count logic hangs off that
+buffer. The change script moves only the loads of the named ``fire[p]`` net,
+so the queue still counts the base's fires while the queue mask registers,
+which read ``fire[p]``, match the patched RTL. The fix is to move the loads of
+every net in each fire signal's buffer tree. The record row is not written
+(``--record`` was not given), and the flow's own ``final_func.txt`` still
+applies its 190 ps fire-path margin to the old fire nets, which shows as 11
+paths at about -169 ps there.

@@ -14,23 +14,23 @@ idle. The design is built in ASAP7, 128 SRAMs in all.
 
 ![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png)
 
-**Status: the partition is signed off on the ECO-ready base; the top is not.**
-Run 29 rebuilt both levels from the committed flow in an empty build folder:
-the partition ended in `SIGNOFF PASS` again with run 28's figures, and the top
-was routed with 0 violations, but its routed ECO stopped with unrouted nets
-after its hold buffers, so the top has no sign-off on this base
-(`runs/rebuild_29.rst`).
-Run 28 rebuilt both levels from the ECO-ready base, which keeps the nets and
-spare gates that the quorum bit 4 patch needs. The partition `pr_bank` ended
-its sign-off run in `SIGNOFF PASS` (28 checks; setup +20.4 ps at SS, hold
-+11.1 ps, IR drop 0.69%). The top `pr_engine` was taken through its tree and
-global route five times on run 28's placement, and the last attempt was routed
-with 0 violations. Before its routed ECO, OpenSTA reads -61.3 ps of setup and
--69.2 ps of hold (at SS; -35.0 ps at FF) on it with the sign-off constraints,
-both on the crossing between the core and AXI clocks, whose clk side the
-tree's new delay steps changed (`runs/eco_ready_base.rst`). The top's last
-`SIGNOFF PASS` remains run 27's, on the earlier base
-(`runs/top_seventh_pass.rst`).
+**Status: the partition is signed off on the ECO-ready base; the top's sign-off
+on it is open.** Run 30 rebuilt both levels from the committed flow in an empty
+build folder (`runs/rebuild_30.rst`). The partition ended in `SIGNOFF PASS`
+again (28 checks; setup +20.4 ps at SS, hold +11.1 ps, IR drop 0.69%), and the
+project's own checks passed on it. The top was routed with 0 violations, and
+its routed ECO now finishes: it finds all 64 port registers of the core clock,
+feeds the late hit input registers of `u_hit_filter` from higher tree nets,
+and routes its changes clean. It ended at +1.0 ps setup and +0.8 ps hold with
+the flow's margins. The top's sign-off of run 30 had not finished when this
+was written, so the top's last `SIGNOFF PASS` remains run 27's, on the earlier
+base (`runs/top_seventh_pass.rst`).
+
+The quorum bit 4 ECO was made for the first time on run 30's partition
+(`runs/quorum_eco_first.rst`): 81 cells added and none moved, routed clean,
+setup +18.3 ps and hold +11.8 ps at sign-off, but `equiv`, `rtl` and
+`gatesim` fail, because the change script rewires only the named fire nets
+and the queue logic reads a second copy of each fire signal.
 
 ## Netlist freeze
 
@@ -70,9 +70,9 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
 
 ## Targets and results
 
-Partition figures are from run 28's sign-off; top figures are from run 27's
-sign-off on the earlier base unless the row says otherwise, because the top
-of run 28 has no sign-off yet.
+Partition figures are from run 28's sign-off, which runs 29 and 30 repeated
+exactly; top figures are from run 27's sign-off on the earlier base unless the
+row says otherwise, because the top has no sign-off on the ECO-ready base yet.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -99,40 +99,28 @@ hold buffers and taps of ASAP7's rows come on top.
 
 ## What is open
 
-- **The top's routed ECO does not finish** (run 29): its incremental route
-  leaves nets unrouted. Its port-register step finds 14 of the 64 registers
-  that sign-off checks, so sign-off's `clocks` check (port skew and clock slew
-  at the hit input registers of `u_hit_filter`, run 28) is not yet mended.
-- The quorum bit 4 ECO and `make handoff` are written but have not been run
-  on run 29.
-- **The top of run 28 is not closed.** Five attempts at its tree and global
-  route (`runs/eco_ready_base.rst`) moved the misses between the two sides of
-  the partition ports: with the partitions balanced on their neighbours, the
-  broadcast registers sat at the late end of the top's register tree and the
-  arbiter's registers early. The tree now delays registers that capture a
-  partition output late and clocks the broadcast registers from an earlier
-  tree level. Global route then ended at -7.6 ps in the core clock (with the
-  10 ps port margin) and -38.0 ps on `rst_n` into the AXI slave's clock gates.
-  Routed, the top reads -61.3 ps of setup (AXI requests into the window
-  clock gates of `u_cfg_master`) and -69.2 ps of hold at SS (AXI read data from
-  the configuration master's response registers, which the delay step
-  reached), both across the clk to axi_aclk crossing, and -28.4 ps of hold
-  from `u_bank0` into `u_road_merge`. The tree's new clock buffers share
-  their nets' names, and the SPEF of that analysis lost those nets (1,001
-  warnings), so the figures are not exact. The routed ECO, sign-off, flat
-  timing and the own checks were not run on run 28.
+- **The top has no sign-off on the ECO-ready base yet.** Run 30's top went
+  through its routed ECO, GDS and final reports; its sign-off run had not
+  ended when this was written. Flat timing, scan shift and the other own
+  checks at the top were not run on run 30. The shift-mode rounds of run 30's
+  ECO re-read the pre-ECO extraction after each swap, so the ECO's new nets
+  timed without wires there; the script is fixed, and the next build reruns
+  the stage.
+- **The quorum bit 4 ECO does not match the patched RTL** (`equiv`, `rtl` and
+  `gatesim` fail on run 30's ECO partition, `runs/quorum_eco_first.rst`). The
+  change script must move the loads of every net in each fire signal's buffer
+  tree, not only of `fire[p]`. The top with the ECO partition, and `make
+  handoff`, were not run.
+- The port register step of the top's ECO repairs what the tree leaves: on
+  run 30 the tree stage estimated the hit input registers 15 to 45 ps early,
+  and routed and extracted they were 70 to 102 ps late, on the leaves
+  `clknet_leaf_0_clk_regs` and `clknet_leaf_1_clk_regs`. Why the tree's
+  estimate and the routed clock differ so much there was not looked into.
 - Hold buffers at the top are fewer but not yet the exception: 3,684 in the
-  tree stage of the last attempt against 5,223 in run 27's database. Most sit
+  tree stage of runs 28 (last attempt) to 30 against 5,223 in run 27's database. Most sit
   on scan hops between registers of different leaves in `u_road_merge`
   (`runs/top_clock_balance.rst`); stitching the chains in leaf order after the
   tree would remove them and has not been done.
-- The quorum bit 4 ECO (requirement 7) is not made. `eco/quorum_bit4.patch`
-  (RTL) and `eco/quorum_bit4_bench.patch` (bench, reference model and directed
-  runs) replace the first, literal patch, and `eco/quorum_bit4.tcl` is the
-  change script. Read but not run: the script creates 16 new cells, where
-  `runs/eco_patch_fit.rst` planned 7, and puts the bit 4 flop on the leaf of
-  `quorum_active[3]` rather than the planned one; `eco/eco.mk` needs
-  `ECO_CPUS` given and a bash shell for its synthesis stage.
 - Incremental route: `flow/scripts/eco_route.tcl` routed a change of 21 spare
   gates and one new scan flop on run 27's partition clean, with no cell moved
   (`runs/incremental_route.rst`, `make eco-route-trial-pr_bank`), and again
@@ -144,7 +132,7 @@ hold buffers and taps of ASAP7's rows come on top.
 - Sign-off's top-level run reads one partition library a corner, the latest;
   its hold on the partition outputs is therefore optimistic by up to 13 ps
   at FF, and flat timing (`scripts/signoff/flat_timing.sh`) is the check that
-  covers them. It was not run on run 28.
+  covers them. It was not run on runs 28 to 30.
 - The partitions' scan inputs are held at 0 in the equivalence checks
   (`[[inserted]]`). This is a weakness: scan stitching feeds them from the
   top's flops, and only `scan_shift` shows that the chains are whole.
@@ -200,10 +188,10 @@ OpenSTA, KLayout and GNU make.
 | `make place-pr_engine` | the top through placement, on the partition's views |
 | `tests/cases/record_traces.sh --compare` | the top-port traces against the first RTL's |
 | `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views, one corner a session, with setup and hold timed over the input transition with the derates (`flow/scripts/view_fold.tcl`), and beside each a view with the earliest clock-to-output arcs, `pr_bank_CORNER_min.lib`, for hold (`flow/scripts/view_min.tcl`) |
-| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 14 threads (run 27: 1 hour 28 minutes, 16.3 GB at its peak). `ENGINE_ECO_HOLD_BUFFERS=1` adds the ECO's hold-buffer step, which has not been seen to finish |
+| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 10 threads (run 30: 1 hour 44 minutes, 29.2 GB at its peak), the routed ECO about an hour. `ENGINE_ECO_HOLD_BUFFERS=0` leaves out the ECO's hold buffers |
 | `make eco-route-trial-pr_bank` | a small change (21 spare gates rewired, one scan flop added) applied to the routed partition and routed incrementally with every other cell locked (`flow/scripts/eco_route.tcl`); about 25 minutes at 4 threads |
 | `make handoff` | GDS, LEF, Liberty by corner with its earliest-arc view, netlist, SPEF and SDC by mode and corner of the base partition, the ECO partition and the top in `build/handoff`, each SDC read back alone against the project's constraints (Integration notes, Hand-off views). The ECO partition is skipped with a message until it is routed, and `HANDOFF_ECO=1` makes that an error. About 19 minutes at 2 threads on run 28. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13.0 ps at FF and 24.0 ps at SS |
-| `make signoff` | both levels from a clean checkout to GDS at the signed-off build's thread counts (8 for the partition, 7 for the top's placement beside it, 14 for the top after it), the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
+| `make signoff` | both levels from a clean checkout to GDS at the signed-off build's thread counts (8 for the partition, 7 for the top's placement beside it, 10 for the top after it), the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
 
 ## Contents
 
