@@ -238,7 +238,7 @@ set quorum4_keep [new_net u_cfg/eco_quorum4_keep]
 set quorum4_next [new_net u_cfg/eco_quorum4_next]
 set quorum4 [new_cell SDFHx1_ASAP7_75t_L {u_cfg/quorum[4]$_SDFFE_PN0P_} $quorum3 \
     [list CLK [pin_net $quorum3 CLK] D $quorum4_next QN $quorum4_n]]
-new_cell NAND2x1_ASAP7_75t_R u_cfg/eco_quorum4_keep $quorum3 [list A $quorum4_n B $no_write Y $quorum4_keep]
+new_cell NAND2x1_ASAP7_75t_R u_cfg/eco_quorum4_keep_gate $quorum3 [list A $quorum4_n B $no_write Y $quorum4_keep]
 new_cell OA211x2_ASAP7_75t_R u_cfg/eco_quorum4_write $quorum3 \
     [list A1 [find_net {access_data[4]}] A2 $no_write B $quorum4_keep C $config_reset Y $quorum4_next]
 stitch_behind $quorum4 $quorum3
@@ -247,7 +247,9 @@ stitch_behind $quorum4 $quorum3
 
 # Bit 4 of the response reads the parity count (address 1) or, now, the quorum (address 0):
 # AO32 (parity bit, address bit 0, register read) or (index data, index read pending). The
-# quorum term is added behind it with a NOR2 and an AO21 on the same select.
+# quorum term is added behind it with a NOR2 and an AO21 on the same select. Both go beside the
+# AO32, not at the response flop, because the AO32 sits about 80 um from that flop and its
+# repair buffer carries the long wire.
 set response4 [register {u_cfg/cfg_rdata[4]}]
 set net [pin_net $response4 D]
 set response_gate [[driver $net] getInst]
@@ -263,8 +265,8 @@ set readback_base [new_net u_cfg/eco_readback4_base]
 set readback_quorum [new_net u_cfg/eco_readback4_quorum]
 [$response_gate findITerm Y] disconnect
 [$response_gate findITerm Y] connect $readback_base
-new_cell NOR2x1_ASAP7_75t_R u_cfg/eco_readback4_quorum $response4 [list A $quorum4_n B $address0 Y $readback_quorum]
-new_cell AO21x1_ASAP7_75t_R u_cfg/eco_readback4 $response4 \
+new_cell NOR2x1_ASAP7_75t_R u_cfg/eco_readback4_quorum_gate $response_gate [list A $quorum4_n B $address0 Y $readback_quorum]
+new_cell AO21x1_ASAP7_75t_R u_cfg/eco_readback4 $response_gate \
     [list A1 $readback_quorum A2 $register_read B $readback_base Y $net]
 
 # BIT 4 OF THE QUORUM IN USE
@@ -287,14 +289,19 @@ if {[pin_net $neighbour CLK] ne [pin_net $active3 CLK]} {
     utl::error FLW 140 "update_layer\[1\] is not on the clock leaf of quorum_active\[3\]."
 }
 
+# The quorum register sits about 90 um north of the quorum in use, too far for the scan flop's
+# QN to drive within the slew limit, so a buffer beside the register takes that load.
+set quorum4_n_active [new_net u_cfg/eco_quorum4_n_active]
+new_cell BUFx4f_ASAP7_75t_L u_cfg/eco_quorum4_buffer $quorum4 [list A $quorum4_n Y $quorum4_n_active]
+
 set active4_n [new_net eco_quorum_active4_n]
 set active4 [new_net eco_quorum_active4]
 set active4_keep [new_net eco_quorum_active4_keep]
 set active4_next [new_net eco_quorum_active4_next]
 set active4_flop [new_cell SDFHx1_ASAP7_75t_L {quorum_active[4]$_SDFFE_PN0P_} $active3 \
     [list CLK [pin_net $active3 CLK] D $active4_next QN $active4_n]]
-new_cell INVx1_ASAP7_75t_R eco_quorum_active4 $active3 [list A $active4_n Y $active4]
-new_cell NAND2x1_ASAP7_75t_R eco_quorum_active4_keep $active3 [list A $quorum4_n B $take Y $active4_keep]
+new_cell INVx1_ASAP7_75t_R eco_quorum_active4_inverter $active3 [list A $active4_n Y $active4]
+new_cell NAND2x1_ASAP7_75t_R eco_quorum_active4_keep_gate $active3 [list A $quorum4_n_active B $take Y $active4_keep]
 new_cell OA211x2_ASAP7_75t_R eco_quorum_active4_load $active3 \
     [list A1 $active4 A2 $take B $active4_keep C $active_reset Y $active4_next]
 stitch_behind $active4_flop $neighbour
@@ -308,14 +315,39 @@ set broadcast {}
 foreach name {quorum_active[0] quorum_active[1] quorum_active[2] quorum_active[3] update_layer[1] update_layer[2]} {
     set flop [register $name]
     set net [new_net eco_[string map {[ "" ] ""} $name]_n]
-    new_cell BUFx4f_ASAP7_75t_L eco_[string map {[ "" ] ""} $name]_buffer $flop [list A [pin_net $flop QN] Y $net]
+    new_cell BUFx12f_ASAP7_75t_L eco_[string map {[ "" ] ""} $name]_buffer $flop [list A [pin_net $flop QN] Y $net]
     dict set broadcast $name $net
 }
 set net [new_net eco_quorum_active4_n_slots]
-new_cell BUFx4f_ASAP7_75t_L eco_quorum_active4_buffer $active3 [list A $active4_n Y $net]
+new_cell BUFx12f_ASAP7_75t_L eco_quorum_active4_buffer $active3 [list A $active4_n Y $net]
 dict set broadcast {quorum_active[4]} $net
 
 # SLOTS
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The nets of a fire signal: up through its buffers to the gate's own net, then down through
+# every buffer that net drives.
+proc fire_tree {net} {
+    while {[is_buffer [[driver $net] getInst]]} {
+        set net [pin_net [[driver $net] getInst] A]
+    }
+    set tree [list $net]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        foreach iterm [[lindex $tree $index] getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend tree $output
+                }
+            }
+        }
+    }
+    return $tree
+}
+set fire_loads {}
 
 for {set slot 0} {$slot < 8} {incr slot} {
     set prefix "g_slot\[$slot\].u_slot"
@@ -323,11 +355,23 @@ for {set slot 0} {$slot < 8} {incr slot} {
 
     # Shared by the slot: the quorum bits, valid and the late-fire enable
     # valid & q4 & ~q3 & (q2 | q1 | q0) & layer 0 or 1.
+    set quorum4_allowed [new_net $prefix/eco_quorum\[4\]]
+    spare_gate $slot INV $region [list A [dict get $broadcast {quorum_active[4]}] Y $quorum4_allowed]
+
+    # Quorum bits 0 to 2 feed a NOR2 in every pattern. Each is inverted once for patterns 0 to
+    # 3 and once for 4 to 7, beside those patterns' compare logic, because one spare inverter
+    # for all eight is too slow on the compare paths.
     set quorum {}
-    foreach bit {0 1 2 4} {
-        set net [new_net $prefix/eco_quorum\[$bit\]]
-        spare_gate $slot INV $region [list A [dict get $broadcast quorum_active\[$bit\]] Y $net]
-        dict set quorum $bit $net
+    for {set half 0} {$half < 2} {incr half} {
+        set drivers {}
+        for {set p [expr {4 * $half}]} {$p < 4 * $half + 4} {incr p} {
+            lappend drivers [[driver [find_net $prefix/g_fire\[$p\].compare\[0\]]] getInst]
+        }
+        foreach bit {0 1 2} {
+            set net [new_net $prefix/eco_quorum_half$half\[$bit\]]
+            spare_gate $slot INV [centre $drivers] [list A [dict get $broadcast quorum_active\[$bit\]] Y $net]
+            dict set quorum $half,$bit $net
+        }
     }
     set valid [positive_net $prefix/update_valid]
     if {$valid eq "NULL"} {
@@ -339,25 +383,22 @@ for {set slot 0} {$slot < 8} {incr slot} {
     set nonzero [new_net $prefix/eco_quorum_nonzero]
     spare_gate $slot NAND3 $region [list A [dict get $broadcast {quorum_active[0]}] B [dict get $broadcast {quorum_active[1]}] \
         C [dict get $broadcast {quorum_active[2]}] Y $nonzero]
+    # The enable takes q4 from an inverter of its own, which keeps the eight loads of the
+    # allowed terms off the late-fire path.
+    set quorum4_late [new_net $prefix/eco_quorum4_late]
+    spare_gate $slot INV $region [list A [dict get $broadcast {quorum_active[4]}] Y $quorum4_late]
     set enable [new_net $prefix/eco_late_valid]
-    spare_gate $slot AND3 $region [list A $valid B [dict get $quorum 4] C [dict get $broadcast {quorum_active[3]}] Y $enable]
+    spare_gate $slot AND3 $region [list A $valid B $quorum4_late C [dict get $broadcast {quorum_active[3]}] Y $enable]
     set shared [new_net $prefix/eco_late_enable]
     spare_gate $slot AND3 $region [list A $enable B $nonzero C $low_layer Y $shared]
 
-    # The new fire gates are taken first, each nearest to the old fire net's driver, which
-    # sits by the queue that they feed.
     set fire_nets {}
-    set road_fire {}
     for {set p 0} {$p < 8} {incr p} {
-        set fire [find_net $prefix/fire\[$p\]]
-        dict set fire_nets $p $fire
-        set net [new_net $prefix/road_fire\[$p\]]
-        dict set road_fire $p [list $net [spare_gate $slot AO21 [location [[driver $fire] getInst]] [list Y $net]]]
+        dict set fire_nets $p [find_net $prefix/fire\[$p\]]
     }
 
     for {set p 0} {$p < 8} {incr p} {
         set fire [dict get $fire_nets $p]
-        lassign [dict get $road_fire $p] fire_new fire_gate
         set compare {}
         foreach bit {0 1 2} {
             lappend compare [find_net $prefix/g_fire\[$p\].compare\[$bit\]]
@@ -372,17 +413,23 @@ for {set slot 0} {$slot < 8} {incr slot} {
         set greater {}
         foreach bit {0 1 2} {
             set net [new_net ${name}_greater$bit]
-            spare_gate $slot NOR2 $near [list A [lindex $compare $bit] B [dict get $quorum $bit] Y $net]
+            spare_gate $slot NOR2 $near [list A [lindex $compare $bit] B [dict get $quorum [expr {$p / 4}],$bit] Y $net]
             lappend greater $net
         }
         set above_low [new_net ${name}_above_low]
         spare_gate $slot AO21 $near [list A1 [lindex $compare 1] A2 [lindex $greater 0] B [lindex $greater 1] Y $above_low]
         set above [new_net ${name}_above]
-        spare_gate $slot AO21 $near [list A1 [lindex $compare 2] A2 $above_low B [lindex $greater 2] Y $above]
+        set above_gate [spare_gate $slot AO21 $near [list A1 [lindex $compare 2] A2 $above_low B [lindex $greater 2] Y $above]]
+
+        # The new fire net takes over the old one's loads in the queue, up to nine, some way from
+        # the spare rows, which a spare AO21x1 drives too slowly. Its gate is a new AO21x2
+        # beside the patch's own gates.
+        set fire_new [new_net $prefix/road_fire\[$p\]]
+        set fire_gate [new_cell AO21x2_ASAP7_75t_R $prefix/eco_road_fire$p $above_gate [list Y $fire_new]]
 
         # bit 4 clear, or layer 0 or 1 hit
         set allowed [new_net ${name}_allowed]
-        spare_gate $slot NAND3 $near [list A [dict get $quorum 4] B $bit0_n C $bit1_n Y $allowed]
+        spare_gate $slot NAND3 $near [list A $quorum4_allowed B $bit0_n C $bit1_n Y $allowed]
         set kept [new_net ${name}_kept]
         set kept_gate [spare_gate $slot AND2 $near [list B $allowed Y $kept]]
 
@@ -394,14 +441,21 @@ for {set slot 0} {$slot < 8} {incr slot} {
         set late [new_net ${name}_late]
         spare_gate $slot AND3 $near [list A $newly B $not_both C $shared Y $late]
 
-        # Every load of the old fire net moves to the new one. The old net keeps its driver and
-        # feeds only the AND2 of the kept fire.
-        foreach iterm [$fire getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $fire_new
+        # Every reader of the old fire signal moves to the new net, wherever it hangs in the
+        # buffer tree of the fire gate, because synthesis and repair leave copies of the signal on
+        # unnamed nets beside fire[p]. The tree's buffers stay, and the named net feeds only the
+        # AND2 of the kept fire.
+        set moved_loads 0
+        foreach net [fire_tree $fire] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+                    $iterm disconnect
+                    $iterm connect $fire_new
+                    incr moved_loads
+                }
             }
         }
+        dict set fire_loads $fire_new $moved_loads
         connect $kept_gate [list A $fire]
         connect $fire_gate [list A1 $above A2 $late B $kept]
     }
@@ -417,4 +471,5 @@ dict for {name kind} $used {
     dict incr by_kind $kind
 }
 utl::info FLW 141 "[dict size $used] spare gates rewired: $by_kind."
+utl::info FLW 142 "[tcl::mathop::+ {*}[dict values $fire_loads]] fire loads moved to the new fire nets."
 global_connect

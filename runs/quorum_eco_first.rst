@@ -93,3 +93,33 @@ every net in each fire signal's buffer tree. The record row is not written
 (``--record`` was not given), and the flow's own ``final_func.txt`` still
 applies its 190 ps fire-path margin to the old fire nets, which shows as 11
 paths at about -169 ps there.
+
+Second run: the fire signal's buffer trees
+------------------------------------------
+
+The change script now walks up from each ``fire[p]`` through its buffers to
+the driving gate's net and moves every load of that buffer tree, other than
+the tree's own buffers, to ``road_fire[p]`` (663 loads). A session on the base
+database checked before the route that no load of the 64 trees was left
+outside the patch. The route was clean (4,537, 260, 148, 2, 0 violations; 81
+cells added, 0 moved, the same 736 spare gates), and sign-off failed on five
+checks:
+
+.. code-block:: text
+
+    equiv:   4 of 3881 registers' next states differ: g_slot[7].u_slot.full_count[0] ... [3]
+    rtl:     the same 4; 8 of 2280 macro inputs (ren_in of each slot's bitmap SRAM) undecided
+    gatesim: test=axi,random,eco_random: event 20: 28 roads fired, 23 sent, but 6 reported dropped
+    slack:   setup/func/SS -40.8 ps, g_slot[7].u_slot/update_bits[57]$_DFF_P_/QN to
+             g_slot[7].u_slot/full_count[1]$_SDFF_PN0_/D; 27 of 10085 endpoints miss
+    record:  no row (run without --record)
+
+In slot 7, ``fire[0]``, ``fire[1]`` and ``fire[3]`` reach part of the queue
+logic through inverters (for example NAND2 ``_2602_`` and INVx2 ``_2603_``),
+which the buffer walk does not follow. Those loads need an inverted copy of
+``road_fire[p]``. The setup miss is real: ``full_count`` now reads the patched
+fire signal through the kept AND2 and the AO21x2 of ``road_fire[p]`` driving
+about 12 loads, about 257 ps more than the base, where the base keeps 216.8 ps
+(:doc:`eco_patch_fit`). The ECO margin of the specification did not count the
+fill and fire-count paths' extra load. Moving the repair buffers as a whole
+onto ``road_fire[p]`` would cut that load; it has not been tried.

@@ -106,6 +106,36 @@ utl::info FLW 80 "[dict size $changed] cells new or resized, [dict size $moved] 
 
 # A net is routed again when its pins changed or one of its cells moved or changed master.
 # Every other net keeps its wires, and the router's first iterations leave such nets alone.
+# A kept wire can lose its pin access when a new cell is placed right beside its cell, and the
+# router then stops with DRT-1231. Nets of the standard cells within half a micron and a row of
+# a new or moved cell are therefore routed again too.
+set boxes {}
+foreach name [concat [dict keys $changed] [dict keys $moved]] {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set halo_x [expr {[$block getDbUnitsPerMicron] / 2}]
+set halo_y [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach near $boxes {
+        lassign $near nx0 ny0 nx1 ny1
+        if {$x1 >= $nx0 - $halo_x && $x0 <= $nx1 + $halo_x && $y1 >= $ny0 - $halo_y && $y0 <= $ny1 + $halo_y} {
+            dict set neighbours [$inst getName] 1
+            break
+        }
+    }
+}
+utl::info FLW 88 "[dict size $neighbours] cells stand within half a micron and a row of a new or moved cell."
+
 set touched {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -115,7 +145,7 @@ foreach net [$block getNets] {
     set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
         set cell [[$iterm getInst] getName]
-        if {[dict exists $moved $cell] || [dict exists $changed $cell]} {
+        if {[dict exists $moved $cell] || [dict exists $changed $cell] || [dict exists $neighbours $cell]} {
             set dirty 1
         }
     }

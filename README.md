@@ -27,10 +27,10 @@ was written, so the top's last `SIGNOFF PASS` remains run 27's, on the earlier
 base (`runs/top_seventh_pass.rst`).
 
 The quorum bit 4 ECO was made for the first time on run 30's partition
-(`runs/quorum_eco_first.rst`): 81 cells added and none moved, routed clean,
-setup +18.3 ps and hold +11.8 ps at sign-off, but `equiv`, `rtl` and
-`gatesim` fail, because the change script rewires only the named fire nets
-and the queue logic reads a second copy of each fire signal.
+(`runs/quorum_eco_first.rst`): 81 cells added and none moved, routed clean.
+Its sign-off fails: the fill count of slot 7 still reads the base's fire
+signal through inverters (4 registers differ from the patched RTL), and the
+fill count paths miss setup by 40.8 ps at SS.
 
 ## Netlist freeze
 
@@ -106,11 +106,12 @@ hold buffers and taps of ASAP7's rows come on top.
   ECO re-read the pre-ECO extraction after each swap, so the ECO's new nets
   timed without wires there; the script is fixed, and the next build reruns
   the stage.
-- **The quorum bit 4 ECO does not match the patched RTL** (`equiv`, `rtl` and
-  `gatesim` fail on run 30's ECO partition, `runs/quorum_eco_first.rst`). The
-  change script must move the loads of every net in each fire signal's buffer
-  tree, not only of `fire[p]`. The top with the ECO partition, and `make
-  handoff`, were not run.
+- **The quorum bit 4 ECO is not signed off** (`runs/quorum_eco_first.rst`).
+  With the fire signals' buffer trees rewired, 4 registers of slot 7 still
+  differ from the patched RTL, where the fire signal reaches the queue through
+  inverters, and the fill count paths miss setup by 40.8 ps at SS, about 40 ps
+  more than the specification's ECO margin allowed for. The top with the ECO
+  partition, and `make handoff`, were not run.
 - The port register step of the top's ECO repairs what the tree leaves: on
   run 30 the tree stage estimated the hit input registers 15 to 45 ps early,
   and routed and extracted they were 70 to 102 ps late, on the leaves
