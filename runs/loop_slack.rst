@@ -32,8 +32,14 @@ sustained workload and on the event-boundary run (``tests/cases``).
      - top not routed
      - -7.6 ps at global route with the flow's 10 ps margin
      - :doc:`eco_ready_base`
+   * - ECO-ready base, run 30
+     - same as recorded (run 28's sources)
+     - +20.4 ps (``update_newly``, sign-off)
+     - +21.8 ps (``above_last[7]``)
+     - +12.6 ps (into ``above_last[7]``)
+     - :doc:`rebuild_30`; routed top after its ECO, own extraction, SS, flow constraints
    * - ECO revision
-     - not made
+     - same as recorded with bit 4 clear (:doc:`quorum_eco_first`); not signed off
      - 
      - 
      - 

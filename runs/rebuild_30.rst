@@ -85,3 +85,31 @@ check -40.0 to -5.8 ps from its margin), 57 cells faster for setup, 76 cells
 slower for hold and 11 leaf buffers faster, 153 threshold-voltage swaps in
 all. It ended at +1.0 ps setup and +0.8 ps hold with the flow's margins,
 before the new nets were extracted.
+
+Final reports
+-------------
+
+The final stage's own extraction tells a different story from the ECO's
+estimate. ``final_func.txt`` (flow constraints, both corners)::
+
+    slow setup worst slack: -6.2     u_axi_slave/u_read_data_gate/u_icg/ENA (from rst_n)
+                            -3.9     u_bank0/cfg_wdata[27]
+    fast hold worst slack:  -21.4    u_hit_filter/input_superstrip[7]$_DFF_P_/SI
+                            -8.2     u_road_merge/group_entry[79]$_DFF_P_/D
+
+The ECO judged the moved registers on their new clock nets without wires,
+``input_superstrip[7]`` at +28.6 ps from the mean at SS. Routed, its scan input
+from ``u_road_merge/report_count[28]`` misses hold by 21.4 ps at FF, and a few
+``group_entry`` registers miss by up to 8.2 ps. The ECO needs a second round on
+its own extraction (``eco.spef``) after the route of its new nets; that round
+does not exist yet. The shift-mode rounds of this ECO re-read ``route.spef``
+after each swap (fixed since), so they did not see the new nets' wires either.
+
+The loop slacks on the final top (``scripts/loop_slack.tcl``, SS, flow
+constraints) are +21.8 ps for the top merge loop and +12.6 ps for the bank
+road into the arbiter, both into ``u_road_merge/above_last[7]``.
+
+The top's sign-off run (``signoff run signoff/pr_engine.toml -D
+bank_views=build/pr_bank/views -j 10 --record``) was started at 23:10 and had
+not ended when this record was committed. Flat timing and the own checks at
+the top were not run.

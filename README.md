@@ -22,8 +22,10 @@ project's own checks passed on it. The top was routed with 0 violations, and
 its routed ECO now finishes: it finds all 64 port registers of the core clock,
 feeds the late hit input registers of `u_hit_filter` from higher tree nets,
 and routes its changes clean. It ended at +1.0 ps setup and +0.8 ps hold with
-the flow's margins. The top's sign-off of run 30 had not finished when this
-was written, so the top's last `SIGNOFF PASS` remains run 27's, on the earlier
+the flow's margins, but the final stage's own extraction reads -6.2 ps setup
+(AXI clock gate enable) and -21.4 ps hold at FF (a scan input of a moved hit
+register), since the ECO timed its new clock nets without wires. The top's
+sign-off of run 30 had not finished when this was written, so the top's last `SIGNOFF PASS` remains run 27's, on the earlier
 base (`runs/top_seventh_pass.rst`).
 
 The quorum bit 4 ECO was made for the first time on run 30's partition
@@ -101,7 +103,9 @@ hold buffers and taps of ASAP7's rows come on top.
 
 - **The top has no sign-off on the ECO-ready base yet.** Run 30's top went
   through its routed ECO, GDS and final reports; its sign-off run had not
-  ended when this was written. Flat timing, scan shift and the other own
+  ended when this was written. Its final report misses setup by 6.2 ps and
+  hold by 21.4 ps at FF: the ECO needs a second round on its own extraction
+  once its new clock nets are routed. Flat timing, scan shift and the other own
   checks at the top were not run on run 30. The shift-mode rounds of run 30's
   ECO re-read the pre-ECO extraction after each swap, so the ECO's new nets
   timed without wires there; the script is fixed, and the next build reruns
