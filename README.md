@@ -168,8 +168,7 @@ hold buffers and taps of ASAP7's rows come on top.
     edge that samples the last end-of-event word instead of one cycle later,
     and Interface allows both.
 - `make check` (`.ci/run`) from a fresh clone with an empty HOME passed 7 of
-  7 in 15 minutes on commit 915b9d4, with the top's detailed route running
-  beside it.
+  7 in 20 minutes on commit 71a1c62, on five cores beside the top's sign-off.
 - `make signoff` has not been run in one piece. Its build steps were last run
   from a fresh clone for run 27 (`runs/clean_rebuild.rst`).
 
