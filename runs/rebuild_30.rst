@@ -109,6 +109,15 @@ The loop slacks on the final top (``scripts/loop_slack.tcl``, SS, flow
 constraints) are +21.8 ps for the top merge loop and +12.6 ps for the bank
 road into the arbiter, both into ``u_road_merge/above_last[7]``.
 
+A probe session on the final database and its extraction, with the flow's
+constraints and margins, ran the ECO's swap rounds once more: setup rounds
+made 47 cells faster and left -26.2 ps (rst_n into the read data clock gate
+of ``u_axi_slave``, with the flow's 45 ps crossing uncertainty), and the hold
+rounds found 35 endpoints below 5 ps at FF and no cell they could slow
+without costing setup. Swaps alone therefore do not mend these misses; the
+second round needs hold buffers and a routed change, as the first round had.
+The probe wrote nothing back.
+
 The top's sign-off run (``signoff run signoff/pr_engine.toml -D
 bank_views=build/pr_bank/views -j 10 --record``) was started at 23:10 and had
 not ended when this record was committed. Flat timing and the own checks at
