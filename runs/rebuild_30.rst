@@ -118,7 +118,32 @@ without costing setup. Swaps alone therefore do not mend these misses; the
 second round needs hold buffers and a routed change, as the first round had.
 The probe wrote nothing back.
 
-The top's sign-off run (``signoff run signoff/pr_engine.toml -D
-bank_views=build/pr_bank/views -j 10 --record``) was started at 23:10 and had
-not ended when this record was committed. Flat timing and the own checks at
-the top were not run.
+Top sign-off
+------------
+
+``signoff run signoff/pr_engine.toml -D bank_views=build/pr_bank/views -j 10
+--record`` took 50 minutes and ended in ``SIGNOFF FAIL``: 19 passed; failed
+gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack,
+clocks. Most of them have one cause. The ECO named each new clock buffer and
+its net alike (``port_clock_N``), and the netlist that sign-off writes then
+does not read::
+
+    ERROR: Cannot add cell `\port_clock_0' because a signal with the same name
+    was already created
+
+This stopped rtl, structure, crossings, equiv, gatesim, power and ir, and the
+ten nets had no parasitics (``parasitics``), so their registers' clock
+arrivals are not the routed ones, and port skew (21 of 64 port registers over
+44.4 ps, ``u_hit_filter/input_valid`` at +96.1 ps at SS) cannot be judged from
+this run. The nets are now named ``port_clock_net_N``. The remaining misses
+are real:
+
+.. code-block:: text
+
+    setup/func/SS: -3.9 ps, u_cfg_master/cfg_wdata[27]$_DFF_P_/QN to u_bank0/cfg_wdata[27]
+    hold/func/FF: -23.1 ps, hit_superstrip[7] to u_hit_filter/input_superstrip[7]$_DFF_P_/D;
+                  23 of 9324 endpoints miss
+    slew/func/TT: 73.1 ps (at most 60), u_road_merge/end_index[0]$_DFF_P_/CLK; 3 of 4238 pins
+
+The figures row of this run is in ``runs/signoff.csv``. Flat timing and the
+own checks at the top were not run.

@@ -286,7 +286,8 @@ dict for {leaf names} $port_groups {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    # The net must not share the cell's name, which Verilog readers reject.
+    set output [odb::dbNet_create $block port_clock_net_$index]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     foreach member $group {
@@ -319,7 +320,7 @@ dict for {leaf names} $port_groups {
     }
     [$buffer findITerm A] connect $net
     lappend port_cells $buffer
-    foreach touched [list $leaf [$net getName] $name] {
+    foreach touched [list $leaf [$net getName] [$output getName]] {
       dict set port_nets $touched 1
     }
 

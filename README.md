@@ -25,8 +25,11 @@ and routes its changes clean. It ended at +1.0 ps setup and +0.8 ps hold with
 the flow's margins, but the final stage's own extraction reads -6.2 ps setup
 (AXI clock gate enable) and -21.4 ps hold at FF (a scan input of a moved hit
 register), since the ECO timed its new clock nets without wires. The top's
-sign-off of run 30 had not finished when this was written, so the top's last `SIGNOFF PASS` remains run 27's, on the earlier
-base (`runs/top_seventh_pass.rst`).
+sign-off of run 30 failed (`runs/rebuild_30.rst`): the ECO gave its new clock
+buffers and their nets the same names, which the sign-off netlist reader
+rejects (fixed since), and setup (-3.9 ps), hold (-23.1 ps at FF) and one
+clock slew miss remain. The top's last `SIGNOFF PASS` remains run 27's, on the
+earlier base (`runs/top_seventh_pass.rst`).
 
 The quorum bit 4 ECO was made for the first time on run 30's partition
 (`runs/quorum_eco_first.rst`): 81 cells added and none moved, routed clean.
@@ -102,10 +105,11 @@ hold buffers and taps of ASAP7's rows come on top.
 ## What is open
 
 - **The top has no sign-off on the ECO-ready base yet.** Run 30's top went
-  through its routed ECO, GDS and final reports; its sign-off run had not
-  ended when this was written. Its final report misses setup by 6.2 ps and
-  hold by 21.4 ps at FF: the ECO needs a second round on its own extraction
-  once its new clock nets are routed. Flat timing, scan shift and the other own
+  through its routed ECO, GDS, final reports and sign-off, which failed: the
+  ECO's new clock buffers shared their nets' names (fixed since), which stopped
+  seven checks, and setup -3.9 ps, hold -23.1 ps at FF and a 73 ps clock slew
+  remain. The ECO needs a second round with hold buffers on its own
+  extraction once its new clock nets are routed. Flat timing, scan shift and the other own
   checks at the top were not run on run 30. The shift-mode rounds of run 30's
   ECO re-read the pre-ECO extraction after each swap, so the ECO's new nets
   timed without wires there; the script is fixed, and the next build reruns
