@@ -155,6 +155,7 @@ proc positive_net {name} {
 # are dont_touch and are released while the spares are rewired.
 set spares {}
 set tie_nets {}
+set spare_ties {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_slot(\d)_([A-Z0-9]+)_\d+$} [$inst getName] -> slot kind]} {
         continue
@@ -163,6 +164,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             dict set tie_nets [[$iterm getNet] getName] [$iterm getNet]
+            dict set spare_ties [$inst getName] [$iterm getNet]
         }
     }
 }
@@ -217,6 +219,14 @@ proc spare_gate {slot kind near pins} {
     return $best
 }
 set used {}
+
+# A spare on the fire paths takes the SLVT cell of its footprint, because the patch spends the
+# margin that the base kept on those paths.
+proc low_vt {inst} {
+    set master [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    return $inst
+}
 
 # BIT 4 OF QUORUM
 
@@ -328,26 +338,105 @@ proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# The nets of a fire signal: up through its buffers to the gate's own net, then down through
-# every buffer that net drives.
-proc fire_tree {net} {
-    while {[is_buffer [[driver $net] getInst]]} {
-        set net [pin_net [[driver $net] getInst] A]
+proc is_inverter {inst} {
+    return [string match INV* [[$inst getMaster] getName]]
+}
+
+# The chain that carries a fire signal from its gate to the named net, through buffers and
+# inverters: a list of net and polarity pairs from the gate's own net to fire[p], where
+# polarity 0 marks a net that carries the inverted signal.
+proc fire_chain {net} {
+    set polarity 1
+    set chain [list [list $net $polarity]]
+    while 1 {
+        set inst [[driver $net] getInst]
+        if {[is_inverter $inst]} {
+            set polarity [expr {!$polarity}]
+        } elseif {![is_buffer $inst]} {
+            break
+        }
+        set net [pin_net $inst A]
+        set chain [linsert $chain 0 [list $net $polarity]]
     }
-    set tree [list $net]
-    for {set index 0} {$index < [llength $tree]} {incr index} {
-        foreach iterm [[lindex $tree $index] getITerms] {
-            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-                set output [[[$iterm getInst] findITerm Y] getNet]
+    return $chain
+}
+
+# Every reader of a fire signal below a net, through buffers and inverters, as pairs of the
+# reading pin and its polarity.
+proc fire_readers {net polarity} {
+    set readers {}
+    set nets [list [list $net $polarity]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        lassign [lindex $nets $index] net polarity
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst] || [is_inverter $inst]} {
+                set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
-                    lappend tree $output
+                    lappend nets [list $output [expr {[is_inverter $inst] ? !$polarity : $polarity}]]
                 }
+            } else {
+                lappend readers [list $iterm $polarity]
             }
         }
     }
-    return $tree
+    return $readers
+}
+
+proc reader_names {readers} {
+    return [lsort [lmap reader $readers {
+        lassign $reader iterm polarity
+        list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $polarity
+    }]]
+}
+
+# The pins that a fire signal's tree feeds and that the change moves: gate inputs below the
+# named chain and its buffers, and inverters as a whole, each with its polarity.
+proc fire_loads_to_move {chain} {
+    set chain_cells {}
+    foreach link [lrange $chain 1 end] {
+        dict set chain_cells [[[driver [lindex $link 0]] getInst] getName] 1
+    }
+    set loads {}
+    set nets $chain
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        lassign [lindex $nets $index] net polarity
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $chain_cells [$inst getName]]} {
+                continue
+            }
+            if {[is_buffer $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets [list $output $polarity]
+                }
+            } else {
+                lappend loads [list $iterm $polarity]
+            }
+        }
+    }
+    return $loads
+}
+
+proc loads_registers_only {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 set fire_loads {}
+set fire_inverters 0
 
 for {set slot 0} {$slot < 8} {incr slot} {
     set prefix "g_slot\[$slot\].u_slot"
@@ -388,9 +477,9 @@ for {set slot 0} {$slot < 8} {incr slot} {
     set quorum4_late [new_net $prefix/eco_quorum4_late]
     spare_gate $slot INV $region [list A [dict get $broadcast {quorum_active[4]}] Y $quorum4_late]
     set enable [new_net $prefix/eco_late_valid]
-    spare_gate $slot AND3 $region [list A $valid B $quorum4_late C [dict get $broadcast {quorum_active[3]}] Y $enable]
+    low_vt [spare_gate $slot AND3 $region [list A $valid B $quorum4_late C [dict get $broadcast {quorum_active[3]}] Y $enable]]
     set shared [new_net $prefix/eco_late_enable]
-    spare_gate $slot AND3 $region [list A $enable B $nonzero C $low_layer Y $shared]
+    low_vt [spare_gate $slot AND3 $region [list A $enable B $nonzero C $low_layer Y $shared]]
 
     set fire_nets {}
     for {set p 0} {$p < 8} {incr p} {
@@ -413,25 +502,25 @@ for {set slot 0} {$slot < 8} {incr slot} {
         set greater {}
         foreach bit {0 1 2} {
             set net [new_net ${name}_greater$bit]
-            spare_gate $slot NOR2 $near [list A [lindex $compare $bit] B [dict get $quorum [expr {$p / 4}],$bit] Y $net]
+            low_vt [spare_gate $slot NOR2 $near [list A [lindex $compare $bit] B [dict get $quorum [expr {$p / 4}],$bit] Y $net]]
             lappend greater $net
         }
         set above_low [new_net ${name}_above_low]
-        spare_gate $slot AO21 $near [list A1 [lindex $compare 1] A2 [lindex $greater 0] B [lindex $greater 1] Y $above_low]
+        low_vt [spare_gate $slot AO21 $near [list A1 [lindex $compare 1] A2 [lindex $greater 0] B [lindex $greater 1] Y $above_low]]
         set above [new_net ${name}_above]
-        set above_gate [spare_gate $slot AO21 $near [list A1 [lindex $compare 2] A2 $above_low B [lindex $greater 2] Y $above]]
+        set above_gate [low_vt [spare_gate $slot AO21 $near [list A1 [lindex $compare 2] A2 $above_low B [lindex $greater 2] Y $above]]]
 
-        # The new fire net takes over the old one's loads in the queue, up to nine, some way from
-        # the spare rows, which a spare AO21x1 drives too slowly. Its gate is a new AO21x2
-        # beside the patch's own gates.
+        # The new fire net takes over the old one's loads in the queue, some way from the spare
+        # rows, which a spare AO21x1 drives too slowly. Its gate is a new AO21x2 beside the
+        # patch's own gates, in SLVT like the spares on the fire paths.
         set fire_new [new_net $prefix/road_fire\[$p\]]
-        set fire_gate [new_cell AO21x2_ASAP7_75t_R $prefix/eco_road_fire$p $above_gate [list Y $fire_new]]
+        set fire_gate [new_cell AO21x2_ASAP7_75t_SL $prefix/eco_road_fire$p $above_gate [list Y $fire_new]]
 
         # bit 4 clear, or layer 0 or 1 hit
         set allowed [new_net ${name}_allowed]
         spare_gate $slot NAND3 $near [list A $quorum4_allowed B $bit0_n C $bit1_n Y $allowed]
         set kept [new_net ${name}_kept]
-        set kept_gate [spare_gate $slot AND2 $near [list B $allowed Y $kept]]
+        set kept_gate [low_vt [spare_gate $slot AND2 $near [list B $allowed Y $kept]]]
 
         # newly set, not both low layers, late fire enabled
         set not_both [new_net ${name}_not_both]
@@ -439,25 +528,81 @@ for {set slot 0} {$slot < 8} {incr slot} {
         set newly [new_net ${name}_newly]
         spare_gate $slot INV [location [register $prefix/update_newly\[$p\]]] [list A $newly_n Y $newly]
         set late [new_net ${name}_late]
-        spare_gate $slot AND3 $near [list A $newly B $not_both C $shared Y $late]
+        low_vt [spare_gate $slot AND3 $near [list A $newly B $not_both C $shared Y $late]]
 
-        # Every reader of the old fire signal moves to the new net, wherever it hangs in the
-        # buffer tree of the fire gate, because synthesis and repair leave copies of the signal on
-        # unnamed nets beside fire[p]. The tree's buffers stay, and the named net feeds only the
-        # AND2 of the kept fire.
-        set moved_loads 0
-        foreach net [fire_tree $fire] {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
-                    $iterm disconnect
-                    $iterm connect $fire_new
-                    incr moved_loads
-                }
+        # Every reader of the old fire signal moves to the new one, wherever it hangs below the
+        # fire gate, because synthesis and repair leave copies of the signal, some of them
+        # inverted, on unnamed nets beside fire[p]. The chain from the gate to fire[p] stays for
+        # the kept fire, and the other buffers of the tree are left without loads, since the
+        # frozen placement keeps every base cell. An inverter of the tree moves as a whole, and
+        # a reader of an inverted net of the chain takes a new inverter of the new signal.
+        set chain [fire_chain $fire]
+        lassign [lindex $chain 0] root root_polarity
+        set readers [fire_readers $root $root_polarity]
+        set entries {}
+        set direct {}
+        set inverted {}
+        foreach load [fire_loads_to_move $chain] {
+            lassign $load iterm polarity
+            set inst [$iterm getInst]
+            if {!$polarity} {
+                lappend inverted $iterm
+            } elseif {![is_inverter $inst] && [loads_registers_only $inst]} {
+                lappend entries $iterm
+            } else {
+                lappend direct $iterm
             }
         }
-        dict set fire_loads $fire_new $moved_loads
+        foreach iterm $direct {
+            $iterm disconnect
+            $iterm connect $fire_new
+        }
+
+        # The queue entries' mask inputs have most of a cycle to spare. A spare AO21 with its
+        # AND inputs left on the tie net buffers them, which takes their loads and wires off the
+        # new fire gate.
+        set fire_entries ""
+        if {[llength $entries] > 0} {
+            set fire_entries [new_net $prefix/eco_road_fire_entries$p]
+            set entry_buffer [low_vt [spare_gate $slot AO21 [centre [lmap iterm $entries {$iterm getInst}]] \
+                [list B $fire_new Y $fire_entries]]]
+            set tie [dict get $spare_ties [$entry_buffer getName]]
+            connect $entry_buffer [list A1 $tie A2 $tie]
+            foreach iterm $entries {
+                $iterm disconnect
+                $iterm connect $fire_entries
+            }
+        }
+
+        if {[llength $inverted] > 0} {
+            set fire_inverted [new_net $prefix/eco_road_fire_n$p]
+            set inverter [new_cell INVx2_ASAP7_75t_SL $prefix/eco_road_fire_inverter$p $fire_gate \
+                [list A $fire_new Y $fire_inverted]]
+            $inverter setLocation {*}[centre [lmap iterm $inverted {$iterm getInst}]]
+            foreach iterm $inverted {
+                $iterm disconnect
+                $iterm connect $fire_inverted
+            }
+            incr fire_inverters
+        }
+        dict set fire_loads $fire_new [expr {[llength $direct] + [llength $entries] + [llength $inverted]}]
         connect $kept_gate [list A $fire]
         connect $fire_gate [list A1 $above A2 $late B $kept]
+
+        # The old fire signal must now reach only the kept fire, and the new one every reader
+        # that the old one had, in the same polarity.
+        set old_readers [reader_names [fire_readers $root $root_polarity]]
+        if {$old_readers ne [list [list [$kept_gate getName]/A 1]]} {
+            utl::error FLW 143 "[$fire getName] still reaches $old_readers."
+        }
+        set new_readers [fire_readers $fire_new 1]
+        if {$fire_entries ne ""} {
+            set new_readers [lsearch -all -inline -not -index 0 $new_readers [$entry_buffer findITerm B]]
+            lappend new_readers {*}[fire_readers $fire_entries 1]
+        }
+        if {[reader_names $new_readers] ne [reader_names $readers]} {
+            utl::error FLW 144 "[$fire_new getName] reaches another set of readers than [$fire getName] did."
+        }
     }
 }
 
@@ -471,5 +616,5 @@ dict for {name kind} $used {
     dict incr by_kind $kind
 }
 utl::info FLW 141 "[dict size $used] spare gates rewired: $by_kind."
-utl::info FLW 142 "[tcl::mathop::+ {*}[dict values $fire_loads]] fire loads moved to the new fire nets."
+utl::info FLW 142 "[tcl::mathop::+ {*}[dict values $fire_loads]] fire loads moved to the new fire nets, through $fire_inverters new inverters."
 global_connect

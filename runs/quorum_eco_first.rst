@@ -123,3 +123,72 @@ about 12 loads, about 257 ps more than the base, where the base keeps 216.8 ps
 (:doc:`eco_patch_fit`). The ECO margin of the specification did not count the
 fill and fire-count paths' extra load. Moving the repair buffers as a whole
 onto ``road_fire[p]`` would cut that load; it has not been tried.
+
+Third run: inverted fire nets and the fire-count paths
+------------------------------------------------------
+
+The change script now walks from each ``fire[p]`` up through buffers and
+inverters to the driving gate and keeps track of polarity. The chain from that
+gate to ``fire[p]`` stays, to feed the kept AND2. Readers of same-polarity nets
+move to ``road_fire[p]``, inverters hanging off the tree move as a whole, and
+readers of inverted nets on the chain move to a new INVx2 at their centre
+(slot 7, patterns 0, 1 and 3 only). Before the route the script stops unless
+each old tree reaches only its kept AND2 and the new tree reaches the same
+readers with the same polarity; all 64 trees passed.
+
+For setup, the AO21x2 of ``road_fire[p]`` is SLVT, and the spares on the fire
+paths (per pattern 3 NOR2, 2 AO21, the kept AND2 and the late AND3, and 2 AND3
+a slot) are swapped to SLVT in their own footprint, 528 swaps. The four queue
+entry mask readers of each pattern, which feed registers directly with about
+140 ps to spare, hang behind one more spare AO21 a pattern with its AND inputs
+on the tie net. That cuts the fanout of ``road_fire[p]`` from up to 12 to 4 to
+10. Moving each base repair buffer's input onto ``road_fire[p]`` as a whole was
+tried in a timing session first and rejected: some of those buffers carry the
+fire-count readers (``place3799`` in slot 6), which then took one stage more.
+``eco_route.tcl`` keeps a cell swapped within its footprint locked and gives
+its neighbours no reroute halo; without that, a first launch moved 60 base
+cells and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - cells added
+     - 81
+     - 84 (3 INVx2 more)
+   * - cells moved
+     - 0
+     - 0
+   * - cells resized in their footprint
+     - 0
+     - 528
+   * - spare gates used
+     - 736
+     - 800 (AO21 192)
+   * - nets rerouted (sign-off)
+     - 2,976
+     - 3,104
+   * - route violations by iteration
+     - 4,537, 260, 148, 2, 0
+     - 4,564, 221, 126, 1, 0 (20.5 minutes at 4 threads)
+   * - setup at SS
+     - -40.8 ps
+     - +20.6 ps (fire paths +20.8 ps at ``g_slot[7].u_slot/full_count[1]``)
+   * - hold at SS, FF, TT
+     - +11.8, +11.3 ps
+     - +12.1, +11.2, +10.9 ps
+   * - SLVT share of the partition
+     - 8.3%
+     - 10.0%
+
+``signoff run signoff/pr_bank_eco.toml --record`` ended in ``SIGNOFF PASS``
+(29 checks passed, 5 not applicable): equiv, rtl, gatesim (24 of 24), frozen,
+slack, goals, drc, lvs and mutants (27 of 30, the base's three survivors) among
+them. The rtl check notes that 41 of 14,001 compare points rest on 20,000
+random cycles, not a proof. 64 nets of the old fire trees now end without
+loads, at base repair buffers whose readers moved; the frozen placement keeps
+those buffers. The project's own checks were not run on the ECO partition, and
+its ``final_func.txt`` still applies the 190 ps fire-path margin to the old fire
+nets, which sign-off does not.

@@ -68,16 +68,29 @@ source $::env(ECO_CHANGE)
 
 # LEGALIZATION
 
+# A cell that only changed its threshold voltage keeps its footprint and pin shapes.
 set changed {}
+set swapped {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    set master [$inst getMaster]
+    if {![dict exists $cells $name]} {
         dict set changed $name 1
+    } elseif {[lindex [dict get $cells $name] 0] ne [$master getName]} {
+        dict set changed $name 1
+        set old_master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
+        if {[$old_master getWidth] == [$master getWidth] && [$old_master getHeight] == [$master getHeight]} {
+            dict set swapped $name 1
+        }
     }
 }
+
+# Only new cells and cells of another footprint are legalized. A swapped cell stays where it
+# is, because the legalizer would otherwise move it aside for a new neighbour.
 set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {(![dict exists $changed $name] || [dict exists $swapped $name]) && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -100,7 +113,7 @@ dict for {name cell} $cells {
         dict set moved $name 1
     }
 }
-utl::info FLW 80 "[dict size $changed] cells new or resized, [dict size $moved] of [dict size $cells] cells moved, $removed removed."
+utl::info FLW 80 "[dict size $changed] cells new or resized ([dict size $swapped] in their own footprint), [dict size $moved] of [dict size $cells] cells moved, $removed removed."
 
 # NETS TO ROUTE
 
@@ -108,9 +121,13 @@ utl::info FLW 80 "[dict size $changed] cells new or resized, [dict size $moved] 
 # Every other net keeps its wires, and the router's first iterations leave such nets alone.
 # A kept wire can lose its pin access when a new cell is placed right beside its cell, and the
 # router then stops with DRT-1231. Nets of the standard cells within half a micron and a row of
-# a new or moved cell are therefore routed again too.
+# a new or moved cell are therefore routed again too. A cell swapped within its own footprint
+# leaves its neighbours' access as it was.
 set boxes {}
 foreach name [concat [dict keys $changed] [dict keys $moved]] {
+    if {[dict exists $swapped $name] && ![dict exists $moved $name]} {
+        continue
+    }
     set box [[$block findInst $name] getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
