@@ -102,3 +102,16 @@ eco-views-pr_bank: eco-final-pr_bank
 
 .PHONY: eco-pr_bank
 eco-pr_bank: eco-route-pr_bank eco-final-pr_bank eco-gds-pr_bank eco-views-pr_bank
+
+# THE TOP WITH THE REVISED PARTITION
+
+# The top's routed database stays as the base build left it. Its GDS is streamed again with the
+# revised partition's GDS in place of the base's.
+ECO_ENGINE_DIR ?= build/pr_engine_eco
+
+.PHONY: eco-gds-pr_engine
+eco-gds-pr_engine: eco-gds-pr_bank
+	@test -e build/pr_engine/final.def || { echo "no routed top in build/pr_engine"; exit 1; }
+	$(call eco_stage,$(ECO_ENGINE_DIR),gds,build/pr_engine/final.stamp $(ECO_BANK_DIR)/6_eco_gds.stamp flow/scripts/top_gds.py,\
+	    $(ECO_ENGINE_DIR)/pr_engine.gds,ENGINE_DIR=build/pr_engine BANK_GDS=$(abspath $(ECO_BANK_DIR))/6_final.gds \
+	    GDS_OUT=$(abspath $(ECO_ENGINE_DIR))/pr_engine.gds FLOW_HOME=$(FLOW_HOME) taskset -c $(ECO_CPUS) klayout -zz -r flow/scripts/top_gds.py)

@@ -32,16 +32,20 @@ record place_pr_engine $?
 make -f flow/pr_engine/stages.mk THREADS=10 ENGINE_CPUS=0-9 BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views \
     final-report-pr_engine > "$log/build_pr_engine.log" 2>&1
 record build_pr_engine $?
-make THREADS=8 handoff > "$log/handoff.log" 2>&1
+make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-sources synth-pr_bank_eco eco-pr_bank eco-gds-pr_engine \
+    > "$log/build_pr_bank_eco.log" 2>&1
+record build_pr_bank_eco $?
+make THREADS=8 HANDOFF_ECO=1 handoff > "$log/handoff.log" 2>&1
 record handoff $?
 
 # SIGN-OFF COMMAND
-signoff run signoff/pr_bank.toml > "$log/signoff_pr_bank.log" 2>&1
-tail -n 1 "$log/signoff_pr_bank.log" | grep -q '^SIGNOFF PASS'
-record signoff_pr_bank $?
-signoff run signoff/pr_engine.toml -D bank_views=build/pr_bank/views > "$log/signoff_pr_engine.log" 2>&1
-tail -n 1 "$log/signoff_pr_engine.log" | grep -q '^SIGNOFF PASS'
-record signoff_pr_engine $?
+# The top with the revised partition reads the revised partition's own run, so that one comes first.
+for run in "pr_bank:" "pr_engine:-D bank_views=build/pr_bank/views" "pr_bank_eco:" "pr_engine_eco:"; do
+    name=${run%%:*}
+    signoff run "signoff/$name.toml" --release ${run#*:} > "$log/signoff_$name.log" 2>&1
+    tail -n 1 "$log/signoff_$name.log" | grep -q '^SIGNOFF PASS'
+    record "signoff_$name" $?
+done
 
 # OWN CHECKS
 for level in bank engine; do
@@ -56,6 +60,19 @@ for level in bank engine; do
     LEVEL=$level openroad -no_init -exit -threads 4 scripts/signoff/clock_report.tcl > "$log/clock_report_$level.log" 2>&1
     record clock_report_$level $?
 done
+for check in scan_shift xprop slvt_share; do
+    BANK_DIR=build/pr_bank_eco scripts/signoff/$check.py bank > "$log/${check}_bank_eco.log" 2>&1
+    record ${check}_bank_eco $?
+done
+LEVEL=bank BANK_DIR=build/pr_bank_eco openroad -no_init -exit -threads 4 scripts/signoff/clock_report.tcl \
+    > "$log/clock_report_bank_eco.log" 2>&1
+record clock_report_bank_eco $?
+BANK_DIR=build/pr_bank_eco scripts/signoff/scan_shift.py engine > "$log/scan_shift_engine_eco.log" 2>&1
+record scan_shift_engine_eco $?
+BANK_DIR=build/pr_bank_eco scripts/signoff/flat_timing.sh engine > "$log/flat_timing_engine_eco.log" 2>&1
+record flat_timing_engine_eco $?
+BANK_DIR=build/pr_bank_eco TB_DIR=build/eco/src/tb scripts/signoff/netlist_rate.sh > "$log/netlist_rate_eco.log" 2>&1
+record netlist_rate_eco $?
 scripts/signoff/netlist_rate.sh > "$log/netlist_rate.log" 2>&1
 record netlist_rate $?
 tests/cases/own_checks_bad.sh > "$log/own_checks_bad.log" 2>&1

@@ -132,8 +132,9 @@ route-pr_engine: global-route-pr_engine
 	    $(ENGINE_DIR)/route.odb,$(OPENROAD_ENGINE_LATE) flow/scripts/top_detail_route.tcl)
 
 # The last setup and hold misses are mended on the routed database by threshold-voltage swaps,
-# which keep every wire. The parasitics come from an extraction session of its own. Two rounds
-# then time the shift mode, list the cells on its hold paths below the margin, and slow them
+# port and repeater clock buffers and hold buffers, routed incrementally. The parasitics come
+# from an extraction session of its own, and a second round works on the first round's
+# extraction. Two rounds then time the shift mode, list the cells on its hold paths below the margin, and slow them
 # where the functional setup allows.
 .PHONY: eco-pr_engine
 eco-pr_engine: route-pr_engine
@@ -141,7 +142,9 @@ eco-pr_engine: route-pr_engine
 	        flow/scripts/top_eco_procs.tcl flow/scripts/top_shift_probe.tcl flow/scripts/top_eco_shift.tcl constraints/pr_engine_shift.sdc $(ENGINE_LATE_SETUP),\
 	    $(ENGINE_DIR)/eco.odb,mkdir -p $(ENGINE_DIR)/eco && \
 	    EXTRACT_DB=$(ENGINE_BUILD)/route.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/route.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
-	    $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco.tcl && \
+	    ENGINE_ECO_ROUND=1 $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco.tcl && \
+	    EXTRACT_DB=$(ENGINE_BUILD)/eco_1.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/eco_1.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
+	    ENGINE_ECO_ROUND=2 $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco.tcl && \
 	    EXTRACT_DB=$(ENGINE_BUILD)/eco.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/eco.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
 	    for round in 1 2; do \
 	        ENGINE_SDC=constraints/pr_engine_shift.sdc $(OPENROAD_ENGINE_LATE) flow/scripts/top_shift_probe.tcl && \

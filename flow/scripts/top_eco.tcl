@@ -1,5 +1,26 @@
 source [file join [file dirname [info script]] top_stage_setup.tcl]
-read_db $::env(ENGINE_BUILD)/route.odb
+
+# ROUNDS
+# The first round starts from the routed database. Its new clock nets and
+# branches time without wires, so a second round repeats every step on the
+# first round's own extraction. Cells and nets of the second round carry r2_.
+set round [expr {[info exists ::env(ENGINE_ECO_ROUND)] ? $::env(ENGINE_ECO_ROUND) : 1}]
+if {$round == 1} {
+  set start_db route.odb
+  set ::parasitics $::env(ENGINE_BUILD)/eco/route.spef
+  set result_db eco_1.odb
+  set tag ""
+  set report_suffix ""
+} elseif {$round == 2} {
+  set start_db eco_1.odb
+  set ::parasitics $::env(ENGINE_BUILD)/eco/eco_1.spef
+  set result_db eco.odb
+  set tag r2_
+  set report_suffix _2
+} else {
+  error "ENGINE_ECO_ROUND is 1 or 2, not $round"
+}
+read_db $::env(ENGINE_BUILD)/$start_db
 source [file join [file dirname [info script]] top_net_names.tcl]
 set ::clock_tree_built 1
 read_project_sdc
@@ -12,7 +33,6 @@ set block [ord::get_db_block]
 # versions of an ASAP7 cell differ only in their implant layers: outline, pins
 # and obstructions are the same, so no wire is touched and no cell moves.
 # The parasitics come from a session of their own (top_extract.tcl).
-set ::parasitics $::env(ENGINE_BUILD)/eco/route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::parasitics
 }
@@ -228,7 +248,7 @@ file mkdir $::env(ENGINE_BUILD)/reports
 set means {}
 set registers [port_registers means]
 set offsets [port_offsets $registers $means]
-set file [open $::env(ENGINE_BUILD)/reports/eco_port_registers.txt w]
+set file [open $::env(ENGINE_BUILD)/reports/eco_port_registers$report_suffix.txt w]
 set over 0
 set port_groups {}
 dict for {pin offset} $offsets {
@@ -244,6 +264,156 @@ dict for {pin offset} $offsets {
 }
 utl::info FLW 115 "[dict size $registers] port registers, $over further than $port_limit ps from their clock's mean"
 
+# Groups span at most group_span. A new pin on a routed tree net times at the
+# net's driver, without the wire to it, and a new net times without wire.
+# In run 30 the hit registers went to a buffer 140 um from its source net and
+# came out 20 ps later instead of 90 ps earlier, and in run 31's trials
+# buffers at the registers with branches of up to 80 um from an upper net came
+# out 13 to 50 ps later than timed. So the buffer sits at the source net's pin
+# nearest the group and drives the group over a new leaf. Each source is
+# judged with the wire delay measured from its driver to that pin, the
+# buffer's 0.6 fF at the end of that wire at about 25 ohm/um, and leaf_delay
+# for each micron of new leaf. Only nets with a pin within branch_limit count,
+# and only routed ones. The registers' own leaf feeds a buffer at the group
+# with branch_delay for each micron of new branch.
+set group_span [ord::microns_to_dbu 30.0]
+set branch_limit [ord::microns_to_dbu 80.0]
+set branch_delay 0.3
+set leaf_delay 0.5
+set branch_resistance 0.025
+set buffer_capacitance 0.6
+
+proc compact_groups {placed} {
+  global group_span
+  set xs [lmap member $placed {lindex $member 0}]
+  set ys [lmap member $placed {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $placed] <= 16 && max($width, $height) <= $group_span} {
+    return [list $placed]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $placed]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]]] [compact_groups [lrange $sorted $half end]]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The nets of a leaf's buffer tree, from the root that its buffers lead up
+# to: nets that a buffer drives and that reach no partition.
+proc tree_nets {leaf} {
+  global tree_cache
+  set block [ord::get_db_block]
+  set root [$block findNet $leaf]
+  while {1} {
+    set driver [net_driver $root]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set root [[$driver findITerm A] getNet]
+  }
+  set key [$root getName]
+  if {[info exists tree_cache($key)]} {
+    return $tree_cache($key)
+  }
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set blocks 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set blocks 1
+      } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+    set driver [net_driver $net]
+    if {!$blocks && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend nets $net
+    }
+  }
+  set tree_cache($key) $nets
+  return $nets
+}
+
+# Wire delay in ps from a net's driver to its pin nearest (x, y) at SS, as
+# extracted, that pin's distance in um, and the driver's distance to that pin
+# in um; empty where the timer has no arrival for the net.
+proc branch_wire {net x y clock} {
+  if {[$net getWire] eq "NULL"} {
+    return {}
+  }
+  set driver ""
+  set nearest ""
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+      set driver_xy [list $pin_x $pin_y]
+    }
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $pin $distance $pin_x $pin_y]
+    }
+  }
+  if {$driver eq "" || $nearest eq ""} {
+    return {}
+  }
+  set times {}
+  foreach pin [list $driver [lindex $nearest 0]] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock slow]} {
+      return {}
+    }
+    lappend times [dict get $arrivals $clock slow]
+  }
+  lassign $nearest pin distance pin_x pin_y
+  lassign $driver_xy driver_x driver_y
+  set reach [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  return [list [expr {([lindex $times 1] - [lindex $times 0]) * 1e12}] [ord::dbu_to_microns $distance] \
+    [ord::dbu_to_microns $reach] $pin_x $pin_y]
+}
+
+# The twelve nets of the tree with a pin nearest (x, y) within branch_limit,
+# other than the leaf.
+proc near_tree_nets {leaf x y} {
+  global branch_limit
+  set near {}
+  foreach net [tree_nets $leaf] {
+    if {[$net getName] eq $leaf} {
+      continue
+    }
+    set distance 1e12
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {$found} {
+        set distance [expr {min($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
+      }
+    }
+    if {$distance <= $branch_limit} {
+      lappend near [list $distance $net]
+    }
+  }
+  return [lmap entry [lrange [lsort -real -index 0 $near] 0 11] {lindex $entry 1}]
+}
+
 set index 0
 dict for {leaf names} $port_groups {
   set clock [lindex [dict get $registers [get_full_name [lindex $names 0]]] 0]
@@ -252,11 +422,7 @@ dict for {leaf names} $port_groups {
     lassign [[sta::sta_to_db_pin $name] getAvgXY] found x y
     lappend placed [list $x $y $name]
   }
-  set placed [lsort -integer -index 0 $placed]
-  set count [expr {int(ceil([llength $placed] / 16.0))}]
-  set size [expr {int(ceil([llength $placed] / double($count)))}]
-  for {set start 0} {$start < [llength $placed]} {incr start $size} {
-    set members [lrange $placed $start [expr {$start + $size - 1}]]
+  foreach members [compact_groups $placed] {
     set x 0
     set y 0
     set group {}
@@ -267,27 +433,27 @@ dict for {leaf names} $port_groups {
       lappend group $name
     }
     set before [group_offset $group $clock $means]
-    set source_net [$block findNet $leaf]
-    set candidates [list $source_net]
-    while {1} {
-      set driver ""
-      foreach iterm [$source_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
+    set candidates {}
+    sta::worst_slack_cmd max
+    foreach net [concat [list [$block findNet $leaf]] [near_tree_nets $leaf $x $y]] {
+      set wire [branch_wire $net $x $y $clock]
+      if {[llength $wire] == 0} {
+        continue
       }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
+      lassign $wire delay distance reach pin_x pin_y
+      if {[$net getName] eq $leaf} {
+        lappend candidates [list $net [expr {$delay + $branch_delay * $distance}] $x $y]
+      } else {
+        set load [expr {$branch_resistance * $reach * $buffer_capacitance}]
+        lappend candidates [list $net [expr {$delay + $load + $leaf_delay * $distance}] $pin_x $pin_y]
       }
-      set source_net [[$driver findITerm A] getNet]
-      lappend candidates $source_net
     }
-    set name port_clock_$index
+    set name port_clock_${tag}$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     # The net must not share the cell's name, which Verilog readers reject.
-    set output [odb::dbNet_create $block port_clock_net_$index]
+    set output [odb::dbNet_create $block port_clock_net_${tag}$index]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     foreach member $group {
@@ -296,15 +462,20 @@ dict for {leaf names} $port_groups {
       $iterm connect $output
     }
     set best ""
-    foreach net $candidates {
+    foreach candidate $candidates {
+      lassign $candidate net correction place_x place_y
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $net
-      set offset [group_offset $group $clock $means]
+      set offset [expr {[group_offset $group $clock $means] + $correction}]
       if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
-        set best [list $net $offset]
+        set best [list $net $offset $place_x $place_y]
       }
     }
-    lassign $best net offset
+    if {$best eq ""} {
+      set best [list "" $before $x $y]
+    }
+    lassign $best net offset place_x place_y
+    $buffer setLocation [expr {int($place_x)}] [expr {int($place_y)}]
     [$buffer findITerm A] disconnect
     if {abs($offset) >= abs($before) - 1.0} {
       foreach member $group {
@@ -341,12 +512,40 @@ dict for {leaf names} $port_groups {
       utl::info FLW 120 "[$leaf_driver getName] has no loads left and is removed"
       odb::dbInst_destroy $leaf_driver
       odb::dbNet_destroy $leaf_net
+      array unset tree_cache
       dict unset port_nets $leaf
       dict set port_nets [$above getName] 1
     }
     utl::info FLW 117 [format "%s: %d registers of %s from %s, offset %.1f to %.1f ps" \
       $name [llength $group] $leaf [$net getName] $before $offset]
     incr index
+  }
+}
+# Clock buffers left without loads go, up the tree, since the router stops
+# on an output pin that no guide reaches (DRT-0222 on run 31's second round).
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      set above [[$inst findITerm A] getNet]
+      utl::info FLW 124 "[$inst getName] drives no clock pin and is removed"
+      dict unset port_nets [$output getName]
+      set port_cells [lsearch -all -inline -not -exact $port_cells $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      if {$above ne "NULL"} {
+        dict set port_nets [$above getName] 1
+      }
+      incr removed
+    }
   }
 }
 set registers [port_registers means]
@@ -363,6 +562,69 @@ close $file
 utl::info FLW 118 "$index port clock buffers; $over port registers still further than $port_limit ps from the mean, before their route"
 read_project_sdc
 add_flow_margins
+
+# CLOCK PIN SLEW
+# Sign-off limits the slew at register clock pins to 60 ps at TT. On run 30,
+# u_road_merge/end_index[0] read 73 ps there, alone at the end of 100 um of
+# wire from a BUFx16f. The register pins of a clock net that exceed
+# slew_limit at SS get a repeater halfway between the net's driver and them.
+# Other loads stay, so that a port clock buffer on the same net keeps its
+# arrival.
+set slew_limit 70.0
+set slow_nets {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set slew [expr {[get_property $pin slew_max] * 1.0}]
+  if {$slew > $slew_limit} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend slow_nets [$net getName] [sta::sta_to_db_pin $pin]
+    utl::info FLW 121 [format "%s: %.1f ps of clock slew on %s" [get_full_name $pin] $slew [$net getName]]
+  }
+}
+set repeated 0
+dict for {name slow_pins} $slow_nets {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  set far {}
+  set reach 0
+  foreach iterm $slow_pins {
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    lappend far [list $iterm $x $y]
+  }
+  set x 0.0
+  set y 0.0
+  foreach load $far {
+    set x [expr {$x + [lindex $load 1] / double([llength $far])}]
+    set y [expr {$y + [lindex $load 2] / double([llength $far])}]
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_repeater_${tag}$repeated]
+  $repeater setLocation [expr {int(($x + $driver_x) / 2)}] [expr {int(($y + $driver_y) / 2)}]
+  $repeater setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_repeater_net_${tag}$repeated]
+  $output setSigType CLOCK
+  [$repeater findITerm Y] connect $output
+  [$repeater findITerm A] connect $net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend port_cells $repeater
+  dict set port_nets $name 1
+  dict set port_nets [$output getName] 1
+  utl::info FLW 122 "[$repeater getName] on $name for [llength $far] of $loads loads, [format %.0f [ord::dbu_to_microns $reach]] um from [$driver getName]"
+  incr repeated
+}
+utl::info FLW 123 "[dict size $slow_nets] clock nets with register pins over $slew_limit ps at SS, $repeated repeaters"
 
 # SETUP
 # Failing endpoints at SS get the cells of their worst paths one step faster
@@ -619,14 +881,21 @@ if {$hold_buffers || [llength $port_cells]} {
   }
   foreach repair $repairs {
     lassign $repair name slack
-    set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
     set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    # Each buffer costs about 18 ps of setup at SS. In run 31's first round,
+    # 106 of them put -43 ps of setup on u_hit_filter/filter_offset[7].
+    set setup [expr {[get_property $pin slack_max] * 1.0}]
+    set count [expr {min(int(ceil(($hold_margin - $slack) / 10.0)), max(0, int(floor(($setup - 5.0) / 18.0))))}]
+    if {$count == 0} {
+      utl::warn FLW 125 "$name: no hold buffer, setup slack [format %.1f $setup] ps"
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     dict set touched [[$iterm getNet] getName] 1
     lassign [$iterm getAvgXY] found x y
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        -buffer_name eco_hold_${tag}$added -net_name eco_hold_net_${tag}$added
       # The new net's name gets a number appended, so it is read back from the pin.
       dict set touched [[$iterm getNet] getName] 1
       incr added
@@ -634,10 +903,10 @@ if {$hold_buffers || [llength $port_cells]} {
   }
   # Free sites beside each new buffer keep its neighbours' pins reachable.
   if {$added} {
-    set_placement_padding -instances [get_cells eco_hold_*] -left 2 -right 2
+    set_placement_padding -instances [get_cells eco_hold_${tag}*] -left 2 -right 2
   }
-  if {[llength $port_cells]} {
-    set_placement_padding -instances [get_cells port_clock_*] -left 2 -right 2
+  foreach cell $port_cells {
+    set_placement_padding -instances [sta_cell $cell] -left 2 -right 2
   }
   detailed_placement
   foreach inst $locked {
@@ -680,7 +949,7 @@ if {$hold_buffers || [llength $port_cells]} {
   # again.
   for {set attempt 0} {$attempt < 6} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(ENGINE_BUILD)/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::env(ENGINE_BUILD)/reports/eco_route_drc$report_suffix.rpt -droute_end_iter 64 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
@@ -702,7 +971,7 @@ if {$hold_buffers || [llength $port_cells]} {
   # routed once more; any left after that stop the stage.
   for {set attempt 0} {$attempt < 2 && ![design_is_routed]} {incr attempt} {
     set unrouted [unrouted_nets]
-    set file [open $::env(ENGINE_BUILD)/reports/eco_unrouted_$attempt.txt w]
+    set file [open $::env(ENGINE_BUILD)/reports/eco_unrouted${report_suffix}_$attempt.txt w]
     foreach net $unrouted {
       puts $file "[$net getName] [$net getSigType] [llength [$net getITerms]] [llength [$net getBTerms]] guides [llength [$net getGuides]]"
     }
@@ -718,7 +987,7 @@ if {$hold_buffers || [llength $port_cells]} {
     foreach net $unrouted {
       guide_unguided $net
     }
-    detailed_route -output_drc $::env(ENGINE_BUILD)/reports/eco_route_drc_$attempt.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(ENGINE_BUILD)/reports/eco_route_drc${report_suffix}_$attempt.rpt -droute_end_iter 64 -verbose 1
   }
   foreach entry $ruled {
     lassign $entry net rule
@@ -729,14 +998,14 @@ if {$hold_buffers || [llength $port_cells]} {
     error "the hold buffers' route ends with $violations violations"
   }
   if {![design_is_routed]} {
-    write_db $::env(ENGINE_BUILD)/eco_unrouted.odb
-    error "some nets are left unrouted after the hold buffers (database in eco_unrouted.odb)"
+    write_db $::env(ENGINE_BUILD)/eco_unrouted$report_suffix.odb
+    error "some nets are left unrouted after the hold buffers (database in eco_unrouted$report_suffix.odb)"
   }
   utl::info FLW 85 "[llength $repairs] hold endpoints, $added delay buffers, [dict size $touched] nets routed again"
 }
 
 file mkdir $::env(ENGINE_BUILD)/reports
-set file [open $::env(ENGINE_BUILD)/reports/eco_swaps.txt w]
+set file [open $::env(ENGINE_BUILD)/reports/eco_swaps.txt [expr {$round == 1 ? "w" : "a"}]]
 foreach swap $swaps {
   puts $file [join $swap " "]
 }
@@ -751,4 +1020,4 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -format end -group_path_count 5
 }
 
-write_db $::env(ENGINE_BUILD)/eco.odb
+write_db $::env(ENGINE_BUILD)/$result_db

@@ -56,4 +56,4 @@ orphans = [cell.name for cell in streamed.each_cell() if cell.name != "pr_engine
 if orphans:
     raise RuntimeError("cells outside the top: " + " ".join(orphans))
 
-streamed.write(os.path.join(build, "pr_engine.gds"))
+streamed.write(os.environ.get("GDS_OUT", os.path.join(build, "pr_engine.gds")))

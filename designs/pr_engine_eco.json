@@ -1,0 +1,89 @@
+{
+  "top": "pr_engine",
+  "files": [
+    "build/eco/src/rtl/pr_clock_gate.sv",
+    "build/eco/src/rtl/pr_sram_index.sv",
+    "build/eco/src/rtl/pr_sram_bitmap.sv",
+    "build/eco/src/rtl/pr_bank_index.sv",
+    "build/eco/src/rtl/pr_bank_slot.sv",
+    "build/eco/src/rtl/pr_bank_merge.sv",
+    "build/eco/src/rtl/pr_bank_cfg.sv",
+    "build/eco/src/rtl/pr_bank.sv",
+    "build/eco/src/rtl/pr_hit_filter.sv",
+    "build/eco/src/rtl/pr_spine_hit.sv",
+    "build/eco/src/rtl/pr_event_close.sv",
+    "build/eco/src/rtl/pr_road_merge.sv",
+    "build/eco/src/rtl/pr_axi_slave.sv",
+    "build/eco/src/rtl/pr_cfg_master.sv",
+    "build/eco/src/rtl/pr_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888888,
+      "target_ns": 0.888888
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 1.777776,
+      "target_ns": 1.777776
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "pr_engine_tb",
+    "files": [
+      "build/eco/src/tb/pr_model.sv",
+      "build/eco/src/tb/pr_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=boundary",
+      "+test=latency,burst",
+      "+test=short_events,window,eco_quorum_zero",
+      "+test=close,overflow",
+      "+test=reset_core,reset_axi",
+      "+test=axi,random,eco_random",
+      "+test=tag_reuse,write_mask",
+      "+test=eoe_backlog,close_slots",
+      "+test=run_midevent,reset_stages,quorum_midevent,eco_midevent",
+      "+test=long_delay,close_zero",
+      "+test=axi_reset_forwarded,eco_late_low,eco_both_low,eco_low_only,eco_on_low"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco/src/tb/pr_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "pr_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pr_engine/config.mk",
+    "sdc": [
+      "constraints/pr_engine_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
