@@ -539,6 +539,28 @@ made for the report only.
      - +81
      - not kept
      - :doc:`quorum_eco_first`
+   * - ECO Q3
+     - pr_bank
+     - quorum bit 4 change with inverted fire nets and SLVT fire-path spares; SIGNOFF PASS
+     - +20.6 (sign-off)
+     - 0
+     - +10.9 (sign-off, TT)
+     - not run
+     - 0 after 4 iterations
+     - +84
+     - not kept
+     - :doc:`quorum_eco_first`
+   * - run 31
+     - pr_engine
+     - run 30's routed top, ECO in two rounds, GDS, sign-off (fails clocks and hold)
+     - +4.0 (sign-off)
+     - 0 (sign-off)
+     - -0.6 (sign-off, FF)
+     - not run
+     - 0 after the ECO's routes
+     - not kept
+     - 80% util
+     - :doc:`top_eco_rounds`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -574,3 +596,4 @@ Records
    rebuild_29
    rebuild_30
    quorum_eco_first
+   top_eco_rounds

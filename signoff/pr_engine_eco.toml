@@ -30,17 +30,13 @@ gds = "$bank_eco/6_final.gds"
 lib = { slow = "$bank_eco/views/pr_bank_slow.lib", typical = "$bank_eco/views/pr_bank_typical.lib", fast = "$bank_eco/views/pr_bank_fast.lib" }
 report = "$bank_eco_run/report.json"
 
-# The top's database and netlist are the base's. Only its GDS is streamed again, with the
-# revised partition (eco/eco.mk, eco-gds-pr_engine).
+# The top's database and netlist are the base's own files, so the top is frozen by
+# construction and has no [frozen] table. Only its GDS is streamed again, with the revised
+# partition (eco/eco.mk, eco-gds-pr_engine).
 [files]
 synth = "build/pr_engine/synth.v"
 odb = "build/pr_engine/final.odb"
 gds = "build/pr_engine_eco/pr_engine.gds"
-
-[frozen]
-start = "build/pr_engine/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the top is not changed by the partition's ECO"
 
 [[mode]]
 name = "func"

@@ -14,28 +14,23 @@ idle. The design is built in ASAP7, 128 SRAMs in all.
 
 ![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png)
 
-**Status: the partition is signed off on the ECO-ready base; the top's sign-off
-on it is open.** Run 30 rebuilt both levels from the committed flow in an empty
-build folder (`runs/rebuild_30.rst`). The partition ended in `SIGNOFF PASS`
-again (28 checks; setup +20.4 ps at SS, hold +11.1 ps, IR drop 0.69%), and the
-project's own checks passed on it. The top was routed with 0 violations, and
-its routed ECO now finishes: it finds all 64 port registers of the core clock,
-feeds the late hit input registers of `u_hit_filter` from higher tree nets,
-and routes its changes clean. It ended at +1.0 ps setup and +0.8 ps hold with
-the flow's margins, but the final stage's own extraction reads -6.2 ps setup
-(AXI clock gate enable) and -21.4 ps hold at FF (a scan input of a moved hit
-register), since the ECO timed its new clock nets without wires. The top's
-sign-off of run 30 failed (`runs/rebuild_30.rst`): the ECO gave its new clock
-buffers and their nets the same names, which the sign-off netlist reader
-rejects (fixed since), and setup (-3.9 ps), hold (-23.1 ps at FF) and one
-clock slew miss remain. The top's last `SIGNOFF PASS` remains run 27's, on the
+**Status: both revisions of the partition are signed off; the top's sign-off
+on the ECO-ready base is open on its clocks and 0.6 ps of hold.** The
+partition of run 30 ended in `SIGNOFF PASS` (28 checks; setup +20.4 ps at SS,
+hold +11.1 ps), and the quorum bit 4 ECO made on its routed database ended in
+`SIGNOFF PASS` as well (29 checks; 84 cells added, none moved, setup +20.6 ps,
+hold +10.9 ps), with the project's own checks passing on both
+(`runs/rebuild_30.rst`, `runs/quorum_eco_first.rst`). The top's routed ECO now
+runs in two rounds, the second on the first round's extraction
+(`runs/top_eco_rounds.rst`, run 31). Its sign-off passed setup at every
+corner, equivalence, gate-level simulation, LVS, IR drop and the rest, and
+failed on three things: 4 of the 64 port registers of clk lie 46 to 54 ps from
+the mean against 44.4 ps, one of them (`u_hit_filter/input_layer[0]`) has
+95.9 ps of clock slew at TT against 60 ps, and one hold path misses by 0.6 ps
+at FF. The cause is the tree stage, which hangs the west end zone's hit
+registers on tree buffers 100 to 180 um away; the ECO cannot reach them with
+an early enough clock. The top's last `SIGNOFF PASS` remains run 27's, on the
 earlier base (`runs/top_seventh_pass.rst`).
-
-The quorum bit 4 ECO was made for the first time on run 30's partition
-(`runs/quorum_eco_first.rst`): 81 cells added and none moved, routed clean.
-Its sign-off fails: the fill count of slot 7 still reads the base's fire
-signal through inverters (4 registers differ from the patched RTL), and the
-fill count paths miss setup by 40.8 ps at SS.
 
 ## Netlist freeze
 
@@ -87,7 +82,7 @@ row says otherwise, because the top has no sign-off on the ECO-ready base yet.
 | rate | one hit per cycle | 1.0 hits per cycle on RTL (run 28's sources); 1.000 on run 27's routed netlists | sign-off bench, `scripts/signoff/netlist_rate.sh` |
 | latency, west to east | at most 13 cycles | 13 cycles on RTL (run 28's sources); 13 on run 27's routed netlists | as above |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps at SS on run 28's routed partition | `runs/eco_patch_fit.rst` |
-| functional ECO | at most 150 cells added, 400 moved | planned on run 28's partition: 7 new cells, 763 of 1,264 spare gates, 0 moved; not made | `runs/eco_patch_fit.rst` |
+| functional ECO | at most 150 cells added, 400 moved | made on run 30's partition: 84 cells added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint; `SIGNOFF PASS` with setup +20.6 ps and hold +10.9 ps | `runs/quorum_eco_first.rst` |
 | SLVT share | at most 25% of cells | partition 8.4% (run 28, routed); top's own cells 3.3% and the whole design 7.8% (run 27) | final report, `scripts/signoff/slvt_share.py` |
 | partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6; goal 32,256 um2 | 192 x 168 um (32,256 um2), aspect 1.14, 57.9% routed | run 28 sign-off |
 | top outline | about 2:1, channels at most 12 um, M1 to M7; goal 331,848 um2 | 838 x 396 um (331,848 um2, 2.1:1), 10 um channels | `runs/top_place.rst` |
@@ -104,27 +99,28 @@ hold buffers and taps of ASAP7's rows come on top.
 
 ## What is open
 
-- **The top has no sign-off on the ECO-ready base yet.** Run 30's top went
-  through its routed ECO, GDS, final reports and sign-off, which failed: the
-  ECO's new clock buffers shared their nets' names (fixed since), which stopped
-  seven checks, and setup -3.9 ps, hold -23.1 ps at FF and a 73 ps clock slew
-  remain. The ECO needs a second round with hold buffers on its own
-  extraction once its new clock nets are routed. Flat timing, scan shift and the other own
-  checks at the top were not run on run 30. The shift-mode rounds of run 30's
-  ECO re-read the pre-ECO extraction after each swap, so the ECO's new nets
-  timed without wires there; the script is fixed, and the next build reruns
-  the stage.
-- **The quorum bit 4 ECO is not signed off** (`runs/quorum_eco_first.rst`).
-  With the fire signals' buffer trees rewired, 4 registers of slot 7 still
-  differ from the patched RTL, where the fire signal reaches the queue through
-  inverters, and the fill count paths miss setup by 40.8 ps at SS, about 40 ps
-  more than the specification's ECO margin allowed for. The top with the ECO
-  partition, and `make handoff`, were not run.
-- The port register step of the top's ECO repairs what the tree leaves: on
-  run 30 the tree stage estimated the hit input registers 15 to 45 ps early,
-  and routed and extracted they were 70 to 102 ps late, on the leaves
-  `clknet_leaf_0_clk_regs` and `clknet_leaf_1_clk_regs`. Why the tree's
-  estimate and the routed clock differ so much there was not looked into.
+- **The top has no sign-off on the ECO-ready base yet** (run 31,
+  `runs/top_eco_rounds.rst`). Its sign-off fails on the clocks check (4 of 64
+  port registers of clk over 44.4 ps from the mean at SS and TT, the worst
+  `u_hit_filter/input_layer[0]` at +53.8 ps; clock slew of 95.9 ps at TT on
+  that register, 3 pins over 60 ps) and on hold at FF (-0.6 ps,
+  `u_road_merge/report_count[20]` to `purge_pair_sum[17]`). Run 30's
+  tree stage estimated the west end zone's hit registers 15 to 45 ps early;
+  routed and extracted they are 70 to 102 ps late, on leaves under level-3
+  buffers 100 to 180 um east of them. The ECO's port clock buffers bring most
+  of them back, but no tree net near `input_layer[0]` and three other hit
+  registers is early enough. The fix belongs in the tree stage (the leaves of
+  the end zones fed from nearer tree levels, and timed with the routed wire),
+  which needs the top's tree, routing and ECO again, about four hours.
+  Moving the hit registers to the mean also leaves the tree stage's hold
+  buffers on their inputs, which the final report reads as -20.8 ps of setup
+  at SS on `u_hit_filter/input_superstrip[5]` (sign-off passes setup).
+- **The top with the revised partition** (`signoff/pr_engine_eco.toml`) was
+  run once on run 31's top. It errored in the check `frozen`, because its
+  configuration named the top's own database as the start; the table is gone
+  since, and the top is frozen by construction (the same files). Flat timing,
+  scan shift and rate on the netlists with the revised partition, `make
+  handoff` with it, and `make signoff` in one piece were not run.
 - Hold buffers at the top are fewer but not yet the exception: 3,684 in the
   tree stage of runs 28 (last attempt) to 30 against 5,223 in run 27's database. Most sit
   on scan hops between registers of different leaves in `u_road_merge`
@@ -196,8 +192,9 @@ OpenSTA, KLayout and GNU make.
 | `make place-pr_engine` | the top through placement, on the partition's views |
 | `tests/cases/record_traces.sh --compare` | the top-port traces against the first RTL's |
 | `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views, one corner a session, with setup and hold timed over the input transition with the derates (`flow/scripts/view_fold.tcl`), and beside each a view with the earliest clock-to-output arcs, `pr_bank_CORNER_min.lib`, for hold (`flow/scripts/view_min.tcl`) |
-| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed threshold-voltage ECO, GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 10 threads (run 30: 1 hour 44 minutes, 29.2 GB at its peak), the routed ECO about an hour. `ENGINE_ECO_HOLD_BUFFERS=0` leaves out the ECO's hold buffers |
+| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed ECO in two rounds (threshold-voltage swaps, port clock buffers, a clock slew repeater and hold buffers, routed incrementally), GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 10 threads (run 30: 1 hour 44 minutes, 29.2 GB at its peak), the routed ECO about an hour (run 31: 56 minutes). `ENGINE_ECO_HOLD_BUFFERS=0` leaves out the ECO's hold buffers |
 | `make eco-route-trial-pr_bank` | a small change (21 spare gates rewired, one scan flop added) applied to the routed partition and routed incrementally with every other cell locked (`flow/scripts/eco_route.tcl`); about 25 minutes at 4 threads |
+| `make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-sources synth-pr_bank_eco eco-pr_bank eco-gds-pr_engine` | the quorum bit 4 revision: the patched RTL and bench, its synthesis, the change on the routed partition with its incremental route, extraction, reports, GDS and views, and the top's GDS with the revised partition (about 45 minutes at 4 threads) |
 | `make handoff` | GDS, LEF, Liberty by corner with its earliest-arc view, netlist, SPEF and SDC by mode and corner of the base partition, the ECO partition and the top in `build/handoff`, each SDC read back alone against the project's constraints (Integration notes, Hand-off views). The ECO partition is skipped with a message until it is routed, and `HANDOFF_ECO=1` makes that an error. About 19 minutes at 2 threads on run 28. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13.0 ps at FF and 24.0 ps at SS |
 | `make signoff` | both levels from a clean checkout to GDS at the signed-off build's thread counts (8 for the partition, 7 for the top's placement beside it, 10 for the top after it), the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
 
