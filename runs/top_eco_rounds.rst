@@ -156,6 +156,36 @@ its own beside this run) errored in ``frozen``: its configuration named the top'
 own database as the start, which sign-off refuses. The table is removed; the top
 is frozen by construction, since its database and netlist are the base's files.
 
-Not run: flat timing, scan shift, rate on the routed netlists and the
-project's other own checks at the top; ``make handoff``; ``make signoff`` in
-one piece.
+The project's own checks at the top, on run 31's routed netlists with the base
+partition:
+
+.. code-block:: text
+
+    PASS clock_report engine: utilization 8.1%, built tree on clk, axi_aclk, routed and extracted
+    PASS slvt_share engine: pr_bank 8.3%, pr_engine own 3.8% (969 of 25787), full design 7.9%, limit 25%
+    PASS xprop engine: 6 control outputs known in all 40 cycles after 8 reset cycles (39 s)
+    PASS scan_shift engine: 17 chains, 35270 flops, lengths 136 to 2197, every chain exact (530 s)
+    FAIL flat_timing engine: hold below 0; worst setup +4.0 ps (func slow), worst hold -2.3 ps (func fast), 753 s
+
+Flat timing agrees with sign-off on setup (+4.0 ps) and finds three more hold
+misses at FF than sign-off's run on the partition's views, on the partition
+outputs into ``u_road_merge/report_event[4]``, ``[5]`` and ``[7]`` (-2.3, -1.8
+and -0.3 ps). Sign-off's top-level run reads one partition library a corner,
+so its hold on the partition outputs is optimistic, as noted in the README.
+
+The revised partition's bank-level own checks passed (scan shift: 4 chains,
+3,881 flops, every chain exact; xprop; SLVT share 10.0%; clock report). With the
+revised partition in all eight places, on the same top:
+
+.. code-block:: text
+
+    PASS scan_shift engine: 17 chains, 35286 flops, lengths 136 to 2198, every chain exact (536 s)
+    FAIL flat_timing engine: hold below 0; worst setup +4.0 ps (func slow), worst hold -2.2 ps (func fast), 725 s
+
+The rate on the routed netlists (``netlist_rate.sh``) was still building its
+simulation when the session ended and has no result. The sign-off of the top
+with the revised partition ran into its drc check at the end of the session,
+after the ``frozen`` error, and was stopped there; apart from ``frozen`` its
+results that finished matched the base top's.
+
+Not run: ``make handoff``; ``make signoff`` in one piece.

@@ -118,9 +118,14 @@ hold buffers and taps of ASAP7's rows come on top.
 - **The top with the revised partition** (`signoff/pr_engine_eco.toml`) was
   run once on run 31's top. It errored in the check `frozen`, because its
   configuration named the top's own database as the start; the table is gone
-  since, and the top is frozen by construction (the same files). Flat timing,
-  scan shift and rate on the netlists with the revised partition, `make
-  handoff` with it, and `make signoff` in one piece were not run.
+  since, and the top is frozen by construction (the same files). Its other
+  checks up to drc gave the base top's results (equiv, rtl, gatesim with the
+  ECO tests and the rest pass; slack and clocks fail as above); drc was stopped
+  unfinished at the session's end. With the revised partition, scan shift
+  passes and flat timing reads +4.0 ps setup and -2.2 ps hold at FF (the base
+  top: -2.3 ps, on partition outputs into `u_road_merge/report_event`). The
+  rate on the routed netlists, `make handoff` and `make signoff` in one piece
+  were not run to an end.
 - Hold buffers at the top are fewer but not yet the exception: 3,684 in the
   tree stage of runs 28 (last attempt) to 30 against 5,223 in run 27's database. Most sit
   on scan hops between registers of different leaves in `u_road_merge`
@@ -137,7 +142,7 @@ hold buffers and taps of ASAP7's rows come on top.
 - Sign-off's top-level run reads one partition library a corner, the latest;
   its hold on the partition outputs is therefore optimistic by up to 13 ps
   at FF, and flat timing (`scripts/signoff/flat_timing.sh`) is the check that
-  covers them. It was not run on runs 28 to 30.
+  covers them. On run 31 it fails at -2.3 ps of hold at FF on three of them.
 - The partitions' scan inputs are held at 0 in the equivalence checks
   (`[[inserted]]`). This is a weakness: scan stitching feeds them from the
   top's flops, and only `scan_shift` shows that the chains are whole.
