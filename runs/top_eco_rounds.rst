@@ -166,6 +166,7 @@ partition:
     PASS xprop engine: 6 control outputs known in all 40 cycles after 8 reset cycles (39 s)
     PASS scan_shift engine: 17 chains, 35270 flops, lengths 136 to 2197, every chain exact (530 s)
     FAIL flat_timing engine: hold below 0; worst setup +4.0 ps (func slow), worst hold -2.3 ps (func fast), 753 s
+    PASS netlist_rate: latency 13 cycles (limit 13), rate 1.000 hits per cycle (limit 1.0), build 2069 s, total 2072 s
 
 Flat timing agrees with sign-off on setup (+4.0 ps) and finds three more hold
 misses at FF than sign-off's run on the partition's views, on the partition
@@ -182,8 +183,7 @@ revised partition in all eight places, on the same top:
     PASS scan_shift engine: 17 chains, 35286 flops, lengths 136 to 2198, every chain exact (536 s)
     FAIL flat_timing engine: hold below 0; worst setup +4.0 ps (func slow), worst hold -2.2 ps (func fast), 725 s
 
-The rate on the routed netlists (``netlist_rate.sh``) was still building its
-simulation when the session ended and has no result. The sign-off of the top
+The rate with the revised partition was not run. The sign-off of the top
 with the revised partition ran into its drc check at the end of the session,
 after the ``frozen`` error, and was stopped there; apart from ``frozen`` its
 results that finished matched the base top's.

@@ -79,8 +79,8 @@ row says otherwise, because the top has no sign-off on the ECO-ready base yet.
 | core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition +20.4 ps at sign-off (run 28); top +0.16 ps at sign-off (run 27); top of run 28 -7.6 ps at global route with the flow's 10 ps port margin, -61.3 ps routed before its ECO | `runs/eco_ready_base.rst`, `runs/top_seventh_pass.rst` |
 | AXI clock | 1,777.776 ps | top of run 28 at global route -38.0 ps on `rst_n` into the AXI slave's clock gates, with the flow's 45 ps crossing uncertainty | `runs/eco_ready_base.rst` |
 | hold | 8 ps uncertainty, SS and FF | partition +11.1 ps at sign-off (run 28); top +5.1 ps at sign-off (run 27); top of run 28 -69.2 ps at SS routed before its ECO | as above |
-| rate | one hit per cycle | 1.0 hits per cycle on RTL (run 28's sources); 1.000 on run 27's routed netlists | sign-off bench, `scripts/signoff/netlist_rate.sh` |
-| latency, west to east | at most 13 cycles | 13 cycles on RTL (run 28's sources); 13 on run 27's routed netlists | as above |
+| rate | one hit per cycle | 1.0 hits per cycle on RTL (run 28's sources); 1.000 on run 31's routed netlists | sign-off bench, `scripts/signoff/netlist_rate.sh` |
+| latency, west to east | at most 13 cycles | 13 cycles on RTL (run 28's sources); 13 on run 31's routed netlists | as above |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps at SS on run 28's routed partition | `runs/eco_patch_fit.rst` |
 | functional ECO | at most 150 cells added, 400 moved | made on run 30's partition: 84 cells added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint; `SIGNOFF PASS` with setup +20.6 ps and hold +10.9 ps | `runs/quorum_eco_first.rst` |
 | SLVT share | at most 25% of cells | partition 8.4% (run 28, routed); top's own cells 3.3% and the whole design 7.8% (run 27) | final report, `scripts/signoff/slvt_share.py` |
@@ -123,9 +123,10 @@ hold buffers and taps of ASAP7's rows come on top.
   ECO tests and the rest pass; slack and clocks fail as above); drc was stopped
   unfinished at the session's end. With the revised partition, scan shift
   passes and flat timing reads +4.0 ps setup and -2.2 ps hold at FF (the base
-  top: -2.3 ps, on partition outputs into `u_road_merge/report_event`). The
-  rate on the routed netlists, `make handoff` and `make signoff` in one piece
-  were not run to an end.
+  top: -2.3 ps, on partition outputs into `u_road_merge/report_event`). Rate
+  and latency on run 31's routed netlists with the base partition pass (1.000
+  hits per cycle, 13 cycles); with the revised one they, `make handoff` and
+  `make signoff` in one piece were not run.
 - Hold buffers at the top are fewer but not yet the exception: 3,684 in the
   tree stage of runs 28 (last attempt) to 30 against 5,223 in run 27's database. Most sit
   on scan hops between registers of different leaves in `u_road_merge`
