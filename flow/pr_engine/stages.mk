@@ -151,9 +151,20 @@ eco-pr_engine: route-pr_engine
 	        $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_shift.tcl || exit 1; \
 	    done)
 
+# Late port registers that no tree net near them can bring to the mean get delay lines from an
+# early clk net near them, on the ECO's routed result (top_eco_ports.tcl), in two rounds: the
+# second works on the first round's extraction.
+.PHONY: eco-ports-pr_engine
+eco-ports-pr_engine: eco-pr_engine
+	$(call engine_stage,eco_ports,$(ENGINE_DIR)/eco.stamp flow/scripts/top_net_names.tcl flow/scripts/top_eco_ports.tcl \
+	        flow/scripts/top_eco_procs.tcl flow/scripts/port_cone.tcl flow/scripts/top_extract.tcl $(ENGINE_LATE_SETUP),\
+	    $(ENGINE_DIR)/eco_ports.odb,ENGINE_PORTS_ROUND=1 $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_ports.tcl && \
+	    EXTRACT_DB=$(ENGINE_BUILD)/eco_ports_1.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/eco_ports_1.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
+	    ENGINE_PORTS_ROUND=2 $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_ports.tcl)
+
 .PHONY: final-pr_engine
-final-pr_engine: eco-pr_engine
-	$(call engine_stage,final,$(ENGINE_DIR)/eco.stamp flow/scripts/top_final.tcl $(ENGINE_LATE_SETUP),\
+final-pr_engine: eco-ports-pr_engine
+	$(call engine_stage,final,$(ENGINE_DIR)/eco_ports.stamp flow/scripts/top_final.tcl $(ENGINE_LATE_SETUP),\
 	    $(ENGINE_DIR)/final.odb,$(OPENROAD_ENGINE_LATE) flow/scripts/top_final.tcl)
 
 # The partition is streamed as an instance of its own GDS once that exists.
