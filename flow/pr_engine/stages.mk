@@ -162,9 +162,19 @@ eco-ports-pr_engine: eco-pr_engine
 	    EXTRACT_DB=$(ENGINE_BUILD)/eco_ports_1.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/eco_ports_1.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
 	    ENGINE_PORTS_ROUND=2 $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_ports.tcl)
 
+# Hold buffers on the delay lines' result, read on its own extraction, with no register moved
+# (top_eco_hold.tcl): the port budgets that the lines move settle only there.
+.PHONY: eco-hold-pr_engine
+eco-hold-pr_engine: eco-ports-pr_engine
+	$(call engine_stage,eco_hold,$(ENGINE_DIR)/eco_ports.stamp flow/scripts/top_net_names.tcl flow/scripts/top_eco_hold.tcl \
+	        flow/scripts/top_eco_procs.tcl flow/scripts/top_extract.tcl $(ENGINE_LATE_SETUP),\
+	    $(ENGINE_DIR)/eco_hold.odb,EXTRACT_DB=$(ENGINE_BUILD)/eco_ports.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/eco_ports.spef \
+	        $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
+	    $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_hold.tcl)
+
 .PHONY: final-pr_engine
-final-pr_engine: eco-ports-pr_engine
-	$(call engine_stage,final,$(ENGINE_DIR)/eco_ports.stamp flow/scripts/top_final.tcl $(ENGINE_LATE_SETUP),\
+final-pr_engine: eco-hold-pr_engine
+	$(call engine_stage,final,$(ENGINE_DIR)/eco_hold.stamp flow/scripts/top_final.tcl $(ENGINE_LATE_SETUP),\
 	    $(ENGINE_DIR)/final.odb,$(OPENROAD_ENGINE_LATE) flow/scripts/top_final.tcl)
 
 # The partition is streamed as an instance of its own GDS once that exists.

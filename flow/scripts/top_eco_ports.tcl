@@ -58,6 +58,7 @@ set line_limit 36.0
 set line_target 12.0
 set line_accept 30.0
 set search_radius [ord::microns_to_dbu 60.0]
+set wire_limit 8.0
 set group_span [ord::microns_to_dbu 30.0]
 set branch_delay 0.25
 set leaf_delay 0.3
@@ -163,7 +164,8 @@ proc tree_nets {} {
       }
     }
     set driver [net_driver $net]
-    if {!$blocks && $driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [$net getWire] ne "NULL"} {
+    if {!$blocks && $driver ne "" && [string match BUF* [[$driver getMaster] getName]] && \
+          ([$net getWire] ne "NULL" || [string match port_line_net_* [$net getName]])} {
       lappend nets $net
     }
   }
@@ -221,8 +223,14 @@ utl::info FLW 131 "[dict size $registers] port registers; [llength [concat {*}[d
 # radius of the group, with its measured arrival at both corners and the arrival
 # of the net's driver. The timer times a new pin on a routed net at its
 # driver, so the wire from the driver to the chosen pin is added by hand.
+# Pins more than wire_limit ps of wire from their driver are no source: in
+# the first trial, lines from such pins (on clknet_3_3_0_clk_regs, 30 ps from
+# its driver, and on net16577, 110 um long) came out 15 to 42 ps later than
+# timed, where lines from the partitions' trunk came out as timed. A line's
+# own nets count as sources in the session that draws them, since their
+# cells abut and the timer times them without wire.
 proc source_pins {x y clock} {
-  global search_radius
+  global search_radius wire_limit
   set pins {}
   foreach net [tree_nets] {
     set driver [net_driver $net]
@@ -241,7 +249,7 @@ proc source_pins {x y clock} {
         continue
       }
       set arrival [pin_arrival $pin $clock]
-      if {[llength $arrival] == 0} {
+      if {[llength $arrival] == 0 || [lindex $arrival 0] - [lindex $driver_arrival 0] > $wire_limit} {
         continue
       }
       lappend pins [list $net $pin_x $pin_y [ord::dbu_to_microns $distance] $arrival $driver_arrival]

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] top_setup.tcl]
-read_db $::env(ENGINE_BUILD)/eco_ports.odb
+read_db $::env(ENGINE_BUILD)/eco_hold.odb
 
 # FILL
 # Plain fillers only, since decap cells placed after routing can break the
