@@ -1,17 +1,17 @@
 source [file join [file dirname [info script]] top_stage_setup.tcl]
 
-# HOLD AFTER THE DELAY LINES
+# HOLD AND CLOCK SLEW AFTER THE DELAY LINES
 # Paths from an input port are budgeted from the clock's mean arrival (the port
 # budgets follow the tree), and the delay lines move port registers. In the
 # round that draws a line, the moved registers time without their new wires,
 # so the mean and the budgets it sets differ from the next extraction: run
 # 32's second round read scan_in[6] into u_road_merge/purge_full[14]/SI at
 # -4.3 ps of hold at FF before its line and above its margin after it, and
-# the final extraction gave -4.3 ps again. This stage moves no register. It
-# reads the delay lines' result with its own extraction, and puts delay
-# buffers in front of the pins below the margin at FF, capped by their setup
-# slack; only their nets are routed again, every other cell locked. The
-# route is top_eco_ports.tcl's.
+# the final extraction gave -4.3 ps again. This stage moves no port register.
+# It reads the delay lines' result with its own extraction, gives clock pins
+# with too much slew a repeater, and puts delay buffers in front of the pins
+# below the margin at FF, capped by their setup slack; only the changed nets
+# are routed again, every other cell locked. The route is top_eco_ports.tcl's.
 read_db $::env(ENGINE_BUILD)/eco_ports.odb
 source [file join [file dirname [info script]] top_net_names.tcl]
 set ::clock_tree_built 1
@@ -28,6 +28,85 @@ set line_cells {}
 set touched {}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# CLOCK PIN SLEW
+# Sign-off limits the slew at clock pins to 60 ps at TT. Run 32's first
+# sign-off read 64.6 ps there on u_road_merge/report_count[28] and one more
+# pin over 60 ps (purge_pair_sum[2], 66.3 ps at SS), each the far end of a
+# leaf that runs about 80 um from its driver; TT read 0.95 times SS on them.
+# The ECO's round 1 repaired only pins over 70 ps at SS. Here each compact
+# group of register clock pins over slew_limit at SS gets an LVT BUFx4
+# halfway between the net's driver and the group; the other loads stay, and
+# the hold buffers below see the later clock of the moved pins.
+set slew_limit 62.0
+set slow_pins {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set slew [expr {[get_property $pin slew_max] * 1.0}]
+  if {$slew > $slew_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend slow_pins [[$iterm getNet] getName] [list $x $y $iterm]
+    utl::info FLW 121 [format "%s: %.1f ps of clock slew on %s" [get_full_name $pin] $slew [[$iterm getNet] getName]]
+  }
+}
+proc compact_groups {placed} {
+  set span [ord::microns_to_dbu 30.0]
+  set xs [lmap member $placed {lindex $member 0}]
+  set ys [lmap member $placed {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span} {
+    return [list $placed]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $placed]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]]] [compact_groups [lrange $sorted $half end]]]
+}
+set repeated 0
+dict for {name placed} $slow_pins {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "clock net $name has no driver"
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  foreach group [compact_groups $placed] {
+    set x 0.0
+    set y 0.0
+    foreach member $group {
+      set x [expr {$x + [lindex $member 0] / double([llength $group])}]
+      set y [expr {$y + [lindex $member 1] / double([llength $group])}]
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_repeater_${tag}_$repeated]
+    $repeater setLocation [expr {int(($x + $driver_x) / 2)}] [expr {int(($y + $driver_y) / 2)}]
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_repeater_net_${tag}_$repeated]
+    $output setSigType CLOCK
+    [$repeater findITerm Y] connect $output
+    [$repeater findITerm A] connect $net
+    foreach member $group {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend line_cells $repeater
+    dict set touched $name 1
+    dict set touched [$output getName] 1
+    utl::info FLW 122 [format "%s on %s for %d pins, %.0f um from %s" [$repeater getName] $name [llength $group] \
+      [ord::dbu_to_microns [expr {int(abs($x - $driver_x) + abs($y - $driver_y))}]] [$driver getName]]
+    incr repeated
+  }
+}
+utl::info FLW 123 "[dict size $slow_pins] clock nets with register pins over $slew_limit ps at SS, $repeated repeaters"
 
 # HOLD BUFFERS
 # As in top_eco_ports.tcl: endpoints below hold_buffer_margin at FF, with the
@@ -189,9 +268,9 @@ if {[dict size $touched] > 0 || [llength $repairs] > 0} {
     write_db $::env(ENGINE_BUILD)/eco_hold_unrouted.odb
     error "some nets are left unrouted after the hold buffers (database in eco_hold_unrouted.odb)"
   }
-  utl::info FLW 141 "$added hold buffers, [dict size $touched] nets routed again"
+  utl::info FLW 141 "$repeated clock repeaters, $added hold buffers, [dict size $touched] nets routed again"
 } else {
-  utl::info FLW 140 "no hold buffer: nothing to route"
+  utl::info FLW 140 "no clock repeater and no hold buffer: nothing to route"
 }
 
 report_worst_slack -max -digits 1
