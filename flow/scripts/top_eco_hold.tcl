@@ -40,6 +40,7 @@ report_worst_slack -min -digits 1
 # the hold buffers below see the later clock of the moved pins.
 set slew_limit 62.0
 set slow_pins {}
+set repeated_registers {}
 foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
@@ -97,6 +98,7 @@ dict for {name placed} $slow_pins {
       set iterm [lindex $member 2]
       $iterm disconnect
       $iterm connect $output
+      lappend repeated_registers [$iterm getInst]
     }
     lappend line_cells $repeater
     dict set touched $name 1
@@ -112,10 +114,40 @@ utl::info FLW 123 "[dict size $slow_pins] clock nets with register pins over $sl
 # As in top_eco_ports.tcl: endpoints below hold_buffer_margin at FF, with the
 # flow's margins, get delay buffers in front of their pin, capped by the pin's
 # setup slack (about 18 ps of setup at SS each).
+# A register behind a new repeater times here without the wires to and from
+# the repeater, and its new pin on the old net times at that net's driver, so
+# its clock comes later than timed: in run 32, purge_pair_sum[2]/D read at
+# least 13 ps of hold in this session and -0.8 ps in flat timing on the final
+# extraction. The data pins of such a register get one delay buffer more
+# than their timed slack asks for, where setup allows.
 set hold_buffer_margin 3.0
+set repeater_margin 10.0
 set repairs {}
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_buffer_margin] {
-  lappend repairs [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  lappend repairs [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $hold_buffer_margin]
+}
+foreach inst $repeated_registers {
+  foreach pin_name {D SI} {
+    if {[$inst findITerm $pin_name] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet -of_objects [sta_cell $inst] -filter "lib_pin_name == $pin_name"]
+    if {[llength $pin] != 1} {
+      error "no single pin [$inst getName]/$pin_name"
+    }
+    set path [lindex [find_timing_paths -to $pin -path_delay min -scenes fast -group_path_count 1] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    set name [get_full_name $pin]
+    set index [lsearch -index 0 -exact $repairs $name]
+    if {$index >= 0} {
+      set repairs [lreplace $repairs $index $index [list $name $slack [expr {$hold_buffer_margin + $repeater_margin}]]]
+    } else {
+      lappend repairs [list $name [expr {min($slack, $hold_buffer_margin)}] [expr {$hold_buffer_margin + $repeater_margin}]]
+    }
+  }
 }
 
 # Only the changed nets are routed again; with nothing changed there is no route.
@@ -156,10 +188,10 @@ if {[dict size $touched] > 0 || [llength $repairs] > 0} {
     mark_for_global_route $net
   }
   foreach repair $repairs {
-    lassign $repair name slack
+    lassign $repair name slack margin
     set pin [get_pins [string map {[ \\[ ] \\]} $name]]
     set setup [expr {[get_property $pin slack_max] * 1.0}]
-    set count [expr {min(int(ceil(($hold_buffer_margin - $slack) / 10.0)), max(0, int(floor(($setup - 5.0) / 18.0))))}]
+    set count [expr {min(int(ceil(($margin - $slack) / 10.0)), max(0, int(floor(($setup - 5.0) / 18.0))))}]
     if {$count == 0} {
       utl::warn FLW 125 "$name: no hold buffer, setup slack [format %.1f $setup] ps"
       continue
