@@ -561,6 +561,17 @@ made for the report only.
      - not kept
      - 80% util
      - :doc:`top_eco_rounds`
+   * - run 32
+     - pr_engine
+     - run 31's ECO result, delay lines in two rounds, hold stage, GDS, sign-off (SIGNOFF PASS)
+     - +4.0 (sign-off)
+     - 0 (sign-off)
+     - +3.3 (sign-off)
+     - not run
+     - 0 after the stages' routes
+     - 35,447 placed, with taps
+     - 80% util
+     - :doc:`top_port_lines`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -597,3 +608,4 @@ Records
    rebuild_30
    quorum_eco_first
    top_eco_rounds
+   top_port_lines

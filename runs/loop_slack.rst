@@ -38,12 +38,18 @@ sustained workload and on the event-boundary run (``tests/cases``).
      - +21.8 ps (``above_last[7]``)
      - +12.6 ps (into ``above_last[7]``)
      - :doc:`rebuild_30`; routed top after its ECO, own extraction, SS, flow constraints
-   * - ECO revision
-     - same as recorded with bit 4 clear (:doc:`quorum_eco_first`); not signed off
-     - 
-     - 
-     - 
-     - 
+   * - ECO-ready base, run 32
+     - same as recorded (run 28's sources)
+     - +20.4 ps (``update_newly``, sign-off)
+     - +13.4 ps (``above_last[7]``)
+     - +4.3 ps (into ``above_last[7]``)
+     - :doc:`top_port_lines`; top signed off, loops from its own extraction, SS, flow constraints
+   * - ECO revision (quorum bit 4), run 32's top
+     - same as recorded with bit 4 clear (:doc:`quorum_eco_first`)
+     - +20.6 ps (``g_slot[4]`` ``update_newly[2]``, sign-off of the revised partition)
+     - +13.4 ps (``above_last[7]``)
+     - +4.2 ps (into ``above_last[7]``)
+     - :doc:`quorum_eco_first`, :doc:`top_port_lines`; top on the revised partition's views
 
 The first RTL's figures are at SS with ideal clocks and placement
 parasitics. Run 27's come from OpenSTA on the routed databases with their

@@ -12,25 +12,62 @@ merges the banks' roads onto one 32-bit lane and closes each event a programmed
 delay after its last hit. An AXI4-Lite port loads the index while the engine is
 idle. The design is built in ASAP7, 128 SRAMs in all.
 
-![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png)
+| partition `pr_bank`, routed | top `pr_engine`: partitions, channels and spine |
+|---|---|
+| ![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png) | ![pr_engine: eight partitions in two rows, the spine between them with its logic by module, the channels hatched](doc/images/pr_engine_floorplan.png) |
 
-**Status: both revisions of the partition are signed off; the top's sign-off
-on the ECO-ready base is open on its clocks and 0.6 ps of hold.** The
-partition of run 30 ended in `SIGNOFF PASS` (28 checks; setup +20.4 ps at SS,
-hold +11.1 ps), and the quorum bit 4 ECO made on its routed database ended in
-`SIGNOFF PASS` as well (29 checks; 84 cells added, none moved, setup +20.6 ps,
-hold +10.9 ps), with the project's own checks passing on both
-(`runs/rebuild_30.rst`, `runs/quorum_eco_first.rst`). The top's routed ECO now
-runs in two rounds, the second on the first round's extraction
-(`runs/top_eco_rounds.rst`, run 31). Its sign-off passed setup at every
-corner, equivalence, gate-level simulation, LVS, IR drop and the rest, and
-failed on three things: 4 of the 64 port registers of clk lie 46 to 54 ps from
-the mean against 44.4 ps, one of them (`u_hit_filter/input_layer[0]`) has
-95.9 ps of clock slew at TT against 60 ps, and one hold path misses by 0.6 ps
-at FF. The cause is the tree stage, which hangs the west end zone's hit
-registers on tree buffers 100 to 180 um away; the ECO cannot reach them with
-an early enough clock. The top's last `SIGNOFF PASS` remains run 27's, on the
-earlier base (`runs/top_seventh_pass.rst`).
+## Targets and results
+
+The top's figures are from run 32 (commit 1c724d6, `runs/top_port_lines.rst`),
+the partition's from run 30 (`runs/rebuild_30.rst`) and the quorum bit 4
+revision's from its ECO on run 30's routed partition
+(`runs/quorum_eco_first.rst`). Timing is sign-off's: routed and extracted, SS
+0.63 V 100 C for setup, every corner for hold, 5% OCV and 25/8 ps uncertainty.
+
+| target | specification | partition | quorum bit 4 revision | top |
+|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks (run 32); with the revised partition: see Status |
+| core clock, 888.888 ps | setup slack at least 0 | +20.4 ps | +20.6 ps | +4.0 ps |
+| hold | at least 0 at SS, TT and FF | +11.1 ps | +10.9 ps | +3.3 ps (FF) |
+| port registers' clock | within 5% of the period (44.4 ps) of the clock's mean | 34.1 ps | 33.7 ps | 34.3 ps |
+| clock slew | at most 60 ps at TT | 43.9 ps | 43.9 ps | 54.6 ps |
+| rate | one hit per cycle | 1.0 (bench) | 1.0 (bench) | 1.000 on the routed netlists |
+| latency, west to east | at most 13 cycles | 13 (bench) | 13 (bench) | 13 on the routed netlists |
+| static IR drop | 1% per rail in the partition, 2% at the top | 0.69% | 0.69% | 1.96% and 1.81% |
+| power | | 125.9 mW | 125.9 mW | 1,013.4 mW (whole design) |
+| SLVT share | at most 25% of cells | 8.3% | 10.0% | top's own 3.7%, whole design 7.9% |
+| functional ECO | at most 150 cells added, 400 moved | | 84 added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint | |
+| ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps (run 28) | | |
+| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels |
+| size | about 21,000 cells a partition and 15,000 at the top | 24,764 at synthesis | 25,733 at synthesis | 14,755 at synthesis |
+| whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,815 cells with taps (eight routed partitions and run 32's top): 226,244 logic, 11,136 spare gates and their ties, 7,379 clock tree, 12,430 repair buffers, 46,690 hold buffers, 73,936 taps (`scripts/cell_split.tcl`) | | |
+
+The locked cell limits (42,000 for the partition, 30,000 for the top) are a
+ceiling at twice each level's estimate, because synthesis settings alone move
+a count by half; they do not misstate the requirements.
+
+## Status
+
+- **Closed.** Both revisions of the partition and the top with the base
+  partition end in `SIGNOFF PASS`: the partition (run 30), the quorum bit 4
+  ECO on it (84 cells added, 0 moved), and the top of run 32 (`signoff run
+  signoff/pr_engine.toml -D bank_views=build/pr_bank/views --record`, commit
+  1c724d6). The project's own checks pass on run 32's top: flat timing (+3.8
+  ps setup, +3.3 ps hold at FF), scan shift, xprop, SLVT share, clock report,
+  and rate and latency on the routed netlists. With the revised partition in
+  all eight places, flat timing (+3.7 / +3.3 ps) and scan shift pass.
+- **How the top closed.** Run 31 failed on 4 late port registers, clock
+  slew and 0.6 ps of hold. Two stages after the routed ECO fix it on the
+  routed database: delay lines from the partitions' clock trunk for the west
+  hit registers (`eco_ports`), then clock slew repeaters and hold buffers on
+  their own extraction (`eco_hold`). Six trials are in
+  `runs/top_port_lines.rst`.
+- **Open.** The top with the revised partition (`signoff/pr_engine_eco.toml`)
+  was still running at the session's end (@ECO_STATE@). Release 1.0 is not
+  marked: `make signoff` has not run in one piece from a clean checkout.
+  `make handoff` ran for the two partitions only (level by level); the top's
+  hand-off views were not written. Details below.
+
 
 ## Netlist freeze
 
@@ -68,65 +105,17 @@ gates a pattern, equal to the patched RTL in every register state, uses 763 of
 the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
 +216.8 ps at SS against the 190 ps it needs (`runs/eco_patch_fit.rst`).
 
-## Targets and results
-
-Partition figures are from run 28's sign-off, which runs 29 and 30 repeated
-exactly; top figures are from run 27's sign-off on the earlier base unless the
-row says otherwise, because the top has no sign-off on the ECO-ready base yet.
-
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C, 5% OCV | partition +20.4 ps at sign-off (run 28); top +0.16 ps at sign-off (run 27); top of run 28 -7.6 ps at global route with the flow's 10 ps port margin, -61.3 ps routed before its ECO | `runs/eco_ready_base.rst`, `runs/top_seventh_pass.rst` |
-| AXI clock | 1,777.776 ps | top of run 28 at global route -38.0 ps on `rst_n` into the AXI slave's clock gates, with the flow's 45 ps crossing uncertainty | `runs/eco_ready_base.rst` |
-| hold | 8 ps uncertainty, SS and FF | partition +11.1 ps at sign-off (run 28); top +5.1 ps at sign-off (run 27); top of run 28 -69.2 ps at SS routed before its ECO | as above |
-| rate | one hit per cycle | 1.0 hits per cycle on RTL (run 28's sources); 1.000 on run 31's routed netlists | sign-off bench, `scripts/signoff/netlist_rate.sh` |
-| latency, west to east | at most 13 cycles | 13 cycles on RTL (run 28's sources); 13 on run 31's routed netlists | as above |
-| ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps at SS on run 28's routed partition | `runs/eco_patch_fit.rst` |
-| functional ECO | at most 150 cells added, 400 moved | made on run 30's partition: 84 cells added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint; `SIGNOFF PASS` with setup +20.6 ps and hold +10.9 ps | `runs/quorum_eco_first.rst` |
-| SLVT share | at most 25% of cells | partition 8.4% (run 28, routed); top's own cells 3.3% and the whole design 7.8% (run 27) | final report, `scripts/signoff/slvt_share.py` |
-| partition outline | rectangle, aspect 1.0 to 1.3, 53% start, M1 to M6; goal 32,256 um2 | 192 x 168 um (32,256 um2), aspect 1.14, 57.9% routed | run 28 sign-off |
-| top outline | about 2:1, channels at most 12 um, M1 to M7; goal 331,848 um2 | 838 x 396 um (331,848 um2, 2.1:1), 10 um channels | `runs/top_place.rst` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.69% (run 28); top 1.96% and 1.81% (run 27) | sign-off `ir` |
-| partition size | 21,000 cells (estimate) | 24,764 at synthesis (run 28) | sign-off `size` |
-| top size | 15,000 cells of its own (estimate) | 14,755 at synthesis | sign-off `size` of run 27 |
-| whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,629 cells with taps (run 28: eight routed partitions and the top at global route): 226,060 logic, 11,136 spare gates and their ties, 7,377 clock tree, 12,430 repair buffers, 46,690 hold buffers, 73,936 taps | `scripts/cell_split.tcl` on run 28 |
-
-The locked cell limits (42,000 for the partition, 30,000 for the top) are a
-ceiling at twice each level's estimate, because synthesis settings alone move
-a count by half; they do not misstate the requirements. The whole design has
-about 1.2 times the estimate in logic cells at synthesis (212,867), and the
-hold buffers and taps of ASAP7's rows come on top.
-
 ## What is open
 
-- **The top has no sign-off on the ECO-ready base yet** (run 31,
-  `runs/top_eco_rounds.rst`). Its sign-off fails on the clocks check (4 of 64
-  port registers of clk over 44.4 ps from the mean at SS and TT, the worst
-  `u_hit_filter/input_layer[0]` at +53.8 ps; clock slew of 95.9 ps at TT on
-  that register, 3 pins over 60 ps) and on hold at FF (-0.6 ps,
-  `u_road_merge/report_count[20]` to `purge_pair_sum[17]`). Run 30's
-  tree stage estimated the west end zone's hit registers 15 to 45 ps early;
-  routed and extracted they are 70 to 102 ps late, on leaves under level-3
-  buffers 100 to 180 um east of them. The ECO's port clock buffers bring most
-  of them back, but no tree net near `input_layer[0]` and three other hit
-  registers is early enough. The fix belongs in the tree stage (the leaves of
-  the end zones fed from nearer tree levels, and timed with the routed wire),
-  which needs the top's tree, routing and ECO again, about four hours.
-  Moving the hit registers to the mean also leaves the tree stage's hold
-  buffers on their inputs, which the final report reads as -20.8 ps of setup
-  at SS on `u_hit_filter/input_superstrip[5]` (sign-off passes setup).
-- **The top with the revised partition** (`signoff/pr_engine_eco.toml`) was
-  run once on run 31's top. It errored in the check `frozen`, because its
-  configuration named the top's own database as the start; the table is gone
-  since, and the top is frozen by construction (the same files). Its other
-  checks up to drc gave the base top's results (equiv, rtl, gatesim with the
-  ECO tests and the rest pass; slack and clocks fail as above); drc was stopped
-  unfinished at the session's end. With the revised partition, scan shift
-  passes and flat timing reads +4.0 ps setup and -2.2 ps hold at FF (the base
-  top: -2.3 ps, on partition outputs into `u_road_merge/report_event`). Rate
-  and latency on run 31's routed netlists with the base partition pass (1.000
-  hits per cycle, 13 cycles); with the revised one they, `make handoff` and
-  `make signoff` in one piece were not run.
+- The top with the revised partition: its sign-off on run 32 (@ECO_STATE@).
+  Its own checks with the revised partition pass (flat timing, scan shift);
+  rate and latency with it were still running at the session's end.
+- `make handoff` as one target, and the top's hand-off views; `make signoff`
+  in one piece from a clean checkout; hence no release 1.0.
+- The delay lines' source rule still admits a line's branch net (one tap
+  came out 28 ps later than timed and was moved by the second round), and
+  the hold stage's log prints the margin, not the timed slack, for registers
+  behind a new repeater (`runs/top_port_lines.rst`).
 - Hold buffers at the top are fewer but not yet the exception: 3,684 in the
   tree stage of runs 28 (last attempt) to 30 against 5,223 in run 27's database. Most sit
   on scan hops between registers of different leaves in `u_road_merge`
@@ -143,7 +132,7 @@ hold buffers and taps of ASAP7's rows come on top.
 - Sign-off's top-level run reads one partition library a corner, the latest;
   its hold on the partition outputs is therefore optimistic by up to 13 ps
   at FF, and flat timing (`scripts/signoff/flat_timing.sh`) is the check that
-  covers them. On run 31 it fails at -2.3 ps of hold at FF on three of them.
+  covers them. On run 32 it passes (+3.3 ps of hold at FF); on run 31 it failed at -2.3 ps.
 - The partitions' scan inputs are held at 0 in the equivalence checks
   (`[[inserted]]`). This is a weakness: scan stitching feeds them from the
   top's flops, and only `scan_shift` shows that the chains are whole.
@@ -198,7 +187,7 @@ OpenSTA, KLayout and GNU make.
 | `make place-pr_engine` | the top through placement, on the partition's views |
 | `tests/cases/record_traces.sh --compare` | the top-port traces against the first RTL's |
 | `make gds-pr_bank views-pr_bank` | the partition to GDS and its routed LEF and Liberty views, one corner a session, with setup and hold timed over the input transition with the derates (`flow/scripts/view_fold.tcl`), and beside each a view with the earliest clock-to-output arcs, `pr_bank_CORNER_min.lib`, for hold (`flow/scripts/view_min.tcl`) |
-| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed ECO in two rounds (threshold-voltage swaps, port clock buffers, a clock slew repeater and hold buffers, routed incrementally), GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 10 threads (run 30: 1 hour 44 minutes, 29.2 GB at its peak), the routed ECO about an hour (run 31: 56 minutes). `ENGINE_ECO_HOLD_BUFFERS=0` leaves out the ECO's hold buffers |
+| `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed ECO in two rounds (threshold-voltage swaps, port clock buffers, a clock slew repeater and hold buffers, routed incrementally), delay lines for late port registers in two rounds (`eco_ports`), clock slew repeaters and hold buffers on their extraction (`eco_hold`), GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 10 threads (run 30: 1 hour 44 minutes, 29.2 GB at its peak), the routed ECO about an hour (run 31: 56 minutes), `eco_ports` about 40 minutes and `eco_hold` about 20 (run 32). `ENGINE_ECO_HOLD_BUFFERS=0` leaves out the ECO's hold buffers |
 | `make eco-route-trial-pr_bank` | a small change (21 spare gates rewired, one scan flop added) applied to the routed partition and routed incrementally with every other cell locked (`flow/scripts/eco_route.tcl`); about 25 minutes at 4 threads |
 | `make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-sources synth-pr_bank_eco eco-pr_bank eco-gds-pr_engine` | the quorum bit 4 revision: the patched RTL and bench, its synthesis, the change on the routed partition with its incremental route, extraction, reports, GDS and views, and the top's GDS with the revised partition (about 45 minutes at 4 threads) |
 | `make handoff` | GDS, LEF, Liberty by corner with its earliest-arc view, netlist, SPEF and SDC by mode and corner of the base partition, the ECO partition and the top in `build/handoff`, each SDC read back alone against the project's constraints (Integration notes, Hand-off views). The ECO partition is skipped with a message until it is routed, and `HANDOFF_ECO=1` makes that an error. About 19 minutes at 2 threads on run 28. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13.0 ps at FF and 24.0 ps at SS |
