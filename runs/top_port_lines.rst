@@ -179,7 +179,8 @@ With the revised partition in all eight places:
 
 The sign-off of the top with the revised partition
 (``signoff/pr_engine_eco.toml``, -j 4) had passed every check up to routing
-and was in drc when this record was written; its rate run was still going.
+and was in drc when this record was written. Rate and latency with the
+revised partition passed: 1.000 hits per cycle, 13 cycles (1687 s).
 
 Cells as placed (``scripts/cell_split.tcl``): the top 16,612 logic, 1,291
 clock tree, 3,294 repair, 4,658 hold buffers and 9,592 taps (35,447); each

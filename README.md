@@ -63,7 +63,7 @@ a count by half; they do not misstate the requirements.
   their own extraction (`eco_hold`). Six trials are in
   `runs/top_port_lines.rst`.
 - **Open.** The top with the revised partition (`signoff/pr_engine_eco.toml`)
-  was still running at the session's end (@ECO_STATE@). Release 1.0 is not
+  was still running at the session's end (every check up to routing had passed; drc had not finished). Release 1.0 is not
   marked: `make signoff` has not run in one piece from a clean checkout.
   `make handoff` ran for the two partitions only (level by level); the top's
   hand-off views were not written. Details below.
@@ -107,9 +107,10 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
 
 ## What is open
 
-- The top with the revised partition: its sign-off on run 32 (@ECO_STATE@).
-  Its own checks with the revised partition pass (flat timing, scan shift);
-  rate and latency with it were still running at the session's end.
+- The top with the revised partition: its sign-off on run 32 (every check up to routing had passed; drc had not finished).
+  Its own checks with the revised partition pass: flat timing, scan shift,
+  and rate and latency on the routed netlists (1.000 hits per cycle, 13
+  cycles).
 - `make handoff` as one target, and the top's hand-off views; `make signoff`
   in one piece from a clean checkout; hence no release 1.0.
 - The delay lines' source rule still admits a line's branch net (one tap
