@@ -38,13 +38,20 @@ module pr_axi_slave (
 
     // RESET ENTRY
 
+    // The transfer state and the responses are reset at every edge that
+    // samples axi_aresetn low and at the two edges after the last of them, so
+    // bvalid and rvalid are low after the first edge that samples it low,
+    // whatever the length of the pulse.
     logic axi_reset_meta;
     logic axi_reset_n;
+    logic axi_resetting;
 
     always_ff @(posedge axi_aclk) begin
         axi_reset_meta <= axi_aresetn;
         axi_reset_n <= axi_reset_meta;
     end
+
+    assign axi_resetting = !axi_aresetn | !axi_reset_meta | !axi_reset_n;
 
     // TRANSFER STATE
 
@@ -91,7 +98,7 @@ module pr_axi_slave (
                        : take & !request_write;
 
     always_ff @(posedge axi_aclk) begin
-        if (!axi_reset_n) begin
+        if (axi_resetting) begin
             write_waiting <= 1'b0;
             read_waiting <= 1'b0;
             request_valid <= 1'b0;
@@ -139,12 +146,14 @@ module pr_axi_slave (
     // READY
 
     // Ready looks one register ahead on both resets, so no transfer is taken
-    // at an edge where the logic behind it is being reset. Both channels raise
+    // at an edge where the logic behind it is being reset by a reset sampled
+    // before that edge; a transfer taken at an edge that samples axi_aresetn
+    // low is dropped with the rest of the state. Both channels raise
     // ready the cycle after their valid, so a read and a write presented
     // together are taken together and the write reaches the core first.
     logic accept_allowed;
 
-    assign accept_allowed = axi_reset_meta & !core_resetting;
+    assign accept_allowed = axi_aresetn & axi_reset_meta & !core_resetting;
 
     always_ff @(posedge axi_aclk) begin
         write_ready <= accept_allowed & !write_busy_next & s_axi_awvalid & s_axi_wvalid;
@@ -205,7 +214,7 @@ module pr_axi_slave (
     logic read_data_clock;
 
     always_ff @(posedge axi_aclk) begin
-        if (!axi_reset_n) begin
+        if (axi_resetting) begin
             s_axi_bresp <= 2'b00;
             s_axi_rresp <= 2'b00;
         end else begin

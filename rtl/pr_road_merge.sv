@@ -124,7 +124,7 @@ module pr_road_merge (
         if (!reset_n) begin
             above_last <= '0;
         end else if (grant != '0) begin
-            above_last <= ~any_below(grant) & ~grant;
+            above_last <= any_below(grant);
         end
     end
 
