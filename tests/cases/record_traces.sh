@@ -57,7 +57,7 @@ for test in workload boundary; do
         echo "$test: same as recorded"
     else
         echo "$test: differs from the recorded trace, first differences:"
-        grep -v '^#' "tests/cases/$test.trace" | diff - "$work/$test.trace" | head -n 10
+        { grep -v '^#' "tests/cases/$test.trace" | diff - "$work/$test.trace" | head -n 10; } || true
         status=1
     fi
 done
