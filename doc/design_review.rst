@@ -81,9 +81,9 @@ Findings
        read is accepted. A one-cycle ``rst_n`` pulse can also fall between two
        ``axi_aclk`` edges and go unseen.
      - serious
-     - On core reset the AXI slave completes a forwarded transfer with SLVERR
-       and read data 0. The core stretches its reset to at least two ``clk``
-       cycles.
+     - On core reset the AXI slave completes every transfer it holds,
+       forwarded or not, with SLVERR and read data 0. The core stretches its
+       reset to at least two ``clk`` cycles.
      - ``test=reset_core`` (reset during a bank read, access in the first
        cycle after it) and ``test=reset_axi``
    * - R7
@@ -91,8 +91,10 @@ Findings
        two cycles after the pin. A bench that assumes no offset gets both
        edges wrong.
      - minor
-     - Interface states both offsets.
-     - ``test=reset_core`` and ``test=reset_axi``
+     - Interface states the edges at which each reset acts. The AXI slave
+       also reads the ``axi_aresetn`` pin, so its responses are low after the
+       first edge that samples it low, whatever the length of the pulse.
+     - ``test=reset_core``, ``test=reset_axi`` and ``test=axi_reset_short``
    * - R8
      - A scan shift toggles the staging and commit flops and writes random
        words into the index SRAMs.

@@ -17,32 +17,43 @@ synchronous to their own clock.
 * ``rst_n`` is registered twice by ``clk``. If ``rst_n`` is first sampled low
   at edge n, the core logic is in reset at edges n+2 onwards. If it is first
   sampled high again at edge m, at least two edges later, the core logic
-  works normally from edge m+2.
+  works normally from edge m+2. A low pulse of a single cycle (sampled low at
+  edge n only) acts as one sampled low at edges n and n+1, so the core is in
+  reset at edges n+2 and n+3 and works normally from edge n+4.
   ``CTRL.run`` is 0 after a reset, so hits are ignored until it is set again.
-  An AXI transfer presented in the first ``axi_aclk`` cycle after the core
-  leaves reset is accepted, possibly after ready has stayed low for one
-  ``axi_aclk`` cycle, and completes normally. A low pulse of a single
-  cycle (sampled low at edge n only) still holds the core in reset at edges
-  n+2 and n+3, so the ``axi_aclk`` side sees it, and the core works normally
-  from edge n+4.
-* ``axi_aresetn`` is registered twice by ``axi_aclk``. The AXI slave is in
-  reset from the second ``axi_aclk`` edge that samples it low, and accepts a
-  transfer from the second ``axi_aclk`` edge that samples it high.
+* The AXI slave sees the core in reset at every ``axi_aclk`` edge from edge n
+  to edge m+1 (n+3 for a single-cycle pulse), and ready is low after each of
+  these edges. An AXI transfer whose valid is first sampled at the first
+  ``axi_aclk`` edge at or after edge m+2 is accepted at the next ``axi_aclk``
+  edge and completes normally, and so is one whose valid has been held since
+  an earlier edge. This assumes that no transfer of the same kind is still
+  waiting for its response to be taken.
+* ``axi_aresetn`` is registered twice by ``axi_aclk``, and the slave also
+  reads the pin itself. Counting ``axi_aclk`` edges, let ``axi_aresetn`` be
+  first sampled low at edge a and first sampled high again at edge b. The
+  slave is in reset at edges a to b+1. After edge a the ready signals,
+  ``bvalid`` and ``rvalid`` are low, whatever the length of the pulse. A
+  transfer whose valid is sampled at edge b+1, or held from an earlier edge,
+  is accepted at edge b+2 and completes normally. A low pulse of a single cycle (sampled low at edge a
+  only) acts in the same way, with b = a+1.
 
 Reset of one domain alone:
 
 * Core reset (``rst_n`` low, ``axi_aresetn`` high). Hits are ignored, no
   road word is sent, every register of the core returns to its reset value
   and every event, pipeline, queue and buffer is emptied. The index SRAMs keep
-  their contents. The AXI slave keeps ``awready``, ``wready`` and ``arready``
-  low. A transfer already forwarded to the core when its reset starts
-  completes with SLVERR and read data 0. A write in flight at that moment may
-  or may not have taken effect.
-* AXI reset (``axi_aresetn`` low, ``rst_n`` high). The AXI port accepts
-  nothing and drives ``bvalid`` and ``rvalid`` low. The engine keeps running
-  with its programmed registers. A transfer forwarded to the core before the
-  AXI reset completes in the core (a write takes effect) and its response is
-  discarded.
+  their contents. Every AXI transfer that is accepted and not yet answered
+  (``bvalid`` or ``rvalid`` not yet raised) at the first ``axi_aclk`` edge at
+  or after edge n, the edge that first samples ``rst_n`` low, completes with
+  SLVERR and read data 0. This includes a transfer accepted at that edge. A
+  write among them may or may not have taken effect.
+* AXI reset (``axi_aresetn`` low, ``rst_n`` high). The AXI port accepts no
+  transfer at an edge after a and before b+2, and the engine keeps running
+  with its programmed registers. A transfer whose response has not been taken
+  at or before edge a gets no response, and this includes a transfer accepted
+  at edge a. A write accepted at edge a or at the ``axi_aclk`` edge before it
+  has no effect. An earlier write may or may not have taken effect, and the
+  ports cannot tell which.
 
 Top ports
 ---------
@@ -240,7 +251,8 @@ Each word is valid for one cycle. Bits 29:24 are 0.
 Rules for the lane:
 
 * Roads of every event are sent as they are granted, interleaved between
-  events. A road of event e never follows e's end-of-event word.
+  events, and the top grants the banks round-robin. A road of event e never
+  follows e's end-of-event word.
 * Every event gets exactly one end-of-event word, in event order. For each
   event, the roads sent plus the dropped count equal the roads fired.
 * A road is dropped when its slot queue is full at fire time, or when it has
@@ -288,9 +300,9 @@ value. Hits that arrive while the engine is stopped are ignored.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Only full-word writes
-(``s_axi_wstrb`` = 1111) are accepted. Bits not listed read 0 and ignore
-writes.
+Addresses are byte addresses of 32-bit registers. An address whose bits
+[1:0] are not 00 is outside the map. Only full-word writes (``s_axi_wstrb`` =
+1111) are accepted. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +327,8 @@ writes.
      - ``CLOSE_DELAY``
      - RW
      - 64
-     - [6:0] cycles from an end-of-event hit to its close, 0 to 96; a larger
-       value is stored as 96
+     - [6:0] cycles from an end-of-event hit to its close, 0 to 96. A
+       written value above 96, bits [31:7] included, is stored as 96.
    * - 0x0000C
      - ``EVENT``
      - RO
@@ -350,10 +362,23 @@ writes.
      - none
      - bits ``32j+31:32j`` of index word w (0 to 255) of layer L in bank b
 
-``idle`` is 1 when a cleared ``CTRL.run`` has taken effect at an event
-boundary, every ended event has sent its end-of-event word, and every
-pipeline, queue and buffer is empty. ``CTRL.run`` reads back the value
-written, whether or not it has taken effect.
+``idle`` is 1 when ``CTRL.run`` is 0 and the engine takes no event (a cleared
+``run`` has taken effect, or a set ``run`` was cleared before it took effect),
+every ended event has sent its end-of-event word, and every pipeline, queue
+and buffer is empty. ``CTRL.run`` reads back the value written, whether or not
+it has taken effect.
+
+The registers that the engine updates change at these edges:
+
+* ``EVENT`` holds the next number from edge n+1 for an accepted end-of-event
+  hit sampled at edge n.
+* ``PARITY_ERRORS[b]`` counts the bad fields of a kept hit sampled at edge n
+  from edge n+7.
+* ``idle`` rises at the edge after the one that samples the last end-of-event
+  word, when ``run`` is already 0 and in effect.
+
+A read returns the value that the register holds after one of the ``clk``
+edges between its address handshake and its response.
 
 Index words are loaded as four lanes through a staging register in each bank.
 A write to lane 0, 1 or 2 fills that lane and marks it written. A write to lane
@@ -381,22 +406,28 @@ Responses
      - ignored
    * - index read or write while not idle
      - SLVERR
-     - nothing written, read data 0
+     - nothing written, the staging register and its marks kept, read data 0
    * - index write to lane 3 when lanes 0 to 2 of that bank have not all been
        written since its last commit or core reset
      - SLVERR
-     - nothing written; the marks are kept
-   * - transfer forwarded to the core when core reset starts
+     - nothing written, the marks kept
+   * - transfer accepted and not yet answered at the first ``axi_aclk`` edge
+       at or after edge n, the edge that first samples ``rst_n`` low
      - SLVERR
-     - read data 0; a write may or may not have taken effect
+     - read data 0, and a write may or may not have taken effect
+
+Where more than one row applies, the first of them gives the response, and
+the last row overrides the others.
 
 Requests that meet:
 
 * A write address and its data are accepted together. ``s_axi_awready`` and
-  ``s_axi_wready`` rise in the ``axi_aclk`` cycle after both
-  ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, and ``s_axi_arready`` in the
-  cycle after ``s_axi_arvalid`` is 1, when the slave is free. One write and
-  one read can be outstanding.
+  ``s_axi_wready`` rise after the ``axi_aclk`` edge that samples both
+  ``s_axi_awvalid`` and ``s_axi_wvalid`` at 1, and ``s_axi_arready`` after
+  the edge that samples ``s_axi_arvalid`` at 1, when the slave is free (no
+  transfer of that kind outstanding after that edge) and neither reset holds
+  ready low after it, as Clocks and resets gives. One write and one read can
+  be outstanding.
 * When a write and a read are both waiting for the core in the same cycle, the
   write goes first, so a read of the same address returns the new value.
 * A write to ``CTRL`` that sets ``run`` ends idle. An index access after it

@@ -92,16 +92,22 @@ Clocks, resets and modes
      - 1777.776 ps
      - the AXI4-Lite slave only
 
-Both clocks enter as ports. The SDC declares ``axi_aclk`` as generated from
-``clk`` by division by two with the same origin. Paths between the two domains
-are therefore ordinary timed paths. Nothing in the design is asynchronous, and
-there are no synchronizers.
+Both clocks enter as ports. The SDC declares each with its own
+``create_clock`` on its port, both from time 0, and ``axi_aclk`` with twice
+the period of ``clk``. It therefore assumes that every rising edge of
+``axi_aclk`` coincides with a rising edge of ``clk`` at the ports, and it
+times each path between the two domains as an ordinary synchronous path with
+no margin beyond the clock uncertainty. The integration notes (section Clocks
+and resets) give the offset between the two clocks that this timing allows
+at the pins. Nothing in the design is asynchronous, and there are no
+synchronizers.
 
-Both resets are active low and synchronous. ``rst_n`` is registered twice by
-``clk`` and ``axi_aresetn`` twice by ``axi_aclk`` where they enter, before
-they fan out. No flop in the design uses an asynchronous reset, because the
-ASAP7 scan flops have none. The partitions receive the core reset as already
-registered by the top.
+Both resets are active low and synchronous, and each is registered twice by
+its own clock where it enters, before it fans out. The AXI slave also reads
+both reset pins, as Reset behaviour gives. No flop in the design uses an
+asynchronous reset, because the ASAP7 scan flops have none. The partitions
+receive the core reset as already registered by the top and register it once
+more at their pin.
 
 .. list-table::
    :header-rows: 1
@@ -623,8 +629,11 @@ Pins are placed as follows:
   ``rst_n`` on the north edge above the centre channel.
 
 Since the channel carries no logic, the north-edge data and reset ports are
-registered at the spine, 173 um from their pins. The AXI slave sits on the
-north side of the spine centre.
+registered at the spine, 173 um from their pins. Each of them has its buffer
+next to the pin, in rows of the north edge margin that reach 40 um beyond the
+centre channel on each side, and that buffer or the spine's driver takes the
+whole wire down the channel. The AXI slave sits on the north side of the
+spine centre.
 
 Top routing is M1 to M7. Over the partitions only M7 (vertical) is free. M7
 straps over the whole die join the M6 supply pins of the partitions, and the
@@ -793,13 +802,24 @@ design this means:
 
 * The core domain stretches its internal reset to at least two ``clk`` cycles,
   so that the ``axi_aclk`` side always sees it.
-* During a core reset the AXI slave keeps its ready signals low and completes
-  a transfer already forwarded to the core with SLVERR. No port accepts a
-  transfer while the logic behind it is in reset.
+* The AXI slave takes the core reset from the ``rst_n`` pin, from its first
+  register and from the stretched reset, so it acts at the first ``axi_aclk``
+  edge at or after the ``clk`` edge that first samples the pin low. During a
+  core reset it keeps its ready signals low and completes every transfer that
+  it holds with SLVERR, whether or not the transfer has been forwarded to the
+  core. No port accepts a transfer while the logic behind it is in reset.
 * A core reset empties all events, pipelines, queues and buffers and clears
   the word-valid flops. The index SRAMs keep their contents, and the bitmap
   SRAMs need no reset.
+* The AXI slave resets its transfer state and its responses at every
+  ``axi_aclk`` edge that samples ``axi_aresetn`` low and at the two edges
+  after the last of them. Its ready signals are computed one edge ahead from
+  the pin and its first register, so they are low after the first edge that
+  samples the pin low. A transfer accepted at that edge is dropped with the
+  rest of the state.
 * During an AXI reset the engine keeps running with its programmed registers.
+  A transfer already forwarded to the core completes there and its answer is
+  dropped. The slave forwards nothing new while the core still works on it.
 
 ECO readiness
 -------------
