@@ -270,6 +270,18 @@ module pr_engine_tb;
     end
   end
 
+  // No response at an edge that follows one that samples axi_aresetn low
+  bit axi_reset_sampled = 1'b0;
+
+  always @(posedge axi_aclk)
+    axi_reset_sampled = !axi_aresetn;
+
+  always @(negedge clk) begin
+    if (checking && !axi_aclk && axi_reset_sampled && (s_axi_bvalid || s_axi_rvalid))
+      fail($sformatf("bvalid %b and rvalid %b at the edge after one that sampled axi_aresetn low",
+                     s_axi_bvalid, s_axi_rvalid));
+  end
+
   task automatic axi_write(input logic [18:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, input bit aligned = 1'b0);
     bit address_taken;
@@ -1005,6 +1017,154 @@ module pr_engine_tb;
     check_counters();
     if (model.roads_dropped != 0)
       fail($sformatf("burst: %0d roads dropped", model.roads_dropped));
+  endtask
+
+  // TOP MERGE
+  // Roads of one event from several banks. Bank b has bank_roads[b] roads
+  // from a hit sampled at bank_hit_edge[b], so it requests the top merge for
+  // lane edge bank_hit_edge[b] + LATENCY on. Once the merge has granted bank
+  // b, every other bank requesting from the next lane edge on must be
+  // granted before b is granted again. The lane carries a road on every edge
+  // from the first road to the last.
+  task automatic watch_merge(int bank_roads[BANKS], int bank_hit_edge[BANKS]);
+    int left[BANKS] = bank_roads;
+    int sent[BANKS];
+    int last_grant[BANKS];
+    int expected_roads = 0;
+    int first_hit_edge = 0;
+    int first = 0;
+    int last = 0;
+    int seen = 0;
+    int waited = 0;
+    int idle_edges = 0;
+    int contended = 0;
+    int violations = 0;
+    string order = "";
+
+    foreach (bank_roads[b]) begin
+      expected_roads += bank_roads[b];
+      sent[b] = 0;
+      last_grant[b] = -1;
+      if (bank_roads[b] > 0 && (first_hit_edge == 0 || bank_hit_edge[b] < first_hit_edge))
+        first_hit_edge = bank_hit_edge[b];
+    end
+
+    while (seen < expected_roads && waited < expected_roads + 300) begin
+      @(negedge clk);
+      waited++;
+      if (road_valid && road_data[31:30] == 2'b10)
+        break;
+      if (road_valid && road_data[31:30] == 2'b01) begin
+        int lane_edge = edge_count + 1;
+        int bank = int'(road_data[15:13]);
+        bit others_waiting = 1'b0;
+
+        if (seen == 0)
+          first = lane_edge;
+        else if (lane_edge - last > 1)
+          idle_edges += lane_edge - last - 1;
+        last = lane_edge;
+        seen++;
+        if (seen <= 24)
+          order = {order, $sformatf("%0d", bank)};
+
+        // Round robin
+        if (left[bank] == 0)
+          fail($sformatf("merge: road of bank %0d, which had no road left", bank));
+        for (int j = 0; j < BANKS; j++)
+          if (j != bank && left[j] > 0 && bank_hit_edge[j] + LATENCY <= lane_edge)
+            others_waiting = 1'b1;
+        if (others_waiting)
+          contended++;
+        if (last_grant[bank] >= 0)
+          for (int j = 0; j < BANKS; j++)
+            if (j != bank && left[j] > 0 && bank_hit_edge[j] + LATENCY <= last_grant[bank] + 1
+                && last_grant[j] < last_grant[bank]) begin
+              if (violations == 0)
+                fail($sformatf("merge: bank %0d granted at lane edges %0d and %0d while bank %0d waited with %0d roads",
+                               bank, last_grant[bank], lane_edge, j, left[j]));
+              violations++;
+            end
+        last_grant[bank] = lane_edge;
+        sent[bank]++;
+        if (left[bank] > 0)
+          left[bank]--;
+      end
+    end
+
+    $display("merge: %0d of %0d roads on the lane from edge %0d to %0d, %0d of them contended, banks in order %s...",
+             seen, expected_roads, first, last, contended, order);
+    foreach (bank_roads[b])
+      if (bank_roads[b] > 0)
+        $display("merge: bank %0d sent %0d of %0d roads", b, sent[b], bank_roads[b]);
+    if (violations > 0)
+      fail($sformatf("merge: %0d grants went to a bank that had been granted since another bank began waiting",
+                     violations));
+    if (idle_edges > 0)
+      fail($sformatf("merge: the lane was idle on %0d edges between the first road and the last", idle_edges));
+    if (contended == 0)
+      fail("merge: no grant was contended, so the round robin was not exercised");
+    foreach (bank_roads[b])
+      if (bank_roads[b] > 0 && sent[b] == 0)
+        fail($sformatf("merge: no road of bank %0d reached the lane", b));
+    if (first - first_hit_edge != LATENCY)
+      fail($sformatf("merge: first road after %0d cycles", first - first_hit_edge));
+  endtask
+
+  function automatic logic [127:0] full_word(int word);
+    logic [127:0] value;
+    for (int k = 0; k < SLOTS; k++)
+      value[16 * k +: 16] = index_field(8'hFF, 7'(word));
+    return value;
+  endfunction
+
+  // Banks 1 and 3 fire 64 roads each from one end-of-event hit sampled at
+  // edge n. The lane carries one word per cycle from edge n + 13, and the
+  // end-of-event word comes at edge n + 96 + 20, so at least 25 roads are
+  // discarded at the close, shared between the two banks.
+  task automatic test_merge_rotation();
+    int hit_edge;
+
+    predictable = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      load_word(b, 0, 'h00, (b == 1 || b == 3) ? full_word(12) : 128'h0);
+    set_quorum(1, 1);
+    set_quorum(3, 1);
+    write_check(ADDR_CLOSE_DELAY, 32'(CLOSE_DELAY_MAX));
+    write_check(addr_window_base(0), 32'h0);
+    start_engine();
+
+    hit_edge = queue_hit(16'h0000, 0, 1'b1);
+    watch_merge('{0, 64, 0, 64, 0, 0, 0, 0}, '{BANKS{hit_edge}});
+    stop_engine();
+    check_counters();
+  endtask
+
+  // Bank 6 fires 64 roads, and bank 1 fires 64 from a hit six cycles later,
+  // so bank 1 is below the bank last granted when its roads arrive. A
+  // dropped hit ends the event once the lane has drained, so no road is
+  // dropped.
+  task automatic test_merge_late_lower();
+    int bank_hit_edge[BANKS] = '{BANKS{0}};
+
+    load_for_bank(0, 'h01, 6, full_word(40));
+    load_for_bank(0, 'h02, 1, full_word(41));
+    set_quorum(1, 1);
+    set_quorum(6, 1);
+    write_check(ADDR_CLOSE_DELAY, 32'(CLOSE_DELAY_MAX));
+    write_check(addr_window_base(0), 32'h0);
+    start_engine();
+
+    bank_hit_edge[6] = queue_hit(16'h0001, 0, 1'b0);
+    queue_gap(5);
+    bank_hit_edge[1] = queue_hit(16'h0002, 0, 1'b0);
+    queue_gap(60);
+    void'(queue_hit(16'h0900, 0, 1'b1));
+    watch_merge('{0, 64, 0, 0, 0, 0, 64, 0}, bank_hit_edge);
+    stop_engine();
+    check_counters();
+    if (model.roads_dropped != 0)
+      fail($sformatf("merge: %0d roads dropped", model.roads_dropped));
   endtask
 
   // CORE RESET
@@ -2135,6 +2295,7 @@ module pr_engine_tb;
     logic [18:0] second_address = second_top ? ADDR_CLOSE_DELAY : addr_quorum(1);
     logic [31:0] second_data = second_top ? 32'(20 + distance % 9) : 32'(3 + distance % 4);
     int handshake_edge = 0;
+    int reset_edge;
     int release_edge;
 
     answered = 1'b0;
@@ -2169,14 +2330,22 @@ module pr_engine_tb;
       if (!axi_aclk)
         watch_first_answer(first_write, first_address, answered);
     end
-    if (first_write)
-      void'(model.write(first_address, first_data, 4'hF, 1'b0));
+    reset_edge = edge_count + 1;
     release_edge = edge_count + 3;
+
+    // A write taken at the reset edge or at the axi_aclk edge before it is
+    // dropped. Interface, Clocks and resets, leaves an earlier write open,
+    // but the register path is idle here, so the slave forwards the write at
+    // the next axi_aclk edge and the core starts it one clk edge later, ahead
+    // of the reset edge. The bench therefore expects every earlier write to
+    // take effect.
+    if (first_write && handshake_edge < reset_edge - 2)
+      void'(model.write(first_address, first_data, 4'hF, 1'b0));
 
     fork
       begin
         axi_aresetn = 1'b0;
-        $display("axi_aresetn sampled low at edge %0d only", edge_count + 1);
+        $display("axi_aresetn sampled low at edge %0d only", reset_edge);
         axi_before_edge();
         watch_first_answer(first_write, first_address, answered);
         axi_aresetn = 1'b1;
@@ -2264,6 +2433,150 @@ module pr_engine_tb;
     check_counters();
     $display("axi_reset_forwarded: read %0d and write %0d cycles, %0d accesses caught by the reset",
              read_cycles, write_cycles, unanswered);
+  endtask
+
+  // SHORT AXI RESETS
+  // A response held by a low ready when axi_aresetn is low for one or two
+  // axi_aclk cycles. The master raises ready with the first edge that
+  // samples axi_aresetn high, and the held response must never come back.
+  // With present_at 1 or 2, a write and a read are presented so that their
+  // valid is first sampled at the first or the second edge that samples
+  // axi_aresetn high, and both must complete normally.
+  task automatic hold_across_axi_reset(bit held_write, int axi_cycles, int present_at);
+    logic [18:0] held_address = held_write ? addr_window_base(0) : ADDR_CLOSE_DELAY;
+    logic [31:0] held_data = 32'(20 + 16 * axi_cycles + 4 * present_at);
+    logic [31:0] expected_data;
+    string held_name = held_write ? "write" : "read";
+    int handshake_edge = 0;
+    int response_edge = 0;
+    int low_edge;
+    int release_edge = 0;
+    int stale = 0;
+    int waited = 0;
+
+    if (!held_write)
+      write_check(held_address, held_data, 4'hF, 1'b0);
+
+    // Request with ready low on its response
+    axi_after_edge();
+    if (held_write) begin
+      writes_open++;
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = held_address;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = held_data;
+      s_axi_wstrb = 4'hF;
+      s_axi_bready = 1'b0;
+    end else begin
+      reads_open++;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = held_address;
+      s_axi_rready = 1'b0;
+    end
+    while (handshake_edge == 0 && waited < 400) begin
+      axi_before_edge();
+      if (held_write ? s_axi_wready : s_axi_arready)
+        handshake_edge = edge_count + 1;
+      axi_after_edge();
+      waited++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (held_write)
+      void'(model.write(held_address, held_data, 4'hF, 1'b0));
+
+    // Held response
+    waited = 0;
+    while (response_edge == 0 && waited < 400) begin
+      axi_before_edge();
+      if (held_write ? s_axi_bvalid : s_axi_rvalid)
+        response_edge = edge_count + 1;
+      waited++;
+    end
+    void'(model.read(held_address, 1'b0, expected_data));
+    if (response_edge == 0)
+      fail($sformatf("held %s of %h never answered", held_name, held_address));
+    else if (held_write ? s_axi_bresp !== OKAY : (s_axi_rresp !== OKAY || s_axi_rdata !== expected_data))
+      fail($sformatf("held %s of %h not answered with OKAY and its data", held_name, held_address));
+    repeat (2) begin
+      axi_before_edge();
+      if (!(held_write ? s_axi_bvalid : s_axi_rvalid))
+        fail($sformatf("held %s response dropped before the AXI reset", held_name));
+    end
+    low_edge = edge_count + 1;
+    last_aw_edge = 0;
+    last_ar_edge = 0;
+
+    fork
+      // Reset pulse, after whose first edge the held transfer is no longer outstanding
+      begin
+        axi_aresetn = 1'b0;
+        axi_after_edge();
+        if (held_write)
+          writes_open--;
+        else
+          reads_open--;
+        repeat (axi_cycles) axi_before_edge();
+        axi_aresetn = 1'b1;
+        if (held_write)
+          s_axi_bready = 1'b1;
+        else
+          s_axi_rready = 1'b1;
+        release_edge = edge_count + 1;
+      end
+
+      // The held response never returns
+      begin
+        int watched = 0;
+        axi_before_edge();
+        while (present_at == 0 ? watched < axi_cycles + 8 : last_aw_edge == 0 || last_ar_edge == 0) begin
+          if (s_axi_bvalid || s_axi_rvalid) begin
+            if (stale == 0)
+              fail($sformatf("%s response held across a %0d-cycle AXI reset (low at edge %0d) came back at edge %0d",
+                             held_name, axi_cycles, low_edge, edge_count + 1));
+            stale++;
+          end
+          axi_before_edge();
+          watched++;
+        end
+        if (present_at == 0) begin
+          s_axi_bready = 1'b0;
+          s_axi_rready = 1'b0;
+        end
+      end
+
+      // A write and a read in the first cycle they can be presented
+      if (present_at > 0) begin
+        axi_align_before(low_edge + 2 * (axi_cycles + present_at - 1));
+        fork
+          write_check(addr_window_base(1), held_data + 32'h1, 4'hF, 1'b0, 1'b1);
+          read_check(held_address, 1'b0, 1'b1);
+        join
+      end
+    join
+
+    $display("axi_reset_short: %s response held from edge %0d, axi_aresetn low at edges %0d to %0d, high from %0d",
+             held_name, response_edge, low_edge, release_edge - 2, release_edge);
+    if (present_at > 0) begin
+      $display("axi_reset_short: write and read first sampled at edge %0d, taken at edges %0d and %0d",
+               low_edge + 2 * (axi_cycles + present_at - 1), last_aw_edge, last_ar_edge);
+      if (last_aw_edge != release_edge + 4 || last_ar_edge != release_edge + 4)
+        fail($sformatf("write and read after an AXI reset taken at edges %0d and %0d, expected at the third edge that samples axi_aresetn high (%0d)",
+                       last_aw_edge, last_ar_edge, release_edge + 4));
+    end
+    read_check(held_address, 1'b0);
+  endtask
+
+  task automatic test_axi_reset_short();
+    watchdog_edges = 6000;
+    for (int axi_cycles = 1; axi_cycles <= 2; axi_cycles++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int present_at = 0; present_at <= 2; present_at++)
+          hold_across_axi_reset(kind == 0, axi_cycles, present_at);
+    read_check(addr_window_base(0), 1'b0);
+    read_check(addr_window_base(1), 1'b0);
+    read_check(ADDR_CLOSE_DELAY, 1'b0);
   endtask
 
   // MASKED BITMAP WRITES
@@ -2439,6 +2752,9 @@ module pr_engine_tb;
       "close_slots": test_close_slots();
       "reset_stages": test_reset_stages();
       "quorum_midevent": test_quorum_midevent();
+      "merge_rotation": test_merge_rotation();
+      "merge_late_lower": test_merge_late_lower();
+      "axi_reset_short": test_axi_reset_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
