@@ -54,7 +54,8 @@
       "+test=eoe_backlog,close_slots",
       "+test=run_midevent,reset_stages,quorum_midevent",
       "+test=long_delay,close_zero",
-      "+test=axi_reset_forwarded"
+      "+test=axi_reset_forwarded",
+      "+test=merge_rotation,merge_late_lower,axi_reset_short"
     ]
   },
   "spec": "doc/spec.rst",

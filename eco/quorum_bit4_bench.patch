@@ -1,7 +1,7 @@
 diff -ru a/tb/pr_engine_tb.sv b/tb/pr_engine_tb.sv
 --- a/tb/pr_engine_tb.sv
 +++ b/tb/pr_engine_tb.sv
-@@ -2414,6 +2414,415 @@
+@@ -2727,6 +2727,415 @@
      check_counters();
    endtask
  
@@ -417,7 +417,7 @@ diff -ru a/tb/pr_engine_tb.sv b/tb/pr_engine_tb.sv
    // TESTS
    task automatic run_test();
      case (test_name)
-@@ -2439,6 +2848,13 @@
+@@ -2752,6 +3161,13 @@
        "close_slots": test_close_slots();
        "reset_stages": test_reset_stages();
        "quorum_midevent": test_quorum_midevent();
@@ -428,9 +428,9 @@ diff -ru a/tb/pr_engine_tb.sv b/tb/pr_engine_tb.sv
 +      "eco_midevent": test_eco_midevent();
 +      "eco_quorum_zero": test_eco_quorum_zero();
 +      "eco_random": test_eco_random();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-   endtask
+       "merge_rotation": test_merge_rotation();
+       "merge_late_lower": test_merge_late_lower();
+       "axi_reset_short": test_axi_reset_short();
 diff -ru a/tb/pr_model.sv b/tb/pr_model.sv
 --- a/tb/pr_model.sv
 +++ b/tb/pr_model.sv
