@@ -54,8 +54,7 @@
       "+test=eoe_backlog,close_slots",
       "+test=run_midevent,reset_stages,quorum_midevent",
       "+test=long_delay,close_zero",
-      "+test=axi_reset_forwarded",
-      "+test=merge_rotation,merge_late_lower,axi_reset_short"
+      "+test=axi_reset_forwarded,merge_rotation,merge_late_lower,axi_reset_short"
     ]
   },
   "spec": "doc/spec.rst",

@@ -54,8 +54,7 @@
       "+test=eoe_backlog,close_slots",
       "+test=run_midevent,reset_stages,quorum_midevent,eco_midevent",
       "+test=long_delay,close_zero",
-      "+test=axi_reset_forwarded,eco_late_low,eco_both_low,eco_low_only,eco_on_low",
-      "+test=merge_rotation,merge_late_lower,axi_reset_short"
+      "+test=axi_reset_forwarded,eco_late_low,eco_both_low,eco_low_only,eco_on_low,merge_rotation,merge_late_lower,axi_reset_short"
     ]
   },
   "spec": "doc/spec.rst",

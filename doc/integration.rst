@@ -45,9 +45,18 @@ Clocks and resets
 
 ``clk`` (1.125 GHz) and ``axi_aclk`` (``clk`` divided by two) must come from
 one source with their rising edges aligned. The block has no synchronizer, and
-every path between the two clocks is timed as a synchronous path. In scan shift
-both clock ports run at 100 MHz. Both resets are synchronous and active low,
-and each is registered twice inside the block.
+every path between the two clocks is timed as a synchronous path. The SDC
+declares each clock on its own port from time 0, so it assumes that every
+rising edge of ``axi_aclk`` coincides with a rising edge of ``clk`` at the
+pins. It times the paths between the two clocks with the same uncertainty as
+every other path (25 ps setup, 8 ps hold) and with no allowance for an offset
+between the ports. At the block's pins a rising edge of ``axi_aclk`` may
+therefore lie at most @OFFSET_PS@ ps before or after its rising edge of
+``clk``, which is the smaller of the worst setup slack and the worst hold
+slack of the paths between the two clock domains in the signed-off timing of
+functional mode, over every corner. In scan shift both clock ports run at
+100 MHz. Both resets are synchronous and active low, and Interface (section
+Clocks and resets) gives the edges at which each one acts.
 
 Timing at the pins
 ------------------
