@@ -572,6 +572,17 @@ made for the report only.
      - 35,447 placed, with taps
      - 80% util
      - :doc:`top_port_lines`
+   * - run 33
+     - pr_engine
+     - new RTL (round-robin merge, AXI reset) and clear channels; routed, ECO stopped in its incremental route
+     - -129.3 (routed, flow margins)
+     - -11,083
+     - -75.6 (FF, flow margins)
+     - 0 at global route
+     - 1 after detailed route; 227 and 42 in the two ECO tries
+     - 18,791 logic and 8,470 taps placed
+     - 79% util
+     - :doc:`top_clear_channels`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -609,3 +620,4 @@ Records
    quorum_eco_first
    top_eco_rounds
    top_port_lines
+   top_clear_channels

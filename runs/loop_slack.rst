@@ -50,6 +50,20 @@ sustained workload and on the event-boundary run (``tests/cases``).
      - +13.4 ps (``above_last[7]``)
      - +4.2 ps (into ``above_last[7]``)
      - :doc:`quorum_eco_first`, :doc:`top_port_lines`; top on the revised partition's views
+   * - round-robin merge and AXI reset mend (commit 0257896), run 33
+     - same as recorded (the first RTL with the merge's mask corrected, below)
+     - partition unchanged (run 30's figure)
+     - +41.6 ps (``occupied[18]``)
+     - +104.1 ps (into ``arbiter_data[16]``)
+     - :doc:`top_clear_channels`; routed top before its ECO, which did not finish; own extraction, SS, flow constraints
+
+The first RTL's merge stored the banks below the last grant as the banks
+after it, so it served the lowest requesting bank. The workload trace has
+banks contending on the lane, and its reference is therefore recorded from
+the first RTL (commit 71a98da) with that one line corrected
+(``above_last <= any_below(grant)``) by ``tests/cases/record_traces.sh`` at
+that commit. The event-boundary trace has no contention and did not change.
+The rows above run 33 were measured on the merge before the correction.
 
 The first RTL's figures are at SS with ideal clocks and placement
 parasitics. Run 27's come from OpenSTA on the routed databases with their
