@@ -51,10 +51,10 @@ rising edge of ``axi_aclk`` coincides with a rising edge of ``clk`` at the
 pins. It times the paths between the two clocks with the same uncertainty as
 every other path (25 ps setup, 8 ps hold) and with no allowance for an offset
 between the ports. At the block's pins a rising edge of ``axi_aclk`` may
-therefore lie at most @OFFSET_PS@ ps before or after its rising edge of
-``clk``, which is the smaller of the worst setup slack and the worst hold
-slack of the paths between the two clock domains in the signed-off timing of
-functional mode, over every corner. In scan shift both clock ports run at
+therefore lie before or after its rising edge of ``clk`` by at most the
+smaller of the worst setup slack and the worst hold slack of the paths
+between the two clock domains in the signed-off timing of functional mode,
+over every corner. The hand-off timing of the top gives that figure. In scan shift both clock ports run at
 100 MHz. Both resets are synchronous and active low, and Interface (section
 Clocks and resets) gives the edges at which each one acts.
 

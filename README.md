@@ -19,14 +19,18 @@ idle. The design is built in ASAP7, 128 SRAMs in all.
 ## Targets and results
 
 The top's figures are from run 32 (commit 1c724d6, `runs/top_port_lines.rst`),
-the partition's from run 30 (`runs/rebuild_30.rst`) and the quorum bit 4
-revision's from its ECO on run 30's routed partition
-(`runs/quorum_eco_first.rst`). Timing is sign-off's: routed and extracted, SS
+which was built from the RTL before the round-robin merge and the AXI reset
+mend, with rows in the north half of the centre channel. The top of the
+current RTL and floorplan (run 33, `runs/top_clear_channels.rst`) is routed
+but not signed off. The partition's figures are from run 30
+(`runs/rebuild_30.rst`), and run 33 rebuilt it with `SIGNOFF PASS` again; the
+quorum bit 4 revision's are from its ECO on run 30's routed partition
+(`runs/quorum_eco_first.rst`), again signed off on run 33's. Timing is sign-off's: routed and extracted, SS
 0.63 V 100 C for setup, every corner for hold, 5% OCV and 25/8 ps uncertainty.
 
 | target | specification | partition | quorum bit 4 revision | top |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks (run 32); with the revised partition: see Status |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (29 in run 33) | `SIGNOFF PASS`, 29 checks (30 in run 33) | run 32: `SIGNOFF PASS`, 29 checks, on the RTL before the merge and AXI reset mends; current RTL (run 33): not signed off, the routed ECO did not finish |
 | core clock, 888.888 ps | setup slack at least 0 | +20.4 ps | +20.6 ps | +4.0 ps |
 | hold | at least 0 at SS, TT and FF | +11.1 ps | +10.9 ps | +3.3 ps (FF) |
 | port registers' clock | within 5% of the period (44.4 ps) of the clock's mean | 34.1 ps | 33.7 ps | 34.3 ps |
@@ -38,7 +42,7 @@ revision's from its ECO on run 30's routed partition
 | SLVT share | at most 25% of cells | 8.3% | 10.0% | top's own 3.7%, whole design 7.9% |
 | functional ECO | at most 150 cells added, 400 moved | | 84 added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint | |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps (run 28) | | |
-| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels |
+| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels; run 32 had 201 buffers and 1,134 taps in the centre channel, run 33 none (`scripts/channel_cells.tcl`, at placement) |
 | size | about 21,000 cells a partition and 15,000 at the top | 24,764 at synthesis | 25,733 at synthesis | 14,755 at synthesis |
 | whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,815 cells with taps (eight routed partitions and run 32's top): 226,244 logic, 11,136 spare gates and their ties, 7,379 clock tree, 12,430 repair buffers, 46,690 hold buffers, 73,936 taps (`scripts/cell_split.tcl`) | | |
 
@@ -48,25 +52,31 @@ a count by half; they do not misstate the requirements.
 
 ## Status
 
-- **Closed.** Both revisions of the partition and the top with the base
-  partition end in `SIGNOFF PASS`: the partition (run 30), the quorum bit 4
-  ECO on it (84 cells added, 0 moved), and the top of run 32 (`signoff run
+- **Closed.** Both revisions of the partition end in `SIGNOFF PASS`: the
+  partition (run 30, and again rebuilt in run 33 with the current bench) and
+  the quorum bit 4 ECO on it (84 cells added, 0 moved).
+- **Not closed: the top of the current RTL.** The top merge served the
+  lowest requesting bank instead of granting round-robin, and an AXI reset of
+  one or two `axi_aclk` cycles left a response from before it valid. Both are
+  mended in the RTL (commit 0257896) and caught by new bench tests
+  (`merge_rotation`, `merge_late_lower`, `axi_reset_short`), and the channels
+  now carry no cells. The top of this RTL (run 33) is routed, but its routed
+  ECO stops with markers in its incremental route, and it reads -129.3 ps of
+  setup before that ECO (`runs/top_clear_channels.rst`). It has no sign-off
+  with either partition and none of the own checks.
+- **Last signed-off top.** Run 32 ended in `SIGNOFF PASS` (`signoff run
   signoff/pr_engine.toml -D bank_views=build/pr_bank/views --record`, commit
-  1c724d6). The project's own checks pass on run 32's top: flat timing (+3.8
-  ps setup, +3.3 ps hold at FF), scan shift, xprop, SLVT share, clock report,
-  and rate and latency on the routed netlists. With the revised partition in
-  all eight places, flat timing (+3.7 / +3.3 ps) and scan shift pass.
+  1c724d6) with the own checks passing, but it holds the fixed-priority merge
+  and the late AXI reset, so it is not a release candidate.
 - **How the top closed.** Run 31 failed on 4 late port registers, clock
   slew and 0.6 ps of hold. Two stages after the routed ECO fix it on the
   routed database: delay lines from the partitions' clock trunk for the west
   hit registers (`eco_ports`), then clock slew repeaters and hold buffers on
   their own extraction (`eco_hold`). Six trials are in
   `runs/top_port_lines.rst`.
-- **Open.** The top with the revised partition (`signoff/pr_engine_eco.toml`)
-  was still running at the session's end (every check up to routing had passed; drc had not finished). Release 1.0 is not
-  marked: `make signoff` has not run in one piece from a clean checkout.
-  `make handoff` ran for the two partitions only (level by level); the top's
-  hand-off views were not written. Details below.
+- **Open.** The top of the current RTL through its ECO stages and sign-off
+  with both partitions; release 1.0; `make signoff` in one piece; `make
+  handoff` for the top. Details below.
 
 
 ## Netlist freeze
@@ -107,10 +117,25 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
 
 ## What is open
 
-- The top with the revised partition: its sign-off on run 32 (every check up to routing had passed; drc had not finished).
-  Its own checks with the revised partition pass: flat timing, scan shift,
-  and rate and latency on the routed netlists (1.000 hits per cycle, 13
-  cycles).
+- The top of the current RTL (run 33): the routed ECO's incremental route
+  cannot route again the clock nets that it touches in the spine (227
+  markers with hold buffers, 42 without), and the axi_aclk crossings are
+  113 ps from their margin before the balance. Then `eco_ports`, `eco_hold`,
+  final, sign-off with both partitions, and the own checks.
+- The integration notes give the largest offset between the rising edges of
+  `clk` and `axi_aclk` as a rule on the signed-off timing, with no figure,
+  because the top of the current RTL is not signed off.
+- The top with the revised partition was last run on run 32's top (every
+  check up to routing passed; drc had not finished), whose own checks with
+  the revised partition pass.
+- A transfer whose handshake falls on the `axi_aclk` edge that first samples
+  `axi_aresetn` low is taken and then dropped with no response, as Interface
+  states. Ready is registered one edge ahead, so the slave cannot refuse it
+  without a combinational path from the reset pin to ready. A master reset
+  with the block forgets the transfer too.
+- In `axi_reset_forwarded` two of the six cases of a dropped write write the
+  value the register already holds, so those two cannot show the drop (the
+  other four do).
 - `make handoff` as one target, and the top's hand-off views; `make signoff`
   in one piece from a clean checkout; hence no release 1.0.
 - The delay lines' source rule still admits a line's branch net (one tap
@@ -160,9 +185,11 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
     `CTRL.run` is written, and Interface lets ready stay low for one extra
     `axi_aclk` cycle after a core reset, which covers the only change seen at
     the ports.
-  - The `!road_valid` term of `merge_empty` (in an earlier draw). Without it, idle rises at the
-    edge that samples the last end-of-event word instead of one cycle later,
-    and Interface allows both.
+  - The `!road_valid` term of `merge_empty` (in an earlier draw, not in run
+    33's). Without it, idle rises at the edge that samples the last
+    end-of-event word instead of one cycle later. Interface now gives the
+    later edge, so a bench check of that edge would catch it; we have not
+    checked whether the bench makes one.
 - `make check` (`.ci/run`) from a fresh clone with an empty HOME passed 7 of
   7 in 20 minutes on commit 71a1c62, on five cores beside the top's sign-off.
 - `make signoff` has not been run in one piece. Its build steps were last run
