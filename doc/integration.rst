@@ -54,7 +54,7 @@ between the ports. At the block's pins a rising edge of ``axi_aclk`` may
 therefore lie before or after its rising edge of ``clk`` by at most the
 smaller of the worst setup slack and the worst hold slack of the paths
 between the two clock domains in the signed-off timing of functional mode,
-over every corner. The hand-off timing of the top gives that figure. In scan shift both clock ports run at
+over every corner. In scan shift both clock ports run at
 100 MHz. Both resets are synchronous and active low, and Interface (section
 Clocks and resets) gives the edges at which each one acts.
 
