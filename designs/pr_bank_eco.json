@@ -48,7 +48,7 @@
       "+test=latency,burst",
       "+test=short_events,window,eco_quorum_zero",
       "+test=close,overflow",
-      "+test=reset_core,reset_axi",
+      "+test=reset_core,reset_axi,reset_core_release",
       "+test=axi,random,eco_random",
       "+test=tag_reuse,write_mask",
       "+test=eoe_backlog,close_slots",

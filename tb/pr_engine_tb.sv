@@ -1358,6 +1358,63 @@ module pr_engine_tb;
     check_counters();
   endtask
 
+  // FIRST ACCESS AFTER A CORE RESET
+  // rst_n is first sampled low at low_edge and high again at release_edge,
+  // which is low_edge + 2 after a one-cycle pulse because the core stretches
+  // it. A write and a read first sampled at the first axi_aclk edge at or
+  // after release_edge + 2 must be taken exactly at the axi_aclk edge after
+  // that one. With held set they are presented from the first axi_aclk edge
+  // at or after low_edge instead, and must be taken at the same edge.
+  task automatic access_after_core_reset(int cycles, bit release_on_axi_edge, bit held, int number);
+    logic [18:0] write_address = addr_quorum(number % BANKS);
+    logic [18:0] read_address = addr_quorum((number + 1) % BANKS);
+    logic [31:0] value = 32'(number % 6 + 1);
+    int low_edge = edge_count + 8;
+    int release_edge;
+    int sample_edge;
+    int first_sample = 0;
+    string accesses = held ? "held write and read" : "write and read";
+
+    // axi_aclk rises at odd edges
+    release_edge = low_edge + (cycles == 1 ? 2 : cycles);
+    if ((release_edge % 2 == 1) != release_on_axi_edge) begin
+      low_edge++;
+      release_edge++;
+    end
+    sample_edge = (release_edge + 2) | 1;
+
+    fork
+      pulse_core_reset(low_edge, cycles);
+      begin
+        axi_align_before(held ? low_edge : release_edge + 2);
+        first_sample = edge_count + 2;
+        last_aw_edge = 0;
+        last_w_edge = 0;
+        last_ar_edge = 0;
+        fork
+          write_check(write_address, value, 4'hF, 1'b1, 1'b1);
+          read_check(read_address, 1'b1, 1'b1);
+        join
+      end
+    join
+
+    if (!held && first_sample != sample_edge)
+      fail($sformatf("bench presented the first access at edge %0d, not %0d", first_sample, sample_edge));
+    if (last_aw_edge != sample_edge + 2 || last_w_edge != sample_edge + 2 || last_ar_edge != sample_edge + 2)
+      fail($sformatf("rst_n low at edge %0d for %0d cycles, %s from edge %0d: AW, W and AR taken at %0d, %0d and %0d, expected %0d",
+                     low_edge, cycles, accesses, first_sample,
+                     last_aw_edge, last_w_edge, last_ar_edge, sample_edge + 2));
+  endtask
+
+  task automatic test_reset_core_release();
+    int number = 0;
+
+    for (int cycles = 1; cycles <= 4; cycles++)
+      for (int on_edge = 0; on_edge < 2; on_edge++)
+        for (int held = 0; held < 2; held++)
+          access_after_core_reset(cycles, on_edge == 1, held == 1, number++);
+  endtask
+
   // AXI RESET
   // Drives axi_aresetn low at the falling clk edge before the axi_aclk edge
   // at_edge, so that edge is the first to sample it low.
@@ -2738,6 +2795,7 @@ module pr_engine_tb;
       "burst": test_burst();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
+      "reset_core_release": test_reset_core_release();
       "axi": test_axi();
       "window": test_window();
       "overflow": test_overflow();
