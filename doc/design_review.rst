@@ -94,7 +94,8 @@ Findings
      - Interface states the edges at which each reset acts. The AXI slave
        also reads the ``axi_aresetn`` pin, so its responses are low after the
        first edge that samples it low, whatever the length of the pulse.
-     - ``test=reset_core``, ``test=reset_axi`` and ``test=axi_reset_short``
+     - ``test=reset_core``, ``test=reset_core_release``, ``test=reset_axi``
+       and ``test=axi_reset_short``
    * - R8
      - A scan shift toggles the staging and commit flops and writes random
        words into the index SRAMs.

@@ -133,6 +133,11 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
   states. Ready is registered one edge ahead, so the slave cannot refuse it
   without a combinational path from the reset pin to ready. A master reset
   with the block forgets the transfer too.
+- `reset_held` stuck at 1 in `pr_engine.sv` survived run 33's mutation run
+  of the top. Interface now gives the edge of the first AXI access after a
+  core reset, and `test=reset_core_release` fails six times on that mutant
+  made by hand. The sign-off mutation run has not been repeated with the
+  new test.
 - In `axi_reset_forwarded` two of the six cases of a dropped write write the
   value the register already holds, so those two cannot show the drop (the
   other four do).
@@ -180,11 +185,6 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
     the partition in reset for at least two cycles. Only a one-cycle reset at
     the partition pin would show it, and the partition never gets one.
     `test=reset_stages` puts a core reset at every pipeline stage.
-  - `reset_held` stuck at 1 in `pr_engine.sv`. After a reset of two cycles or
-    more the core leaves reset one cycle later. Hits are ignored until
-    `CTRL.run` is written, and Interface lets ready stay low for one extra
-    `axi_aclk` cycle after a core reset, which covers the only change seen at
-    the ports.
   - The `!road_valid` term of `merge_empty` (in an earlier draw, not in run
     33's). Without it, idle rises at the edge that samples the last
     end-of-event word instead of one cycle later. Interface now gives the
