@@ -105,8 +105,52 @@ in this run. What the next run has to find out:
   in run 30: the balance chain was built for the mean of all axi_aclk
   registers, and the window clock gates of ``u_cfg_master`` sit on an early
   clk leaf.
-* Whether the channel rows matter at all: the placement with channel rows
-  (kept in the build folder of this run only) was not taken further.
+* Whether the channel rows matter: see the next section.
+
+The same RTL with channel rows
+------------------------------
+
+Late in the session the placement with channel rows (the floorplan and
+repair scripts of commit aefc75d, the new RTL) was taken through the tree,
+global and detailed route and into the ECO at the same thread counts, in a
+worktree of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clear channels
+     - channel rows
+   * - tree stage: setup, hold, hold buffers
+     - -68.5 ps, +7.9 ps, 4,223
+     - -29.4 ps, -51.0 ps, 54
+   * - global route: setup, hold
+     - -28.5 ps, -26.7 ps
+     - -20.7 ps, +10.0 ps
+   * - detailed route
+     - 84 minutes, 1 marker
+     - 100 minutes, 0 markers
+   * - routed and extracted, flow margins: setup, hold
+     - -129.3 ps, -75.6 ps
+     - -51.7 ps, -10.9 ps
+   * - axi_aclk crossings before and after the balance
+     - -113.4 ps, -44.1 ps (16 buffers slower)
+     - -51.7 ps, -15.8 ps (8 buffers faster)
+   * - ECO swaps: failing setup endpoints left
+     - 31
+     - 2
+   * - ECO hold endpoints below 5 ps at FF
+     - 501
+     - 47, then 3
+
+So on this RTL the clear channels cost the top about 80 ps of setup and 65
+ps of hold on the routed database, nearly all on the paths between clk and
+axi_aclk, and the hold buffers that follow crowd the spine. The ECO of the
+run with channel rows was still running when this record was written; its
+outcome is not recorded. Restoring the Specification's channels therefore
+needs more than blockages: the clk and axi_aclk trees, which both enter on
+the north edge above the centre channel, have to be balanced again for the
+north-port buffers in the edge margin.
 
 Loop slack
 ----------

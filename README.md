@@ -120,8 +120,14 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
 - The top of the current RTL (run 33): the routed ECO's incremental route
   cannot route again the clock nets that it touches in the spine (227
   markers with hold buffers, 42 without), and the axi_aclk crossings are
-  113 ps from their margin before the balance. Then `eco_ports`, `eco_hold`,
-  final, sign-off with both partitions, and the own checks.
+  113 ps from their margin before the balance. The same RTL with the old
+  channel rows, taken as far as the ECO's first steps, reads -51.7 ps setup
+  and -10.9 ps hold routed, with 2 failing setup endpoints left after the
+  swaps (`runs/top_clear_channels.rst`). So the clear channels cost about 80
+  ps on the clk and axi_aclk crossings; either the trees are balanced again
+  for them, or the channel target is listed as a miss and the rows come back.
+  Then `eco_ports`, `eco_hold`, final, sign-off with both partitions, and the
+  own checks.
 - The integration notes give the largest offset between the rising edges of
   `clk` and `axi_aclk` as a rule on the signed-off timing, with no figure,
   because the top of the current RTL is not signed off.
