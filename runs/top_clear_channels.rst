@@ -146,8 +146,9 @@ worktree of its own:
 So on this RTL the clear channels cost the top about 80 ps of setup and 65
 ps of hold on the routed database, nearly all on the paths between clk and
 axi_aclk, and the hold buffers that follow crowd the spine. The ECO of the
-run with channel rows was still running when this record was written; its
-outcome is not recorded. Restoring the Specification's channels therefore
+run with channel rows finished its first round's incremental route with 0
+markers (``FLW-0085 2 hold endpoints, 4 delay buffers, 31 nets routed
+again``); its second round was still running when this record was written. Restoring the Specification's channels therefore
 needs more than blockages: the clk and axi_aclk trees, which both enter on
 the north edge above the centre channel, have to be balanced again for the
 north-port buffers in the edge margin.

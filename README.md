@@ -123,7 +123,8 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
   113 ps from their margin before the balance. The same RTL with the old
   channel rows, taken as far as the ECO's first steps, reads -51.7 ps setup
   and -10.9 ps hold routed, with 2 failing setup endpoints left after the
-  swaps (`runs/top_clear_channels.rst`). So the clear channels cost about 80
+  swaps, and its ECO's first round routes with 0 markers
+  (`runs/top_clear_channels.rst`). So the clear channels cost about 80
   ps on the clk and axi_aclk crossings; either the trees are balanced again
   for them, or the channel target is listed as a miss and the rows come back.
   Then `eco_ports`, `eco_hold`, final, sign-off with both partitions, and the
