@@ -65,34 +65,35 @@ set spans [lsort -unique -integer -index 0 $spans]
 set die_top [ord::microns_to_dbu $die_height]
 set spine_low [ord::microns_to_dbu $spine_bottom]
 set spine_high [ord::microns_to_dbu $spine_top]
-# The north edge strip is left open for 40 um on each side of the centre
-# channel, for the buffers of the north-edge ports (see ROWS).
-set west_end [lindex $spans 0 0]
-set east_end [lindex $spans end 1]
-set margin [ord::microns_to_dbu $edge_margin]
+# The north half of the centre channel and the strip above it are left open
+# for the north-edge ports' buffers and repeaters (see ROWS).
 set centre_x1 [lindex $spans 1 1]
 set centre_x2 [lindex $spans 2 0]
 for {set column 1} {$column < 4} {incr column} {
   set x1 [lindex $spans [expr {$column - 1}] 1]
   set x2 [lindex $spans $column 0]
   odb::dbBlockage_create $block $x1 0 $x2 $spine_low
-  odb::dbBlockage_create $block $x1 $spine_high $x2 [expr {$die_top - $margin}]
+  if {$column != 2} {
+    odb::dbBlockage_create $block $x1 $spine_high $x2 $die_top
+  }
 }
-set strip_reach [ord::microns_to_dbu 40.0]
-set strip_x1 [expr {$centre_x1 - $strip_reach}]
-set strip_x2 [expr {$centre_x2 + $strip_reach}]
+set west_end [lindex $spans 0 0]
+set east_end [lindex $spans end 1]
+set margin [ord::microns_to_dbu $edge_margin]
 odb::dbBlockage_create $block $west_end 0 $east_end $margin
-odb::dbBlockage_create $block $west_end [expr {$die_top - $margin}] $strip_x1 $die_top
-odb::dbBlockage_create $block $strip_x2 [expr {$die_top - $margin}] $east_end $die_top
+odb::dbBlockage_create $block $west_end [expr {$die_top - $margin}] $centre_x1 $die_top
+odb::dbBlockage_create $block $centre_x2 [expr {$die_top - $margin}] $east_end $die_top
 
 # ROWS
 # Rows are kept in the spine and in the two end zones, 1 um clear of every partition.
-# The channels carry no cells. Every north-edge port runs about 175 um down the
-# centre channel to the spine, and with no cell near the pin the port's own
-# driver (BUFx4 in the constraints) would drive all of it, with up to 665 ps of
-# slew at the first buffer against 320 ps. The north edge strip beside the
-# centre channel has rows, 1 um clear of the partitions, so the port buffers
-# stand next to the pins.
+# The north half of the centre channel has rows too, 1 um clear of its two
+# partitions: every north-edge port runs about 175 um down that channel to the
+# spine, and in runs 19 to 24 the port's own driver (BUFx4 in the constraints)
+# drove all of it, with up to 665 ps of slew at the first buffer against 320 ps.
+# With rows there, the port buffers stand next to the pins and repair can put
+# repeaters along the channel. The channel's first 15 um above the spine stay
+# without rows: legalization had filled them with 52 registers from the spine,
+# and that mouth is where run 18's detailed route could not end.
 set halo [ord::microns_to_dbu 1.0]
 set core [$block getCoreArea]
 set first_row [lindex [$block getRows] 0]
@@ -102,8 +103,10 @@ set site_height [$site getHeight]
 set west_limit [expr {$west_end - $halo}]
 set east_start [expr {$east_end + $halo}]
 set east_start [expr {[$core xMin] + (($east_start - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
-set strip_start [expr {[$core xMin] + (($strip_x1 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
-set strip_bottom [expr {$die_top - $margin + $halo}]
+set channel_start [expr {$centre_x1 + $halo}]
+set channel_start [expr {[$core xMin] + (($channel_start - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+set channel_end [expr {$centre_x2 - $halo}]
+set channel_mouth [ord::microns_to_dbu 15.0]
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list [lindex [$row getOrigin] 1] [$row getOrient]]
@@ -116,8 +119,8 @@ foreach row $rows {
     set segments [list [list [$core xMin] [$core xMax]]]
   } else {
     set segments [list [list [$core xMin] $west_limit] [list $east_start [$core xMax]]]
-    if {$y >= $strip_bottom} {
-      lappend segments [list $strip_start $strip_x2]
+    if {$y >= $spine_high + $channel_mouth} {
+      lappend segments [list $channel_start $channel_end]
     }
   }
   foreach segment $segments {

@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # The resizer puts port buffers at the north pins and repeaters along wires
 # over the channels and partitions, where there are no rows. Each such cell is
 # moved to the nearest point of the row areas (the spine, the end zones and the
-# north edge strip) at once, so that later repairs see its real wires.
+# north half of the centre channel) at once, so that later repairs see its real
+# wires.
 set row_areas {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -67,14 +68,14 @@ estimate_parasitics -placement
 # There is no clock tree yet, so removing every buffer is safe here.
 remove_buffers
 
-# The edge strip's rows are for the north ports' buffers. The global placer
-# ignores blockages, and in a first trial of run 25 a move into rows near the
-# pins took 156 of its registers (the reset synchronizers and AXI registers
-# among them) 100 to 170 um from the spine, and setup after the tree fell to
-# -100 ps on u_bank0/rst_n. The placer's cells go to the spine and the end
-# zones first, and the port buffers after them.
+# The channel's rows are for the north ports' buffers and repeaters. The global
+# placer ignores blockages, and in a first trial of run 25 the move into rows
+# took 156 of its registers (the reset synchronizers and AXI registers among
+# them) up the channel to the pins, 100 to 170 um from the spine, and setup
+# after the tree fell to -100 ps on u_bank0/rst_n. The placer's cells go to the
+# spine and the end zones first, and the port buffers after them.
 set wide_areas [dict filter $row_areas script {span heights} {
-  expr {[lindex $heights 1] - [lindex $heights 0] > [ord::microns_to_dbu 10.0]}
+  expr {[lindex $span 1] - [lindex $span 0] > [ord::microns_to_dbu 10.0]}
 }]
 move_into_rows $wide_areas
 buffer_ports -inputs -outputs
