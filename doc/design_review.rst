@@ -135,7 +135,10 @@ Findings
        sit at the spine, about 173 um away.
      - minor
      - Stated in Specification. The AXI budget leaves 953 ps for that wire.
-       The scan chains start at a top register at the spine.
+       The scan chains start at a top register at the spine. The ports'
+       buffers and repeaters stand in rows in the north half of the centre
+       channel, which misses the channel target (Specification, Floorplan,
+       Top).
      - timing of those nets in runs/top_place.rst (run 12: worst north-edge
        path -18.5 ps, from ``rst_n`` into the AXI domain). Slew after
        routing is not checked yet.

@@ -574,7 +574,9 @@ Top
 Two rows of four partitions lie along a west-east spine. The south row
 ``u_bank0`` to ``u_bank3`` is placed R0 and the north row ``u_bank4`` to
 ``u_bank7`` MX, so all partition pin edges face the spine. Channels between
-partitions are 10 um wide and carry no logic.
+partitions are 10 um wide. Five of the six carry no cells; the north half of
+the centre channel has rows (below), so the top misses the target of no logic
+in channels.
 
 .. list-table::
    :header-rows: 1
@@ -628,12 +630,17 @@ Pins are placed as follows:
 * ``s_axi_*``, ``axi_aclk``, ``axi_aresetn``, ``scan_*``, ``clk`` and
   ``rst_n`` on the north edge above the centre channel.
 
-Since the channel carries no logic, the north-edge data and reset ports are
-registered at the spine, 173 um from their pins. Each of them has its buffer
-next to the pin, in rows of the north edge margin that reach 40 um beyond the
-centre channel on each side, and that buffer or the spine's driver takes the
-whole wire down the channel. The AXI slave sits on the north side of the
-spine centre.
+The north-edge data and reset ports are registered at the spine, 173 um from
+their pins. The north half of the centre channel has rows, 1 um clear of its
+two partitions, from 15 um above the spine to the north edge. The ports'
+buffers stand there next to the pins, timing repair puts repeaters along the
+channel, and the rows take taps. This misses the Targets row "no logic in
+channels": the placed top of run 34 holds 1,335 cells in that channel (1,134
+taps, 201 port buffers and repeaters; ``scripts/channel_cells.tcl``). With
+every channel blocked and the buffers in the north edge margin instead, the
+same RTL lost about 80 ps on the paths between ``clk`` and ``axi_aclk`` after
+routing, and its routed ECO could not be routed again (run 33). The AXI slave
+sits on the north side of the spine centre.
 
 Top routing is M1 to M7. Over the partitions only M7 (vertical) is free. M7
 straps over the whole die join the M6 supply pins of the partitions, and the

@@ -42,7 +42,7 @@ quorum bit 4 revision's are from its ECO on run 30's routed partition
 | SLVT share | at most 25% of cells | 8.3% | 10.0% | top's own 3.7%, whole design 7.9% |
 | functional ECO | at most 150 cells added, 400 moved | | 84 added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint | |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps (run 28) | | |
-| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels; run 32 had 201 buffers and 1,134 taps in the centre channel, run 33 none (`scripts/channel_cells.tcl`, at placement) |
+| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels. **Missed: no logic in channels.** The north half of the centre channel has rows and holds 1,335 cells at placement in run 34 (1,134 taps, 201 port buffers and repeaters; `scripts/channel_cells.tcl`); the other five channels hold none. Without those rows the clk/axi_aclk paths lost about 80 ps and the routed ECO did not route (run 33) |
 | size | about 21,000 cells a partition and 15,000 at the top | 24,764 at synthesis | 25,733 at synthesis | 14,755 at synthesis |
 | whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,815 cells with taps (eight routed partitions and run 32's top): 226,244 logic, 11,136 spare gates and their ties, 7,379 clock tree, 12,430 repair buffers, 46,690 hold buffers, 73,936 taps (`scripts/cell_split.tcl`) | | |
 
@@ -59,8 +59,9 @@ a count by half; they do not misstate the requirements.
   lowest requesting bank instead of granting round-robin, and an AXI reset of
   one or two `axi_aclk` cycles left a response from before it valid. Both are
   mended in the RTL (commit 0257896) and caught by new bench tests
-  (`merge_rotation`, `merge_late_lower`, `axi_reset_short`), and the channels
-  now carry no cells. The top of this RTL (run 33) is routed, but its routed
+  (`merge_rotation`, `merge_late_lower`, `axi_reset_short`). The north half
+  of the centre channel keeps its rows and cells, a listed miss of the
+  channel target (targets table). The top of this RTL (run 33) is routed, but its routed
   ECO stops with markers in its incremental route, and it reads -129.3 ps of
   setup before that ECO (`runs/top_clear_channels.rst`). It has no sign-off
   with either partition and none of the own checks.
