@@ -40,12 +40,19 @@ cat "$work/func_slow.log" "$work/func_fast.log" "$work/shift_slow.log" "$work/sh
                 value = $5 + 0
                 if ($4 == "setup" && (setup == "" || value < setup)) { setup = value; setup_at = $2 " " $3 }
                 if ($4 == "hold" && (hold == "" || value < hold)) { hold = value; hold_at = $2 " " $3 } }
+    /^CROSSING / { crossings++
+                   if ($6 !~ /^-?[0-9.]+(e[-+]?[0-9]+)?$/) { bad = bad " " $2 " to " $3 " " $5 " at " $4 " unreadable;"; next }
+                   value = $6 + 0
+                   if (cross == "" || value < cross) { cross = value; cross_at = $2 " to " $3 " " $5 " at " $4 } }
     /^UNANNOTATED / && $4 > 0 { bad = bad " " $4 " loaded nets without parasitics in " $2 " mode at " $3 ";" }
     END {
         if (count != 6) bad = bad " " count " of 6 slacks reported;"
+        # The top reports setup and hold of both crossings at slow, and hold at fast.
+        if (level == "engine" && crossings != 6) bad = bad " " crossings + 0 " of 6 clk/axi_aclk crossing slacks reported;"
         if (setup != "" && setup < 0) bad = bad " setup below 0;"
         if (hold != "" && hold < 0) bad = bad " hold below 0;"
         figure = sprintf("worst setup %+.1f ps (%s), worst hold %+.1f ps (%s), %d s", setup, setup_at, hold, hold_at, seconds)
+        if (level == "engine" && cross != "") figure = figure sprintf("; clk/axi_aclk crossings worst %+.1f ps (%s)", cross, cross_at)
         if (bad != "") { print "FAIL flat_timing " level ":" bad " " figure; exit 1 }
         print "PASS flat_timing " level ": " figure
     }'

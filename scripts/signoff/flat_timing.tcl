@@ -135,4 +135,26 @@ if {$corner eq "slow"} {
 }
 puts "SLACK $mode $corner hold [sta::worst_slack -min]"
 report_checks -path_delay min -format end -group_path_count 5
+
+# CROSSINGS
+# The worst paths from clk to axi_aclk and back, in the functional mode. The SDC declares
+# both clocks from time 0 at their ports, so these slacks bound the offset between the two
+# rising edges at the pins that the timing allows (Integration notes, Clocks and resets).
+if {$level eq "engine" && $mode eq "func"} {
+  set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+  foreach {from to} {clk axi_aclk axi_aclk clk} {
+    foreach check $checks {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check \
+          -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        puts "CROSSING $from $to $corner [expr {$check eq "max" ? "setup" : "hold"}] none"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      puts "CROSSING $from $to $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack\
+          [get_full_name [get_property $path endpoint]]"
+    }
+  }
+}
 puts "FLAT DONE"

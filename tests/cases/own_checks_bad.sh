@@ -38,12 +38,14 @@ dir=$(bad_input slvt_rename)
 tests/cases/slvt_rename.sh "$BANK_DIR/6_final.v" "$dir/6_final.v"
 expect_fail slvt_rename env BANK_DIR="$dir" scripts/signoff/slvt_share.py bank
 
-# TIMING: NO PARASITICS, A SHORTER PERIOD
+# TIMING: NO PARASITICS, A SHORTER PERIOD, NO CLK/AXI_ACLK CROSSING
 dir=$(bad_input no_spef)
 cp "$BANK_DIR/6_final.v" "$dir/"
 expect_fail no_spef env BANK_DIR="$dir" scripts/signoff/flat_timing.sh bank
 expect_fail no_top_spef env BANK_DIR="$BANK_DIR" ENGINE_DIR="$dir" scripts/signoff/flat_timing.sh engine
 expect_fail short_period env BANK_DIR="$BANK_DIR" EXTRA_SDC=tests/cases/short_period.sdc scripts/signoff/flat_timing.sh bank
+expect_fail no_crossing env BANK_DIR="$BANK_DIR" ENGINE_DIR="$ENGINE_DIR" EXTRA_SDC=tests/cases/no_crossing.sdc \
+    scripts/signoff/flat_timing.sh engine
 
 # CLOCK TREE: THE PLACED DATABASE
 expect_fail no_tree env LEVEL=bank BANK_DIR="$BANK_DIR" DB="$BANK_DIR/3_place.odb" \
