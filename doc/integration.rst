@@ -50,12 +50,13 @@ declares each clock on its own port from time 0, so it assumes that every
 rising edge of ``axi_aclk`` coincides with a rising edge of ``clk`` at the
 pins. It times the paths between the two clocks with the same uncertainty as
 every other path (25 ps setup, 8 ps hold) and with no allowance for an offset
-between the ports. At the block's pins a rising edge of ``axi_aclk`` may
-therefore lie before or after its rising edge of ``clk`` by at most the
-smaller of the worst setup slack and the worst hold slack of the paths
-between the two clock domains in the signed-off timing of functional mode,
-over every corner. In scan shift both clock ports run at
-100 MHz. Both resets are synchronous and active low, and Interface (section
+between the ports; the slack of those paths is the only room for one. In the
+flat timing of run 34's signed-off netlists and parasitics (functional mode,
+SS and FF, ``scripts/signoff/flat_timing.sh``), a rising edge of ``axi_aclk``
+may come at most 5.5 ps after its rising edge of ``clk`` at the pins (hold
+from ``clk`` into the AXI slave's read data at SS) and at most 31.3 ps before
+it (hold from ``axi_aclk`` into the configuration master at FF). The TT
+corner is not in that check. In scan shift both clock ports run at 100 MHz. Both resets are synchronous and active low, and Interface (section
 Clocks and resets) gives the edges at which each one acts.
 
 Timing at the pins

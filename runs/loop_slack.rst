@@ -56,6 +56,12 @@ sustained workload and on the event-boundary run (``tests/cases``).
      - +41.6 ps (``occupied[18]``)
      - +104.1 ps (into ``arbiter_data[16]``)
      - :doc:`top_clear_channels`; routed top before its ECO, which did not finish; own extraction, SS, flow constraints
+   * - round-robin merge and AXI reset mend, run 34 (centre channel rows)
+     - same as recorded (the first RTL with the merge's mask corrected, below)
+     - partition unchanged (run 30's figure)
+     - +25.2 ps (``occupied[6]``)
+     - +9.6 ps (into ``arbiter_data[16]``); +9.5 ps on the revised partition's views
+     - :doc:`top_channel_rows`; final top after its ECO stages, own extraction, SS, flow constraints
 
 The first RTL's merge stored the banks below the last grant as the banks
 after it, so it served the lowest requesting bank. The workload trace has

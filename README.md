@@ -141,11 +141,6 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
   states. Ready is registered one edge ahead, so the slave cannot refuse it
   without a combinational path from the reset pin to ready. A master reset
   with the block forgets the transfer too.
-- `reset_held` stuck at 1 in `pr_engine.sv` survived run 33's mutation run
-  of the top. Interface now gives the edge of the first AXI access after a
-  core reset, and `test=reset_core_release` fails six times on that mutant
-  made by hand. The sign-off mutation run has not been repeated with the
-  new test.
 - In `axi_reset_forwarded` two of the six cases of a dropped write write the
   value the register already holds, so those two cannot show the drop (the
   other four do).
