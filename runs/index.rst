@@ -583,6 +583,17 @@ made for the report only.
      - 18,791 logic and 8,470 taps placed
      - 79% util
      - :doc:`top_clear_channels`
+   * - run 34
+     - pr_engine
+     - current RTL with the centre channel's rows; ECO stages, GDS, sign-off with both partitions (fails clocks: one port register)
+     - +5.0 (flat timing)
+     - 0
+     - +4.3 (flat timing, FF)
+     - 0 at global route
+     - 0 after detailed route and the stages' routes
+     - 1,515 in the centre channel, final
+     - 
+     - :doc:`top_channel_rows`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -621,3 +632,4 @@ Records
    top_eco_rounds
    top_port_lines
    top_clear_channels
+   top_channel_rows

@@ -35,15 +35,15 @@ pr_engine,bench_hits_per_cycle,1
 pr_engine,bench_latency_cycles,13
 pr_engine,bench_workload_end_ns,10185.4
 pr_engine,bench_workload_start_ns,7500
-pr_engine,cell_area_um2,4080.85
+pr_engine,cell_area_um2,4024.18
 pr_engine,core_area_um2,329026
 pr_engine,die_area_um2,331848
 pr_engine,excepted_endpoints,0
 pr_engine,exceptions,2
-pr_engine,hold_slack_ns,0.003325
+pr_engine,hold_slack_ns,0.004308
 pr_engine,period_ns,0.888888
-pr_engine,power_mw,1013.37
-pr_engine,setup_slack_ns,0.004029
-pr_engine,synth_cells,14755
-pr_engine,timed_endpoints,18818
-pr_engine,wire_length_um,396154
+pr_engine,power_mw,1013.04
+pr_engine,setup_slack_ns,0.00504
+pr_engine,synth_cells,14730
+pr_engine,timed_endpoints,18814
+pr_engine,wire_length_um,391106

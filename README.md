@@ -18,31 +18,31 @@ idle. The design is built in ASAP7, 128 SRAMs in all.
 
 ## Targets and results
 
-The top's figures are from run 32 (commit 1c724d6, `runs/top_port_lines.rst`),
-which was built from the RTL before the round-robin merge and the AXI reset
-mend, with rows in the north half of the centre channel. The top of the
-current RTL and floorplan (run 33, `runs/top_clear_channels.rst`) is routed
-but not signed off. The partition's figures are from run 30
-(`runs/rebuild_30.rst`), and run 33 rebuilt it with `SIGNOFF PASS` again; the
-quorum bit 4 revision's are from its ECO on run 30's routed partition
-(`runs/quorum_eco_first.rst`), again signed off on run 33's. Timing is sign-off's: routed and extracted, SS
-0.63 V 100 C for setup, every corner for hold, 5% OCV and 25/8 ps uncertainty.
+The top's figures are from run 34 (`runs/top_channel_rows.rst`): the current
+RTL with the round-robin merge and the AXI reset mend, built from an empty
+build folder, with rows in the north half of the centre channel. The
+partition's figures are from run 30 (`runs/rebuild_30.rst`), rebuilt with the
+same figures and `SIGNOFF PASS` in runs 33 and 34; the quorum bit 4
+revision's are from its ECO on run 30's routed partition
+(`runs/quorum_eco_first.rst`), signed off again on run 34's. Timing is
+sign-off's: routed and extracted, SS 0.63 V 100 C for setup, every corner for
+hold, 5% OCV and 25/8 ps uncertainty.
 
 | target | specification | partition | quorum bit 4 revision | top |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (29 in run 33) | `SIGNOFF PASS`, 29 checks (30 in run 33) | run 32: `SIGNOFF PASS`, 29 checks, on the RTL before the merge and AXI reset mends; current RTL (run 33): not signed off, the routed ECO did not finish |
-| core clock, 888.888 ps | setup slack at least 0 | +20.4 ps | +20.6 ps | +4.0 ps |
-| hold | at least 0 at SS, TT and FF | +11.1 ps | +10.9 ps | +3.3 ps (FF) |
-| port registers' clock | within 5% of the period (44.4 ps) of the clock's mean | 34.1 ps | 33.7 ps | 34.3 ps |
-| clock slew | at most 60 ps at TT | 43.9 ps | 43.9 ps | 54.6 ps |
-| rate | one hit per cycle | 1.0 (bench) | 1.0 (bench) | 1.000 on the routed netlists |
-| latency, west to east | at most 13 cycles | 13 (bench) | 13 (bench) | 13 on the routed netlists |
-| static IR drop | 1% per rail in the partition, 2% at the top | 0.69% | 0.69% | 1.96% and 1.81% |
-| power | | 125.9 mW | 125.9 mW | 1,013.4 mW (whole design) |
-| SLVT share | at most 25% of cells | 8.3% | 10.0% | top's own 3.7%, whole design 7.9% |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `SIGNOFF PASS`, 29 checks | run 34: **SIGNOFF FAIL** on `clocks` (one port register), with both partitions |
+| core clock, 888.888 ps | setup slack at least 0 | +20.4 ps | +20.6 ps | +5.0 ps (run 34) |
+| hold | at least 0 at SS, TT and FF | +11.1 ps | +10.9 ps | +4.3 ps (run 34, FF) |
+| port registers' clock | within 5% of the period (44.4 ps) of the clock's mean | 34.1 ps | 33.7 ps | **missed**: 54.6 ps at SS, 45.5 ps at TT, 1 of 64 clk port registers |
+| clock slew | at most 60 ps at TT | 43.9 ps | 43.9 ps | `electrical` and `clocks` pass on slew |
+| rate | one hit per cycle | 1.0 (bench) | 1.0 (bench) | run 32: 1.000 on the routed netlists; run 34: 1.000 on the final netlists |
+| latency, west to east | at most 13 cycles | 13 (bench) | 13 (bench) | run 32: 13 on the routed netlists; run 34: 13 on the final netlists |
+| static IR drop | 1% per rail in the partition, 2% at the top | 0.69% | 0.69% | run 34: `ir` passes |
+| power | | 125.9 mW | 125.9 mW | 1,013 mW (whole design, run 34) |
+| SLVT share | at most 25% of cells | 8.3% | 10.0% | top's own 4.1%, whole design 8.0% (run 34) |
 | functional ECO | at most 150 cells added, 400 moved | | 84 added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint | |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps (run 28) | | |
-| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels. **Missed: no logic in channels.** The north half of the centre channel has rows and holds 1,335 cells at placement in run 34 (1,134 taps, 201 port buffers and repeaters; `scripts/channel_cells.tcl`); the other five channels hold none. Without those rows the clk/axi_aclk paths lost about 80 ps and the routed ECO did not route (run 33) |
+| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels. **Missed: no logic in channels.** The north half of the centre channel has rows and holds 1,335 cells at placement in run 34 (1,134 taps, 201 port buffers and repeaters) and 1,515 in the final top (1,134 taps, 381 buffers and repeaters), with 37,801 filler cells (`scripts/channel_cells.tcl`); the other five channels hold none. Without those rows the clk/axi_aclk paths lost about 80 ps and the routed ECO did not route (run 33) |
 | size | about 21,000 cells a partition and 15,000 at the top | 24,764 at synthesis | 25,733 at synthesis | 14,755 at synthesis |
 | whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,815 cells with taps (eight routed partitions and run 32's top): 226,244 logic, 11,136 spare gates and their ties, 7,379 clock tree, 12,430 repair buffers, 46,690 hold buffers, 73,936 taps (`scripts/cell_split.tcl`) | | |
 
@@ -53,32 +53,38 @@ a count by half; they do not misstate the requirements.
 ## Status
 
 - **Closed.** Both revisions of the partition end in `SIGNOFF PASS`: the
-  partition (run 30, and again rebuilt in run 33 with the current bench) and
+  partition (run 30, rebuilt in runs 33 and 34 with the current bench) and
   the quorum bit 4 ECO on it (84 cells added, 0 moved).
-- **Not closed: the top of the current RTL.** The top merge served the
-  lowest requesting bank instead of granting round-robin, and an AXI reset of
-  one or two `axi_aclk` cycles left a response from before it valid. Both are
-  mended in the RTL (commit 0257896) and caught by new bench tests
-  (`merge_rotation`, `merge_late_lower`, `axi_reset_short`). The north half
-  of the centre channel keeps its rows and cells, a listed miss of the
-  channel target (targets table). The top of this RTL (run 33) is routed, but its routed
-  ECO stops with markers in its incremental route, and it reads -129.3 ps of
-  setup before that ECO (`runs/top_clear_channels.rst`). It has no sign-off
-  with either partition and none of the own checks.
-- **Last signed-off top.** Run 32 ended in `SIGNOFF PASS` (`signoff run
-  signoff/pr_engine.toml -D bank_views=build/pr_bank/views --record`, commit
-  1c724d6) with the own checks passing, but it holds the fixed-priority merge
-  and the late AXI reset, so it is not a release candidate.
-- **How the top closed.** Run 31 failed on 4 late port registers, clock
-  slew and 0.6 ps of hold. Two stages after the routed ECO fix it on the
-  routed database: delay lines from the partitions' clock trunk for the west
-  hit registers (`eco_ports`), then clock slew repeaters and hold buffers on
-  their own extraction (`eco_hold`). Six trials are in
-  `runs/top_port_lines.rst`.
-- **Open.** The top of the current RTL through its ECO stages and sign-off
-  with both partitions; release 1.0; `make signoff` in one piece; `make
-  handoff` for the top. Details below.
-
+- **The top of the current RTL (run 34).** The top merge grants round-robin
+  and the AXI slave resets its responses from the `axi_aresetn` pin (commit
+  0257896), each caught by bench tests that fail on the unmended RTL
+  (`merge_rotation`, `merge_late_lower`, `axi_reset_short`). Run 34 built it
+  from an empty build folder, and it is **not signed off**: `signoff run
+  signoff/pr_engine.toml -D bank_views=build/pr_bank/views` fails `clocks`
+  on one port register (`u_hit_filter/input_superstrip[11]`, 54.6 ps from
+  its clock's mean at SS and 45.5 ps at TT, against 44.4 ps), and the run
+  with the revised partition fails the same item (and `record`, which
+  compares its figures with the base top's row). Every other check passes:
+  28 at the top, drc and lvs among them. The cause is the `eco_hold` stage: it
+  put a clock slew repeater (`clock_repeater_h_0`, for 70.0 ps of slew at
+  SS against its own 62 ps threshold) on that register's clock pin and
+  does not time the port registers again after it. The own checks on the
+  final netlists pass (flat timing +5.0 ps setup and +4.3 ps hold, scan
+  shift, xprop, SLVT share, clock report). The last signed-off top, run 32
+  (commit 1c724d6), holds the fixed-priority merge and the late AXI reset,
+  so it is not a release candidate.
+- **Missed target.** The north half of the centre channel keeps its rows and
+  cells (targets table, outline). With every channel blocked (run 33,
+  `runs/top_clear_channels.rst`) the routed top lost about 80 ps on the
+  clk/axi_aclk crossings and its routed ECO could not be routed again.
+- **How the top closes.** The routed ECO in two rounds (threshold-voltage
+  swaps, port clock buffers, clock slew repeaters, hold buffers, the
+  axi_aclk balance), then delay lines for late port registers (`eco_ports`)
+  and clock slew repeaters and hold buffers on their own extraction
+  (`eco_hold`). Run 34's `eco_ports` found no register to move; the stage
+  stays, since run 31 needed it (`runs/top_port_lines.rst`).
+- **Open.** Release 1.0; `make signoff` in one piece; `make handoff` for the
+  top. Details below.
 
 ## Netlist freeze
 
@@ -118,24 +124,6 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
 
 ## What is open
 
-- The top of the current RTL (run 33): the routed ECO's incremental route
-  cannot route again the clock nets that it touches in the spine (227
-  markers with hold buffers, 42 without), and the axi_aclk crossings are
-  113 ps from their margin before the balance. The same RTL with the old
-  channel rows, taken as far as the ECO's first steps, reads -51.7 ps setup
-  and -10.9 ps hold routed, with 2 failing setup endpoints left after the
-  swaps, and its ECO's first round routes with 0 markers
-  (`runs/top_clear_channels.rst`). So the clear channels cost about 80
-  ps on the clk and axi_aclk crossings; either the trees are balanced again
-  for them, or the channel target is listed as a miss and the rows come back.
-  Then `eco_ports`, `eco_hold`, final, sign-off with both partitions, and the
-  own checks.
-- The integration notes give the largest offset between the rising edges of
-  `clk` and `axi_aclk` as a rule on the signed-off timing, with no figure,
-  because the top of the current RTL is not signed off.
-- The top with the revised partition was last run on run 32's top (every
-  check up to routing passed; drc had not finished), whose own checks with
-  the revised partition pass.
 - A transfer whose handshake falls on the `axi_aclk` edge that first samples
   `axi_aresetn` low is taken and then dropped with no response, as Interface
   states. Ready is registered one edge ahead, so the slave cannot refuse it
