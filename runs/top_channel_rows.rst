@@ -117,7 +117,7 @@ Sign-off
 --record`` (on cores 0 to 7) and, beside it, ``signoff run
 signoff/pr_engine_eco.toml -j 5 --out build/signoff/pr_engine_eco`` after
 ``eco-gds-pr_engine``. Both fail ``clocks`` on one item; the first passes its 28 other checks (drc
-and lvs among them), the second also fails ``record``. Setup +5.0 ps, hold
+and lvs among them), the second also fails ``record`` (``runs/signoff.csv`` has no row for ``pr_engine_eco``; a run with ``--record`` makes one). Setup +5.0 ps, hold
 +4.3 ps, power 1,013 mW:
 
 .. code-block:: text

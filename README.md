@@ -63,8 +63,8 @@ a count by half; they do not misstate the requirements.
   signoff/pr_engine.toml -D bank_views=build/pr_bank/views` fails `clocks`
   on one port register (`u_hit_filter/input_superstrip[11]`, 54.6 ps from
   its clock's mean at SS and 45.5 ps at TT, against 44.4 ps), and the run
-  with the revised partition fails the same item (and `record`, which
-  compares its figures with the base top's row). Every other check passes:
+  with the revised partition fails the same item (and `record`, since
+  runs/signoff.csv has no row for it yet). Every other check passes:
   28 at the top, drc and lvs among them. The cause is the `eco_hold` stage: it
   put a clock slew repeater (`clock_repeater_h_0`, for 70.0 ps of slew at
   SS against its own 62 ps threshold) on that register's clock pin and
