@@ -157,7 +157,7 @@ eco-pr_engine: route-pr_engine
 .PHONY: eco-ports-pr_engine
 eco-ports-pr_engine: eco-pr_engine
 	$(call engine_stage,eco_ports,$(ENGINE_DIR)/eco.stamp flow/scripts/top_net_names.tcl flow/scripts/top_eco_ports.tcl \
-	        flow/scripts/top_eco_procs.tcl flow/scripts/port_cone.tcl flow/scripts/top_extract.tcl $(ENGINE_LATE_SETUP),\
+	        flow/scripts/top_eco_procs.tcl flow/scripts/port_cone.tcl flow/scripts/top_port_registers.tcl flow/scripts/top_extract.tcl $(ENGINE_LATE_SETUP),\
 	    $(ENGINE_DIR)/eco_ports.odb,ENGINE_PORTS_ROUND=1 $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_ports.tcl && \
 	    EXTRACT_DB=$(ENGINE_BUILD)/eco_ports_1.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/eco_ports_1.spef $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
 	    ENGINE_PORTS_ROUND=2 $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_ports.tcl)
@@ -167,7 +167,7 @@ eco-ports-pr_engine: eco-pr_engine
 .PHONY: eco-hold-pr_engine
 eco-hold-pr_engine: eco-ports-pr_engine
 	$(call engine_stage,eco_hold,$(ENGINE_DIR)/eco_ports.stamp flow/scripts/top_net_names.tcl flow/scripts/top_eco_hold.tcl \
-	        flow/scripts/top_eco_procs.tcl flow/scripts/top_extract.tcl $(ENGINE_LATE_SETUP),\
+	        flow/scripts/top_eco_procs.tcl flow/scripts/port_cone.tcl flow/scripts/top_port_registers.tcl flow/scripts/top_extract.tcl $(ENGINE_LATE_SETUP),\
 	    $(ENGINE_DIR)/eco_hold.odb,EXTRACT_DB=$(ENGINE_BUILD)/eco_ports.odb EXTRACT_SPEF=$(ENGINE_BUILD)/eco/eco_ports.spef \
 	        $(OPENROAD_ENGINE_LATE) flow/scripts/top_extract.tcl && \
 	    $(OPENROAD_ENGINE_LATE) flow/scripts/top_eco_hold.tcl)

@@ -38,7 +38,14 @@ report_worst_slack -min -digits 1
 # group of register clock pins over slew_limit at SS gets an LVT BUFx4
 # halfway between the net's driver and the group; the other loads stay, and
 # the hold buffers below see the later clock of the moved pins.
+# A repeater moves its registers about 35 ps later, which a port register
+# (within 5% of the period of the mean) cannot take: those get a delay line
+# in top_eco_ports.tcl, and one still over the limit here is left as it is.
 set slew_limit 62.0
+source [file join [file dirname [info script]] port_cone.tcl]
+source [file join [file dirname [info script]] top_port_registers.tcl]
+set means {}
+set port_pins [port_registers means]
 set slow_pins {}
 set repeated_registers {}
 foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
@@ -47,7 +54,9 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
     continue
   }
   set slew [expr {[get_property $pin slew_max] * 1.0}]
-  if {$slew > $slew_limit} {
+  if {$slew > $slew_limit && [dict exists $port_pins [get_full_name $pin]]} {
+    utl::warn FLW 144 [format "%s: %.1f ps of clock slew on a port register, left without a repeater" [get_full_name $pin] $slew]
+  } elseif {$slew > $slew_limit} {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     dict lappend slow_pins [[$iterm getNet] getName] [list $x $y $iterm]

@@ -55,6 +55,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set line_limit 36.0
+# A port register whose clock pin is over slew_limit at SS (sign-off allows
+# 60 ps at TT, which reads about 0.95 times SS) gets a line as well, whatever
+# its offset: a slew repeater in top_eco_hold.tcl would move it about 35 ps
+# later, while a line ends at the register and sets its offset.
+set slew_limit 62.0
 set line_target 12.0
 set line_accept 30.0
 set search_radius [ord::microns_to_dbu 60.0]
@@ -64,67 +69,7 @@ set branch_delay 0.25
 set leaf_delay 0.3
 set stage_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-# Port registers as top_eco.tcl finds them: on timing paths from the inputs
-# and to the outputs, and through the port cones. Keyed by clock pin name:
-# {clock {corner arrival ...} sta_pin}.
-proc port_registers {means_name} {
-  upvar $means_name means
-  set latencies {}
-  foreach clock {clk axi_aclk} {
-    lassign [::clock_arrival::measure $clock] name pins clock_means
-    dict set means $clock $clock_means
-    dict for {pin corners} $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL"} {
-        dict set latencies $iterm [list $clock $corners $pin]
-      }
-    }
-  }
-  set found {}
-  foreach {option ports point} [list -from [all_inputs -no_clocks] endpoint -to [all_outputs] startpoint] {
-    foreach path [find_timing_paths $option $ports -path_delay max -scenes slow -group_path_count 100000 \
-                    -endpoint_path_count 100 -unique_paths_to_endpoint] {
-      foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects [get_property $path $point]]] {
-        set iterm [sta::sta_to_db_pin $clock_pin]
-        if {[dict exists $latencies $iterm]} {
-          lassign [dict get $latencies $iterm] clock corners pin
-          dict set found [sta::get_full_name $pin] [list $clock $corners $pin]
-        }
-      }
-    }
-  }
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set port [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || $port in $clock_ports || [string match scan_* $port] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach inst [lindex [port_register_cone $bterm 40] 0] {
-      set iterm [$inst findITerm CLK]
-      if {$iterm ne "NULL" && [dict exists $latencies $iterm]} {
-        lassign [dict get $latencies $iterm] clock corners pin
-        dict set found [sta::get_full_name $pin] [list $clock $corners $pin]
-      }
-    }
-  }
-  return $found
-}
-
-# Offset in ps from the clock's mean at each corner, as the timer has it now.
-proc pin_offsets {pin clock means} {
-  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  set corners [dict get [::clock_arrival::at_vertex $vertex rise] $clock]
-  set offsets {}
-  dict for {corner time} $corners {
-    dict set offsets $corner [expr {($time - [dict get $means $clock $corner]) * 1e12}]
-  }
-  return $offsets
-}
+source [file join [file dirname [info script]] top_port_registers.tcl]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -200,11 +145,18 @@ set registers [port_registers means]
 file mkdir $::env(ENGINE_BUILD)/reports
 set report [open $::env(ENGINE_BUILD)/reports/eco_port_lines_$round.txt w]
 set late {}
+set slewed {}
 dict for {name entry} $registers {
   lassign $entry clock corners pin
   set offsets [pin_offsets $pin $clock $means]
-  puts $report [format "before %-60s %-8s SS %7.1f FF %7.1f" $name $clock [dict get $offsets slow] [dict get $offsets fast]]
-  if {max(abs([dict get $offsets slow]), abs([dict get $offsets fast])) > $line_limit} {
+  set slew [expr {[get_property $pin slew_max] * 1.0}]
+  puts $report [format "before %-60s %-8s SS %7.1f FF %7.1f slew %5.1f" $name $clock [dict get $offsets slow] [dict get $offsets fast] $slew]
+  if {$clock eq "clk" && $slew > $slew_limit} {
+    utl::info FLW 142 [format "%s: %.1f ps of clock slew at SS, %.1f ps from the mean" $name $slew [dict get $offsets slow]]
+    dict set slewed $name 1
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    dict lappend late $clock [list $x $y $pin]
+  } elseif {max(abs([dict get $offsets slow]), abs([dict get $offsets fast])) > $line_limit} {
     if {$clock ne "clk"} {
       utl::warn FLW 139 "$name is on $clock; delay lines are drawn from clk's tree only"
       continue
@@ -217,7 +169,7 @@ dict for {name entry} $registers {
     dict lappend late $clock [list $x $y $pin]
   }
 }
-utl::info FLW 131 "[dict size $registers] port registers; [llength [concat {*}[dict values $late]]] more than $line_limit ps from their clock's mean"
+utl::info FLW 131 "[dict size $registers] port registers; [llength [concat {*}[dict values $late]]] more than $line_limit ps from their clock's mean or over $slew_limit ps of clock slew"
 
 # The candidate source pins: every pin of a routed tree net within the search
 # radius of the group, with its measured arrival at both corners and the arrival
@@ -392,7 +344,19 @@ dict for {clock placed} $late {
     }
     lassign $best worst candidate count correction
     lassign $candidate net pin_x pin_y distance arrival driver_arrival
-    if {$worst >= max(abs([lindex $before 0]), abs([lindex $before 1])) - 3.0} {
+    set for_slew 0
+    foreach name $names {
+      if {[dict exists $slewed $name]} {
+        set for_slew 1
+      }
+    }
+    # A group with a pin over the slew limit takes its best line if that ends
+    # within line_limit of the mean; any other group only if the line gains.
+    if {$for_slew && $worst > $line_limit} {
+      utl::warn FLW 143 [format "%s keep their clock slew: at best %.1f ps from the mean with a line" [join $names {, }] $worst]
+      continue
+    }
+    if {!$for_slew && $worst >= max(abs([lindex $before 0]), abs([lindex $before 1])) - 3.0} {
       utl::info FLW 133 [format "%s stay: %.1f/%.1f ps at SS/FF, at best %.1f ps with a line" [join $names {, }] \
         {*}$before $worst]
       continue
