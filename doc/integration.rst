@@ -51,7 +51,7 @@ rising edge of ``axi_aclk`` coincides with a rising edge of ``clk`` at the
 pins. It times the paths between the two clocks with the same uncertainty as
 every other path (25 ps setup, 8 ps hold) and with no allowance for an offset
 between the ports; the slack of those paths is the only room for one. In the
-flat timing of run 34's signed-off netlists and parasitics (functional mode,
+flat timing of run 35's signed-off netlists and parasitics (functional mode,
 SS and FF, ``scripts/signoff/flat_timing.sh``), a rising edge of ``axi_aclk``
 may come at most 5.5 ps after its rising edge of ``clk`` at the pins (hold
 from ``clk`` into the AXI slave's read data at SS) and at most 31.3 ps before

@@ -594,6 +594,17 @@ made for the report only.
      - 1,515 in the centre channel, final
      - 
      - :doc:`top_channel_rows`
+   * - run 35
+     - pr_engine
+     - run 34's routed ECO; delay lines and hold stage again, GDS, sign-off with both partitions (``SIGNOFF PASS``)
+     - +5.0 (sign-off)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 
+     - 0 in the delay lines' route; ``drc`` passes
+     - 25,149 placed at the top (sign-off); 1,515 in the centre channel
+     - 79.7% util
+     - :doc:`top_port_slew_lines`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -633,3 +644,4 @@ Records
    top_port_lines
    top_clear_channels
    top_channel_rows
+   top_port_slew_lines

@@ -62,6 +62,12 @@ sustained workload and on the event-boundary run (``tests/cases``).
      - +25.2 ps (``occupied[6]``)
      - +9.6 ps (into ``arbiter_data[16]``); +9.5 ps on the revised partition's views
      - :doc:`top_channel_rows`; final top after its ECO stages, own extraction, SS, flow constraints
+   * - round-robin merge and AXI reset mend, run 35 (delay lines for port registers over the slew limit)
+     - same as recorded (the first RTL with the merge's mask corrected, below)
+     - partition unchanged (run 30's figure)
+     - +25.2 ps (``occupied[6]``)
+     - +9.6 ps (into ``arbiter_data[16]``); +9.5 ps on the revised partition's views
+     - :doc:`top_port_slew_lines`; final top after its ECO stages, own extraction, SS, flow constraints
 
 The first RTL's merge stored the banks below the last grant as the banks
 after it, so it served the lowest requesting bank. The workload trace has

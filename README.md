@@ -12,37 +12,39 @@ merges the banks' roads onto one 32-bit lane and closes each event a programmed
 delay after its last hit. An AXI4-Lite port loads the index while the engine is
 idle. The design is built in ASAP7, 128 SRAMs in all.
 
-| partition `pr_bank`, routed | top `pr_engine`: partitions, channels and spine |
+| partition `pr_bank`, routed (run 28) | top `pr_engine`: partitions, channels and spine (run 35) |
 |---|---|
 | ![Routed pr_bank: index SRAMs in eight columns below the pin band, bitmap SRAMs along the south edge](doc/images/pr_bank_route.png) | ![pr_engine: eight partitions in two rows, the spine between them with its logic by module, the channels hatched](doc/images/pr_engine_floorplan.png) |
 
 ## Targets and results
 
-The top's figures are from run 34 (`runs/top_channel_rows.rst`): the current
-RTL with the round-robin merge and the AXI reset mend, built from an empty
-build folder, with rows in the north half of the centre channel. The
+The top's figures are from run 35 (`runs/top_port_slew_lines.rst`): the
+current RTL with the round-robin merge and the AXI reset mend, as run 34
+built it from an empty build folder (`runs/top_channel_rows.rst`), with rows
+in the north half of the centre channel, and its delay-line and hold stages
+run again. The
 partition's figures are from run 30 (`runs/rebuild_30.rst`), rebuilt with the
 same figures and `SIGNOFF PASS` in runs 33 and 34; the quorum bit 4
 revision's are from its ECO on run 30's routed partition
-(`runs/quorum_eco_first.rst`), signed off again on run 34's. Timing is
+(`runs/quorum_eco_first.rst`), signed off again on run 34's and with run 35's top. Timing is
 sign-off's: routed and extracted, SS 0.63 V 100 C for setup, every corner for
 hold, 5% OCV and 25/8 ps uncertainty.
 
 | target | specification | partition | quorum bit 4 revision | top |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `SIGNOFF PASS`, 29 checks | run 34: **SIGNOFF FAIL** on `clocks` (one port register), with both partitions |
-| core clock, 888.888 ps | setup slack at least 0 | +20.4 ps | +20.6 ps | +5.0 ps (run 34) |
-| hold | at least 0 at SS, TT and FF | +11.1 ps | +10.9 ps | +4.3 ps (run 34, FF) |
-| port registers' clock | within 5% of the period (44.4 ps) of the clock's mean | 34.1 ps | 33.7 ps | **missed**: 54.6 ps at SS, 45.5 ps at TT, 1 of 64 clk port registers |
-| clock slew | at most 60 ps at TT | 43.9 ps | 43.9 ps | `electrical` and `clocks` pass on slew |
-| rate | one hit per cycle | 1.0 (bench) | 1.0 (bench) | run 32: 1.000 on the routed netlists; run 34: 1.000 on the final netlists |
-| latency, west to east | at most 13 cycles | 13 (bench) | 13 (bench) | run 32: 13 on the routed netlists; run 34: 13 on the final netlists |
-| static IR drop | 1% per rail in the partition, 2% at the top | 0.69% | 0.69% | run 34: `ir` passes |
-| power | | 125.9 mW | 125.9 mW | 1,013 mW (whole design, run 34) |
-| SLVT share | at most 25% of cells | 8.3% | 10.0% | top's own 4.1%, whole design 8.0% (run 34) |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `SIGNOFF PASS`, 29 checks | run 35: `SIGNOFF PASS`, 29 checks, with both partitions |
+| core clock, 888.888 ps | setup slack at least 0 | +20.4 ps | +20.6 ps | +5.0 ps (run 35) |
+| hold | at least 0 at SS, TT and FF | +11.1 ps | +10.9 ps | +4.3 ps (run 35, FF) |
+| port registers' clock | within 5% of the period (44.4 ps) of the clock's mean | 34.1 ps | 33.7 ps | 28.7 ps at SS (run 35; 0 of 64 clk and 0 of 116 axi_aclk port registers over) |
+| clock slew | at most 60 ps at TT | 43.9 ps | 43.9 ps | 50.5 ps (run 35) |
+| rate | one hit per cycle | 1.0 (bench) | 1.0 (bench) | run 35: 1.000 on the final netlists |
+| latency, west to east | at most 13 cycles | 13 (bench) | 13 (bench) | run 35: 13 on the final netlists |
+| static IR drop | 1% per rail in the partition, 2% at the top | 0.69% | 0.69% | 1.96% (run 35) |
+| power | | 125.9 mW | 125.9 mW | 1,013 mW (whole design, run 35) |
+| SLVT share | at most 25% of cells | 8.3% | 10.0% | top's own 4.1%, whole design 8.0% (run 35) |
 | functional ECO | at most 150 cells added, 400 moved | | 84 added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint | |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps (run 28) | | |
-| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels. **Missed: no logic in channels.** The north half of the centre channel has rows and holds 1,335 cells at placement in run 34 (1,134 taps, 201 port buffers and repeaters) and 1,515 in the final top (1,134 taps, 381 buffers and repeaters), with 37,801 filler cells (`scripts/channel_cells.tcl`); the other five channels hold none. Without those rows the clk/axi_aclk paths lost about 80 ps and the routed ECO did not route (run 33) |
+| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels. **Missed: no logic in channels.** The north half of the centre channel has rows and holds 1,335 cells at placement in run 34 (1,134 taps, 201 port buffers and repeaters) and 1,515 in the final top of runs 34 and 35 (1,134 taps, 381 buffers and repeaters), with 37,801 filler cells (`scripts/channel_cells.tcl`); the other five channels hold none. Without those rows the clk/axi_aclk paths lost about 80 ps and the routed ECO did not route (run 33) |
 | size | about 21,000 cells a partition and 15,000 at the top | 24,764 at synthesis | 25,733 at synthesis | 14,755 at synthesis |
 | whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,815 cells with taps (eight routed partitions and run 32's top): 226,244 logic, 11,136 spare gates and their ties, 7,379 clock tree, 12,430 repair buffers, 46,690 hold buffers, 73,936 taps (`scripts/cell_split.tcl`) | | |
 
@@ -55,24 +57,18 @@ a count by half; they do not misstate the requirements.
 - **Closed.** Both revisions of the partition end in `SIGNOFF PASS`: the
   partition (run 30, rebuilt in runs 33 and 34 with the current bench) and
   the quorum bit 4 ECO on it (84 cells added, 0 moved).
-- **The top of the current RTL (run 34).** The top merge grants round-robin
-  and the AXI slave resets its responses from the `axi_aresetn` pin (commit
-  0257896), each caught by bench tests that fail on the unmended RTL
-  (`merge_rotation`, `merge_late_lower`, `axi_reset_short`). Run 34 built it
-  from an empty build folder, and it is **not signed off**: `signoff run
-  signoff/pr_engine.toml -D bank_views=build/pr_bank/views` fails `clocks`
-  on one port register (`u_hit_filter/input_superstrip[11]`, 54.6 ps from
-  its clock's mean at SS and 45.5 ps at TT, against 44.4 ps), and the run
-  with the revised partition fails the same item (and `record`, since
-  runs/signoff.csv has no row for it yet). Every other check passes:
-  28 at the top, drc and lvs among them. The cause is the `eco_hold` stage: it
-  put a clock slew repeater (`clock_repeater_h_0`, for 70.0 ps of slew at
-  SS against its own 62 ps threshold) on that register's clock pin and
-  does not time the port registers again after it. The own checks on the
-  final netlists pass (flat timing +5.0 ps setup and +4.3 ps hold, scan
-  shift, xprop, SLVT share, clock report). The last signed-off top, run 32
-  (commit 1c724d6), holds the fixed-priority merge and the late AXI reset,
-  so it is not a release candidate.
+- **Closed: the top of the current RTL (run 35).** The top merge grants
+  round-robin and the AXI slave resets its responses from the `axi_aresetn`
+  pin (commit 0257896), each caught by bench tests that fail on the unmended
+  RTL (`merge_rotation`, `merge_late_lower`, `axi_reset_short`). Run 34 built
+  it from an empty build folder; run 35 ran its delay-line and hold stages
+  again (commit b549483), so that a port register over the clock slew limit
+  gets a delay line instead of a slew repeater. `signoff run
+  signoff/pr_engine.toml -D bank_views=build/pr_bank/views` and `signoff run
+  signoff/pr_engine_eco.toml` both end in `SIGNOFF PASS` (29 checks, drc and
+  lvs among them). The own checks on the final netlists pass with both
+  partitions (flat timing +5.0 ps setup and +4.3 ps hold, scan shift, rate
+  and latency; xprop, SLVT share and clock report with the base partition).
 - **Missed target.** The north half of the centre channel keeps its rows and
   cells (targets table, outline). With every channel blocked (run 33,
   `runs/top_clear_channels.rst`) the routed top lost about 80 ps on the
@@ -81,8 +77,9 @@ a count by half; they do not misstate the requirements.
   swaps, port clock buffers, clock slew repeaters, hold buffers, the
   axi_aclk balance), then delay lines for late port registers (`eco_ports`)
   and clock slew repeaters and hold buffers on their own extraction
-  (`eco_hold`). Run 34's `eco_ports` found no register to move; the stage
-  stays, since run 31 needed it (`runs/top_port_lines.rst`).
+  (`eco_hold`). A port register over 62 ps of clock slew at SS gets a
+  delay line, not a repeater, since a repeater moves its clock by about
+  35 ps (run 34). Run 35's `eco_ports` drew two lines (16 buffers).
 - **Open.** Release 1.0; `make signoff` in one piece; `make handoff` for the
   top. Details below.
 
@@ -154,7 +151,7 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
 - Sign-off's top-level run reads one partition library a corner, the latest;
   its hold on the partition outputs is therefore optimistic by up to 13 ps
   at FF, and flat timing (`scripts/signoff/flat_timing.sh`) is the check that
-  covers them. On run 32 it passes (+3.3 ps of hold at FF); on run 31 it failed at -2.3 ps.
+  covers them. On run 35 it passes (+4.3 ps of hold at FF, with either partition); on run 31 it failed at -2.3 ps.
 - The partitions' scan inputs are held at 0 in the equivalence checks
   (`[[inserted]]`). This is a weakness: scan stitching feeds them from the
   top's flops, and only `scan_shift` shows that the chains are whole.
