@@ -57,7 +57,7 @@
       "+test=boundary",
       "+test=latency,burst",
       "+test=short_events,window,eco_quorum_zero",
-      "+test=close,overflow",
+      "+test=close,overflow,eco_past_quorum",
       "+test=reset_core,reset_axi,reset_core_release",
       "+test=axi,random,eco_random",
       "+test=tag_reuse,write_mask",

@@ -1,7 +1,7 @@
 diff -ru a/tb/pr_engine_tb.sv b/tb/pr_engine_tb.sv
 --- a/tb/pr_engine_tb.sv
 +++ b/tb/pr_engine_tb.sv
-@@ -2727,6 +2727,415 @@
+@@ -2784,6 +2784,453 @@
      check_counters();
    endtask
  
@@ -414,10 +414,48 @@ diff -ru a/tb/pr_engine_tb.sv b/tb/pr_engine_tb.sv
 +             model.roads_dropped);
 +  endtask
 +
++  // QUORUM PASSED ON A LOW LAYER WITHOUT BIT 4
++  // Every slot of every bank holds pattern 0 of word 41 on layers 0 to 4.
++  // At quorum 2, then 3, without bit 4, layers 2 and up reach the quorum and
++  // each of the 64 patterns fires once there; the hits on layers 0 and 1
++  // that follow, in either order, pass the quorum and fire nothing more.
++  task automatic test_eco_past_quorum();
++    logic [127:0] value = '0;
++    int expected = 0;
++
++    for (int k = 0; k < SLOTS; k++)
++      value[16 * k +: 16] = index_field(8'h01, 7'(41));
++    for (int l = 0; l < 5; l++)
++      for (int b = 0; b < BANKS; b++)
++        load_word(b, l, 'hF2, value);
++
++    for (int quorum = 2; quorum <= 3; quorum++) begin
++      set_all_quorums(quorum);
++      if (quorum == 2)
++        start_engine();
++      for (int low = 0; low < 2; low++) begin
++        for (int l = 2; l <= quorum + 1; l++)
++          void'(queue_hit(16'('hF2), l, 1'b0));
++        void'(queue_hit(16'('hF2), low, 1'b0));
++        void'(queue_hit(16'('hF2), 1 - low, 1'b1));
++        queue_gap(200);
++        expected += BANKS * SLOTS;
++      end
++      wait_hits_sent();
++      wait_events_finished();
++    end
++
++    stop_engine();
++    check_counters();
++    if (model.roads_fired != expected || model.roads_sent != expected)
++      fail($sformatf("eco_past_quorum: %0d roads fired and %0d sent, expected %0d each",
++                     model.roads_fired, model.roads_sent, expected));
++  endtask
++
    // TESTS
    task automatic run_test();
      case (test_name)
-@@ -2752,6 +3161,13 @@
+@@ -2810,6 +3257,14 @@
        "close_slots": test_close_slots();
        "reset_stages": test_reset_stages();
        "quorum_midevent": test_quorum_midevent();
@@ -428,6 +466,7 @@ diff -ru a/tb/pr_engine_tb.sv b/tb/pr_engine_tb.sv
 +      "eco_midevent": test_eco_midevent();
 +      "eco_quorum_zero": test_eco_quorum_zero();
 +      "eco_random": test_eco_random();
++      "eco_past_quorum": test_eco_past_quorum();
        "merge_rotation": test_merge_rotation();
        "merge_late_lower": test_merge_late_lower();
        "axi_reset_short": test_axi_reset_short();
