@@ -93,8 +93,44 @@ The mutation run of the revised top lists a survivor that no test caught:
 ``'update_valid & quorum[4]' inverted in 'update_valid & quorum[4] &
 ~quorum[3]'`` in ``u_bank6.g_slot[3].u_slot.late_enable`` (run 34's draw
 listed it too). It fires a pattern a second time when a hit on layer 0 or 1
-passes an ordinary quorum. The next section of this record covers the test
-for it.
+passes an ordinary quorum. No test ran a bank past an ordinary quorum on a
+low layer; the bank-level mutation run did not draw this mutant.
+
+The revised bench's ``eco_past_quorum`` (commit 3067768) puts pattern 0 of
+word 41 in every slot of every bank on layers 0 to 4 and runs quorum 2 and 3
+with both low layers after the quorum, in either order: 256 roads, each
+once. Built with Verilator beside the revised RTL it passes; with the mutant
+in every slot's ``late_enable`` it fails:
+
+.. code-block:: text
+
+    eco_past_quorum: 3841 cycles, 4 events, 256 roads fired, 256 sent, 0 dropped, largest latency 76
+    BENCH PASS
+
+    BENCH FAIL: edge 3544: road of event 3 (bank 7 slot 3 word 41 pattern 0) sent twice
+    BENCH FAIL: edge 3548: event 3: 64 roads fired, 64 sent, but 58 reported dropped
+    BENCH FAIL: 28 failures
+
+The partition's and the revised top's sign-off were then run again with that
+bench (section Sign-off with the new test).
+
+Sign-off with the new test
+--------------------------
+
+With ``eco-sources`` made again from commit 3067768, ``signoff run
+signoff/pr_bank_eco.toml -j 8 --record`` and then ``signoff run
+signoff/pr_engine_eco.toml -j 8 --record`` (cores 0 to 7):
+
+.. code-block:: text
+
+    SIGNOFF PASS pr_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pr_engine_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Their figures equal the rows already in ``runs/signoff.csv``. The revised
+top's mutation run now lists one survivor, the write-mask mutant of
+``pr_bank_slot.sv`` line 51 listed in the README; the ``late_enable`` mutant
+is caught. ``make check`` passed 7 of 7 on commit 3067768 in a fresh
+worktree with an empty build folder (about 25 minutes).
 
 Own checks
 ----------
@@ -116,6 +152,7 @@ With the revised partition:
 
     PASS flat_timing engine: worst setup +5.0 ps (func slow), worst hold +4.3 ps (func fast), 812 s; clk/axi_aclk crossings worst +5.5 ps (clk to axi_aclk hold at slow)
     PASS scan_shift engine: 17 chains, 35285 flops, lengths 136 to 2198, every chain exact (534 s)
+    PASS netlist_rate: latency 13 cycles (limit 13), rate 1.000 hits per cycle (limit 1.0), build 2637 s, total 2641 s
 
 The crossing slacks are run 34's within 2 ps (clk to axi_aclk setup +62.2
 ps, hold +5.5 ps at SS and +6.9 ps at FF; axi_aclk to clk setup +22.2 ps,

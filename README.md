@@ -178,8 +178,8 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
     end-of-event word instead of one cycle later. Interface now gives the
     later edge, so a bench check of that edge would catch it; we have not
     checked whether the bench makes one.
-- `make check` passed 7 of 7 on commit 000d432 in a fresh worktree with an
-  empty build folder (about 30 minutes on five cores beside a top layout run).
+- `make check` passed 7 of 7 on commit 3067768 in a fresh worktree with an
+  empty build folder (about 25 minutes on seven cores beside a sign-off run).
   `.ci/run` itself, with an empty HOME, was last run from a fresh clone on
   commit 71a1c62.
 - `make signoff` has not been run in one piece. Its build steps were last run
