@@ -635,8 +635,8 @@ their pins. The north half of the centre channel has rows, 1 um clear of its
 two partitions, from 15 um above the spine to the north edge. The ports'
 buffers stand there next to the pins, timing repair puts repeaters along the
 channel, and the rows take taps. This misses the Targets row "no logic in
-channels": the placed top of run 34 holds 1,335 cells in that channel (1,134
-taps, 201 port buffers and repeaters; ``scripts/channel_cells.tcl``). With
+channels": the final top of run 35 holds 1,515 cells in that channel (1,134
+taps, 381 buffers and repeaters; ``scripts/channel_cells.tcl``). With
 every channel blocked and the buffers in the north edge margin instead, the
 same RTL lost about 80 ps on the paths between ``clk`` and ``axi_aclk`` after
 routing, and its routed ECO could not be routed again (run 33). The AXI slave

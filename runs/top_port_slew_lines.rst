@@ -64,6 +64,21 @@ FF, merge loop +25.2 ps, bank road +9.6 ps (``u_bank1``), as in run 34.
 channel (1,134 taps, 381 buffers and repeaters) and 37,801 fillers; the
 other channels hold none. The lines lie in the west end zone.
 
+``scripts/cell_split.tcl`` on run 34's routed partition and this run's final
+top (fill and decap left out); the whole design is eight partitions and the
+top:
+
+.. code-block:: text
+
+    cells      partition   top     whole design
+    logic        26204   16623       226255
+    spare         1392       0        11136
+    clock          761    1322         7410
+    hold          5254    4113        46145
+    repair        1142    3091        12227
+    tap           8043    9592        73936
+    total        42796   34741       377109
+
 Sign-off
 --------
 

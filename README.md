@@ -44,9 +44,9 @@ hold, 5% OCV and 25/8 ps uncertainty.
 | SLVT share | at most 25% of cells | 8.3% | 10.0% | top's own 4.1%, whole design 8.0% (run 35) |
 | functional ECO | at most 150 cells added, 400 moved | | 84 added, 0 moved, 800 spare gates used, 528 swapped to SLVT in their footprint | |
 | ECO margin on the fire paths | 190 ps (Specification, ECO margin) | +216.8 ps (run 28) | | |
-| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels. **Missed: no logic in channels.** The north half of the centre channel has rows and holds 1,335 cells at placement in run 34 (1,134 taps, 201 port buffers and repeaters) and 1,515 in the final top of runs 34 and 35 (1,134 taps, 381 buffers and repeaters), with 37,801 filler cells (`scripts/channel_cells.tcl`); the other five channels hold none. Without those rows the clk/axi_aclk paths lost about 80 ps and the routed ECO did not route (run 33) |
-| size | about 21,000 cells a partition and 15,000 at the top | 24,764 at synthesis | 25,733 at synthesis | 14,755 at synthesis |
-| whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,815 cells with taps (eight routed partitions and run 32's top): 226,244 logic, 11,136 spare gates and their ties, 7,379 clock tree, 12,430 repair buffers, 46,690 hold buffers, 73,936 taps (`scripts/cell_split.tcl`) | | |
+| outline | partition 192 x 168 um (goal 32,256 um2), top 838 x 396 um (goal 331,848 um2) | 192 x 168 um, 57.9% routed | the same | 838 x 396 um, 10 um channels. **Missed: no logic in channels.** The north half of the centre channel has rows and holds 1,515 cells in the final top of run 35 (1,134 taps, 381 buffers and repeaters), with 37,801 filler cells (`scripts/channel_cells.tcl`); the other five channels hold none. Without those rows the clk/axi_aclk paths lost about 80 ps and the routed ECO did not route (run 33) |
+| size | about 21,000 cells a partition and 15,000 at the top | 24,764 at synthesis | 25,733 at synthesis | 14,730 at synthesis |
+| whole design as placed | about 183,000 cells and 128 SRAMs | 128 SRAMs; 377,109 cells with taps (eight routed partitions of run 34 and the final top of run 35): 226,255 logic, 11,136 spare gates and their ties, 7,410 clock tree, 12,227 repair buffers, 46,145 hold buffers, 73,936 taps (`scripts/cell_split.tcl`) | | |
 
 The locked cell limits (42,000 for the partition, 30,000 for the top) are a
 ceiling at twice each level's estimate, because synthesis settings alone move
