@@ -191,6 +191,10 @@ check-floorplan: global-place-pr_bank
 
 -include flow/pr_engine/stages.mk
 
+# Read through this Makefile, the top is synthesised after the partition's abstract. Read on
+# its own, as the release script reads it, stages.mk takes the views from BANK_VIEWS.
+synth-pr_engine: abstract-pr_bank
+
 .PHONY: clean-pr_bank
 clean-pr_bank:
 	rm -rf $(BANK_DIR)

@@ -49,11 +49,6 @@ endef
 
 # TOP LEVEL PR_ENGINE
 
-# Inside the project Makefile the partition's abstract is built first.
-ifdef BANK_DIR
-synth-pr_engine: abstract-pr_bank
-endif
-
 # ORFS appends to its dump of variables (vars.tcl), so the old dump goes first.
 .PHONY: synth-pr_engine
 synth-pr_engine:
