@@ -29,54 +29,86 @@ make THREADS=8 abstract-pr_bank gds-pr_bank views-pr_bank >> "$log/build_pr_bank
 record build_pr_bank $?
 wait $place
 record place_pr_engine $?
+
+# The top is built on cores 0-9. Beside it, on cores 10-14, the revised partition is built, and
+# both partitions are signed off and checked, since none of that reads the top.
 make -f flow/pr_engine/stages.mk THREADS=10 ENGINE_CPUS=0-9 BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views \
-    final-report-pr_engine > "$log/build_pr_engine.log" 2>&1
-record build_pr_engine $?
-make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-sources synth-pr_bank_eco eco-pr_bank eco-gds-pr_engine \
+    final-report-pr_engine > "$log/build_pr_engine.log" 2>&1 &
+top=$!
+side=10-14
+make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-sources synth-pr_bank_eco eco-pr_bank \
     > "$log/build_pr_bank_eco.log" 2>&1
 record build_pr_bank_eco $?
-make THREADS=8 HANDOFF_ECO=1 handoff > "$log/handoff.log" 2>&1
-record handoff $?
 
-# SIGN-OFF COMMAND
-# The top with the revised partition reads the revised partition's own run, so that one comes first.
-for run in "pr_bank:" "pr_engine:-D bank_views=build/pr_bank/views" "pr_bank_eco:" "pr_engine_eco:"; do
-    name=${run%%:*}
-    signoff run "signoff/$name.toml" --release ${run#*:} > "$log/signoff_$name.log" 2>&1
+# SIGN-OFF COMMAND, PARTITIONS
+for name in pr_bank pr_bank_eco; do
+    taskset -c $side signoff run "signoff/$name.toml" --release -j 5 > "$log/signoff_$name.log" 2>&1
     tail -n 1 "$log/signoff_$name.log" | grep -q '^SIGNOFF PASS'
     record "signoff_$name" $?
 done
 
-# OWN CHECKS
-for level in bank engine; do
-    scripts/signoff/scan_shift.py $level > "$log/scan_shift_$level.log" 2>&1
-    record scan_shift_$level $?
-    scripts/signoff/xprop.py $level > "$log/xprop_$level.log" 2>&1
-    record xprop_$level $?
-    scripts/signoff/flat_timing.sh $level > "$log/flat_timing_$level.log" 2>&1
-    record flat_timing_$level $?
-    scripts/signoff/slvt_share.py $level > "$log/slvt_share_$level.log" 2>&1
-    record slvt_share_$level $?
-    LEVEL=$level openroad -no_init -exit -threads 4 scripts/signoff/clock_report.tcl > "$log/clock_report_$level.log" 2>&1
-    record clock_report_$level $?
-done
+# OWN CHECKS, PARTITIONS
+bank_checks() {
+    local dir=$1 suffix=$2
+    for check in scan_shift xprop slvt_share; do
+        BANK_DIR=$dir taskset -c $side scripts/signoff/$check.py bank > "$log/${check}_bank$suffix.log" 2>&1
+        record ${check}_bank$suffix $?
+    done
+    LEVEL=bank BANK_DIR=$dir taskset -c $side openroad -no_init -exit -threads 4 scripts/signoff/clock_report.tcl \
+        > "$log/clock_report_bank$suffix.log" 2>&1
+    record clock_report_bank$suffix $?
+}
+bank_checks build/pr_bank ""
+taskset -c $side scripts/signoff/flat_timing.sh bank > "$log/flat_timing_bank.log" 2>&1
+record flat_timing_bank $?
+bank_checks build/pr_bank_eco _eco
+
+# THE TOP
+wait $top
+record build_pr_engine $?
+make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-gds-pr_engine > "$log/build_pr_engine_eco.log" 2>&1
+record build_pr_engine_eco $?
+
+# SIGN-OFF COMMAND, TOP
+# Each top reads its partition's own run, which came first. The two run side by side, and the
+# hand-off and the top's own checks beside them on the last three cores.
+taskset -c 0-5 signoff run signoff/pr_engine.toml --release -D bank_views=build/pr_bank/views -j 6 \
+    > "$log/signoff_pr_engine.log" 2>&1 &
+run_base=$!
+taskset -c 6-11 signoff run signoff/pr_engine_eco.toml --release -j 6 > "$log/signoff_pr_engine_eco.log" 2>&1 &
+run_eco=$!
+side=12-14
+
+make THREADS=3 HANDOFF_CPUS=$side HANDOFF_ECO=1 handoff > "$log/handoff.log" 2>&1
+record handoff $?
+
+# OWN CHECKS, TOP
 for check in scan_shift xprop slvt_share; do
-    BANK_DIR=build/pr_bank_eco scripts/signoff/$check.py bank > "$log/${check}_bank_eco.log" 2>&1
-    record ${check}_bank_eco $?
+    taskset -c $side scripts/signoff/$check.py engine > "$log/${check}_engine.log" 2>&1
+    record ${check}_engine $?
 done
-LEVEL=bank BANK_DIR=build/pr_bank_eco openroad -no_init -exit -threads 4 scripts/signoff/clock_report.tcl \
-    > "$log/clock_report_bank_eco.log" 2>&1
-record clock_report_bank_eco $?
-BANK_DIR=build/pr_bank_eco scripts/signoff/scan_shift.py engine > "$log/scan_shift_engine_eco.log" 2>&1
+LEVEL=engine taskset -c $side openroad -no_init -exit -threads 3 scripts/signoff/clock_report.tcl \
+    > "$log/clock_report_engine.log" 2>&1
+record clock_report_engine $?
+taskset -c $side scripts/signoff/flat_timing.sh engine > "$log/flat_timing_engine.log" 2>&1
+record flat_timing_engine $?
+BANK_DIR=build/pr_bank_eco taskset -c $side scripts/signoff/scan_shift.py engine > "$log/scan_shift_engine_eco.log" 2>&1
 record scan_shift_engine_eco $?
-BANK_DIR=build/pr_bank_eco scripts/signoff/flat_timing.sh engine > "$log/flat_timing_engine_eco.log" 2>&1
+BANK_DIR=build/pr_bank_eco taskset -c $side scripts/signoff/flat_timing.sh engine > "$log/flat_timing_engine_eco.log" 2>&1
 record flat_timing_engine_eco $?
-BANK_DIR=build/pr_bank_eco TB_DIR=build/eco/src/tb scripts/signoff/netlist_rate.sh > "$log/netlist_rate_eco.log" 2>&1
+BANK_DIR=build/pr_bank_eco TB_DIR=build/eco/src/tb taskset -c $side scripts/signoff/netlist_rate.sh > "$log/netlist_rate_eco.log" 2>&1
 record netlist_rate_eco $?
-scripts/signoff/netlist_rate.sh > "$log/netlist_rate.log" 2>&1
+taskset -c $side scripts/signoff/netlist_rate.sh > "$log/netlist_rate.log" 2>&1
 record netlist_rate $?
-tests/cases/own_checks_bad.sh > "$log/own_checks_bad.log" 2>&1
+taskset -c $side tests/cases/own_checks_bad.sh > "$log/own_checks_bad.log" 2>&1
 record own_checks_bad $?
+
+for run in "pr_engine:$run_base" "pr_engine_eco:$run_eco"; do
+    name=${run%%:*}
+    wait ${run#*:}
+    tail -n 1 "$log/signoff_$name.log" | grep -q '^SIGNOFF PASS'
+    record "signoff_$name" $?
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
