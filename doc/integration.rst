@@ -114,8 +114,9 @@ the top into ``build/handoff``, one folder a level (``pr_bank``,
 ``pr_bank_eco``, ``pr_engine``). It takes the routed partition and its views
 from the partition's own stages, which it runs only when their inputs have
 changed, and the top from its last routed run, which it never starts.
-The views of this writing come from run 28. Its partition is signed off, and
-its top has had its routed ECO but no sign-off yet.
+The views of this writing come from run 36, the release run of ``make
+signoff`` from a clean checkout, in which the base partition, the ECO
+partition and the top each end in ``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +202,10 @@ the whole design and for the paths from each input and to each output, within
 the other has not, fails the check as well. The check is also run on a copy of
 the partition's functional SS file with the setup budget of ``hit_valid``
 made 1 ps longer, and the target fails unless the check rejects that copy on
-``hit_valid`` (in run 28 it read 32.963 ps against 33.963 ps).
+``hit_valid`` (in run 36 it read 32.963 ps against 33.963 ps).
 
-Run 28 gave the following worst slacks. The hand-off files and the project's
-constraints agreed on every figure to 0.001 ps (187 ports of the partition,
+Run 36 gave the following worst slacks. The hand-off files and the project's
+constraints agreed on every figure to 0.001 ps (187 ports of each partition,
 211 of the top).
 
 .. list-table::
@@ -234,29 +235,42 @@ constraints agreed on every figure to 0.001 ps (187 ports of the partition,
      - +15.3
      - +14.8
      - +13.2
+   * - ``pr_bank_eco``
+     - ``func``
+     - +20.6
+     - +155.2
+     - +221.8
+     - +12.1
+     - +10.9
+     - +11.2
+   * - ``pr_bank_eco``
+     - ``shift``
+     - +9131.7
+     - +9264.4
+     - +9330.2
+     - +14.9
+     - +15.0
+     - +13.3
    * - ``pr_engine``
      - ``func``
-     - +5.7
-     - +108.0
-     - +156.3
-     - +11.4
-     - +10.5
-     - -1.6
+     - +5.0
+     - +143.1
+     - +191.0
+     - +5.5
+     - +6.8
+     - +4.3
    * - ``pr_engine``
      - ``shift``
-     - +5296.9
-     - +5461.2
-     - +5556.8
-     - +19.3
-     - +13.5
-     - +0.8
+     - +5277.5
+     - +5431.0
+     - +5518.3
+     - +7.6
+     - +11.3
+     - +5.4
 
-The top's figures are timed on the partition's views, late and early as
-described below. The functional hold miss of the top at FF is on the input
-``hit_superstrip[8]``. Its budget is placed against the register nearest the
-FF mean alone, as sign-off places it. The top's final report loads SS and FF
-together, so it places the budget against the register nearest both means,
-and it reads +0.7 ps of hold at FF.
+The top's figures are timed on the base partition's views, late and early as
+described below. Its functional setup at SS and hold at FF equal its sign-off
+figures in run 36 (+5.04 ps and +4.31 ps).
 
 Timing the top on the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +280,7 @@ A tool that times the top with the partitions as blocks reads
 ``pr_bank_CORNER_min.lib`` as the early (minimum) one. The first view has
 the latest path to each output. Hold timed on it alone is optimistic by the
 spread between the latest and earliest paths out of the partition, which in
-run 28's views is up to 24.0 ps at SS, 17.1 ps at TT and 13.0 ps at FF (all on
+run 36's views is up to 24.0 ps at SS, 17.1 ps at TT and 13.0 ps at FF (all on
 ``road_valid``). In OpenSTA, with the kit's cell libraries in ``cells``:
 
 .. code-block:: tcl
@@ -322,11 +336,11 @@ are written with the base partition and are not rewritten for the ECO
 partition. A chip run with the ECO revision times the top from its netlist,
 SPEF and SDC on the views in ``pr_bank_eco``.
 
-At this writing the ECO partition has no routed database, so ``make handoff``
-reports that ``pr_bank_eco`` is not handed off and goes on.
-``make handoff HANDOFF_ECO=1`` fails in that case. We ran the ECO part once on
-the partition's incremental-route trial database, which made the SPEF, GDS and
-views and passed the constraint check at every mode and corner.
+Where the ECO partition has no routed database, ``make handoff`` reports that
+``pr_bank_eco`` is not handed off and goes on, and ``make handoff
+HANDOFF_ECO=1``, as ``make signoff`` calls it, fails. In run 36 the ECO
+partition's SPEF, GDS and views came from its own build, and its constraints
+passed the check at every mode and corner.
 
 Estimates and what was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,8 +351,6 @@ Estimates and what was not checked
   setup slack is +124.6 ps out of the SRAMs and +145.5 ps into them, and at FF
   their hold slack is +17.8 ps into them. The views' arcs do not rest on the
   SRAM views.
-* The top is not signed off. Its functional hold misses by 1.6 ps at FF on
-  the hand-off constraints, as given above.
 * The hand-off SDC was read in OpenSTA only.
 * The GDS files are copies of the levels' own. No GDS or LEF was checked
   again for DRC or LVS here.

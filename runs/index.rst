@@ -605,6 +605,17 @@ made for the report only.
      - 25,149 placed at the top (sign-off); 1,515 in the centre channel
      - 79.7% util
      - :doc:`top_port_slew_lines`
+   * - run 36
+     - all levels
+     - ``make signoff`` from a clean checkout: partition, revision and top to GDS, sign-off at every level (``SIGNOFF PASS``), hand-off and own checks
+     - +5.0 (sign-off, top)
+     - 0
+     - +4.3 (sign-off, top, FF)
+     - 
+     - ``drc`` passes at every level
+     - as run 35
+     - 79.7% util
+     - :doc:`release_run`
 
 Top utilization counts the partitions as placed blocks. The top's own cells use
 about 2,000 um2 of the 54,000 um2 of row area in the spine and end zones.
@@ -645,3 +656,4 @@ Records
    top_clear_channels
    top_channel_rows
    top_port_slew_lines
+   release_run

@@ -28,11 +28,12 @@ same figures and `SIGNOFF PASS` in runs 33 and 34; the quorum bit 4
 revision's are from its ECO on run 30's routed partition
 (`runs/quorum_eco_first.rst`), signed off again on run 34's and with run 35's top. Timing is
 sign-off's: routed and extracted, SS 0.63 V 100 C for setup, every corner for
-hold, 5% OCV and 25/8 ps uncertainty.
+hold, 5% OCV and 25/8 ps uncertainty. Run 36, `make signoff` from a clean
+checkout (`runs/release_run.rst`), rebuilt all three with the same figures.
 
 | target | specification | partition | quorum bit 4 revision | top |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `SIGNOFF PASS`, 29 checks | run 35: `SIGNOFF PASS`, 29 checks, with both partitions |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `SIGNOFF PASS`, 29 checks | runs 35 and 36: `SIGNOFF PASS`, 29 checks, with both partitions |
 | core clock, 888.888 ps | setup slack at least 0 | +20.4 ps | +20.6 ps | +5.0 ps (run 35) |
 | hold | at least 0 at SS, TT and FF | +11.1 ps | +10.9 ps | +4.3 ps (run 35, FF) |
 | port registers' clock | within 5% of the period (44.4 ps) of the clock's mean | 34.1 ps | 33.7 ps | 28.7 ps at SS (run 35; 0 of 64 clk and 0 of 116 axi_aclk port registers over) |
@@ -80,8 +81,12 @@ a count by half; they do not misstate the requirements.
   (`eco_hold`). A port register over 62 ps of clock slew at SS gets a
   delay line, not a repeater, since a repeater moves its clock by about
   35 ps (run 34). Run 35's `eco_ports` drew two lines (16 buffers).
-- **Open.** Release 1.0; `make signoff` in one piece; `make handoff` for the
-  top. Details below.
+- **Release run (run 36).** `make signoff`, run once from a clean checkout of
+  commit f064a52 in an empty build folder, rebuilt every level to GDS and
+  gave `SIGNOFF PASS` at the partition, the quorum bit 4 revision and both
+  tops, with run 35's figures (`runs/release_run.rst`). At this writing 27
+  of its 29 steps have passed; the rate check on the base top's netlists and
+  the own checks' bad-input test are still running.
 
 ## Netlist freeze
 
@@ -129,8 +134,6 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
 - In `axi_reset_forwarded` two of the six cases of a dropped write write the
   value the register already holds, so those two cannot show the drop (the
   other four do).
-- `make handoff` as one target, and the top's hand-off views; `make signoff`
-  in one piece from a clean checkout; hence no release 1.0.
 - The delay lines' source rule still admits a line's branch net (one tap
   came out 28 ps later than timed and was moved by the second round), and
   the hold stage's log prints the margin, not the timed slack, for registers
@@ -178,12 +181,11 @@ the 1,264 spare gates and 7 new cells, and the paths through the fire nets have
     end-of-event word instead of one cycle later. Interface now gives the
     later edge, so a bench check of that edge would catch it; we have not
     checked whether the bench makes one.
-- `make check` passed 7 of 7 on commit 3067768 in a fresh worktree with an
-  empty build folder (about 25 minutes on seven cores beside a sign-off run).
-  `.ci/run` itself, with an empty HOME, was last run from a fresh clone on
-  commit 71a1c62.
-- `make signoff` has not been run in one piece. Its build steps were last run
-  from a fresh clone for run 27 (`runs/clean_rebuild.rst`).
+- `.ci/run`, with an empty HOME, passed (`make check` 7 of 7) on commit
+  f064a52 in a fresh worktree with an empty build folder, in 26 minutes on
+  seven cores beside run 36.
+- In run 36 no shared lock lay beside the checkout, so the sign-off runs'
+  `lock` check had nothing to compare (`N/A`).
 
 ## Tools
 
@@ -208,8 +210,8 @@ OpenSTA, KLayout and GNU make.
 | `make -f flow/pr_engine/stages.mk final-report-pr_engine BANK_VIEWS=build/pr_bank BANK_LATE_VIEWS=build/pr_bank/views` | the top from its placement on the partition's placed views, through the tree and routing on the routed views, the routed ECO in two rounds (threshold-voltage swaps, port clock buffers, a clock slew repeater and hold buffers, routed incrementally), delay lines for late port registers in two rounds (`eco_ports`), clock slew repeaters and hold buffers on their extraction (`eco_hold`), GDS and its final reports; run it after the partition's views, never beside another make on the partition. The detailed route takes 1.5 to 1.75 hours at 10 threads (run 30: 1 hour 44 minutes, 29.2 GB at its peak), the routed ECO about an hour (run 31: 56 minutes), `eco_ports` about 40 minutes and `eco_hold` about 20 (run 32). `ENGINE_ECO_HOLD_BUFFERS=0` leaves out the ECO's hold buffers |
 | `make eco-route-trial-pr_bank` | a small change (21 spare gates rewired, one scan flop added) applied to the routed partition and routed incrementally with every other cell locked (`flow/scripts/eco_route.tcl`); about 25 minutes at 4 threads |
 | `make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-sources synth-pr_bank_eco eco-pr_bank eco-gds-pr_engine` | the quorum bit 4 revision: the patched RTL and bench, its synthesis, the change on the routed partition with its incremental route, extraction, reports, GDS and views, and the top's GDS with the revised partition (about 45 minutes at 4 threads) |
-| `make handoff` | GDS, LEF, Liberty by corner with its earliest-arc view, netlist, SPEF and SDC by mode and corner of the base partition, the ECO partition and the top in `build/handoff`, each SDC read back alone against the project's constraints (Integration notes, Hand-off views). The ECO partition is skipped with a message until it is routed, and `HANDOFF_ECO=1` makes that an error. About 19 minutes at 2 threads on run 28. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13.0 ps at FF and 24.0 ps at SS |
-| `make signoff` | both levels from a clean checkout to GDS at the signed-off build's thread counts (8 for the partition, 7 for the top's placement beside it, 10 for the top after it), the sign-off command at each level, and the project's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists); it takes hours |
+| `make handoff` | GDS, LEF, Liberty by corner with its earliest-arc view, netlist, SPEF and SDC by mode and corner of the base partition, the ECO partition and the top in `build/handoff`, each SDC read back alone against the project's constraints (Integration notes, Hand-off views). The ECO partition is skipped with a message until it is routed, and `HANDOFF_ECO=1` makes that an error. 21 minutes at 3 threads in run 36. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13.0 ps at FF and 24.0 ps at SS |
+| `make signoff` | every level from a clean checkout to GDS at the signed-off build's thread counts: the partition (8 threads), the top's placement beside it (7), then the top (10, cores 0 to 9) with the quorum bit 4 revision (4), both partitions' sign-off runs and their own checks beside it on cores 10 to 14; then both tops' sign-off runs side by side, the hand-off, and the top's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists). Run 36's steps to the tops' sign-off took 5 hours 10 minutes |
 
 ## Contents
 
