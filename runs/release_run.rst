@@ -61,7 +61,10 @@ on cores 8 to 14, and passed 7 of 7 in 26 minutes.
      - 21 min
    * - the top's own checks, after the hand-off
      - 12 to 14
-     - still running at this writing (the base top's ``netlist_rate`` and ``own_checks_bad``)
+     - 2 h 18 min, of which the two netlist rate checks took 1 h 4 min and the bad-input test 40 min
+   * - whole run
+     -
+     - 6 hours 36 minutes
 
 Results
 -------
@@ -82,8 +85,9 @@ The own checks read::
     PASS netlist_rate: latency 13 cycles (limit 13), rate 1.000 hits per cycle (limit 1.0), build 2297 s, total 2300 s
 
 The last line is the revised partition's top.
-The other own checks passed as well. The base top's ``netlist_rate`` and
-``own_checks_bad`` were still running at this writing.
+The base top's ``netlist_rate`` passed with the same latency and rate, and
+every other own check passed. ``own_checks_bad`` saw each own check fail on
+its bad input, as it must. The script ended with ``29 passed, 0 failed``.
 
 Every figure that the sign-off runs record equals run 35's in
 ``runs/signoff.csv``, and each run's ``record`` check passed. The top's

@@ -81,12 +81,13 @@ a count by half; they do not misstate the requirements.
   (`eco_hold`). A port register over 62 ps of clock slew at SS gets a
   delay line, not a repeater, since a repeater moves its clock by about
   35 ps (run 34). Run 35's `eco_ports` drew two lines (16 buffers).
-- **Release run (run 36).** `make signoff`, run once from a clean checkout of
+- **Signed off (run 36).** `make signoff`, run once from a clean checkout of
   commit f064a52 in an empty build folder, rebuilt every level to GDS and
   gave `SIGNOFF PASS` at the partition, the quorum bit 4 revision and both
-  tops, with run 35's figures (`runs/release_run.rst`). At this writing 27
-  of its 29 steps have passed; the rate check on the base top's netlists and
-  the own checks' bad-input test are still running.
+  tops, with run 35's figures (`runs/release_run.rst`). Its 29 steps,
+  the hand-off and every own check among them, passed in 6 hours 36 minutes. The
+  design is signed off at that commit, with the missed channel target and
+  the weaknesses listed here.
 
 ## Netlist freeze
 
@@ -211,7 +212,7 @@ OpenSTA, KLayout and GNU make.
 | `make eco-route-trial-pr_bank` | a small change (21 spare gates rewired, one scan flop added) applied to the routed partition and routed incrementally with every other cell locked (`flow/scripts/eco_route.tcl`); about 25 minutes at 4 threads |
 | `make -f Makefile -f eco/eco.mk THREADS=4 ECO_CPUS=11-14 eco-sources synth-pr_bank_eco eco-pr_bank eco-gds-pr_engine` | the quorum bit 4 revision: the patched RTL and bench, its synthesis, the change on the routed partition with its incremental route, extraction, reports, GDS and views, and the top's GDS with the revised partition (about 45 minutes at 4 threads) |
 | `make handoff` | GDS, LEF, Liberty by corner with its earliest-arc view, netlist, SPEF and SDC by mode and corner of the base partition, the ECO partition and the top in `build/handoff`, each SDC read back alone against the project's constraints (Integration notes, Hand-off views). The ECO partition is skipped with a message until it is routed, and `HANDOFF_ECO=1` makes that an error. 21 minutes at 3 threads in run 36. A tool that times the top on the partition's views reads `pr_bank_CORNER.lib` as the late (maximum) library and `pr_bank_CORNER_min.lib` as the early (minimum) one: the first has the latest path to each output, so hold on it alone is optimistic by up to 13.0 ps at FF and 24.0 ps at SS |
-| `make signoff` | every level from a clean checkout to GDS at the signed-off build's thread counts: the partition (8 threads), the top's placement beside it (7), then the top (10, cores 0 to 9) with the quorum bit 4 revision (4), both partitions' sign-off runs and their own checks beside it on cores 10 to 14; then both tops' sign-off runs side by side, the hand-off, and the top's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists). Run 36's steps to the tops' sign-off took 5 hours 10 minutes |
+| `make signoff` | every level from a clean checkout to GDS at the signed-off build's thread counts: the partition (8 threads), the top's placement beside it (7), then the top (10, cores 0 to 9) with the quorum bit 4 revision (4), both partitions' sign-off runs and their own checks beside it on cores 10 to 14; then both tops' sign-off runs side by side, the hand-off, and the top's own checks in `scripts/signoff` (scan shift, four-state reset, flat timing, SLVT share, clock report, latency and rate on netlists). Run 36 took 6 hours 36 minutes |
 
 ## Contents
 
